@@ -1,0 +1,432 @@
+======================
+Ingot-RTMR interface
+======================
+
+This document gives every port of ``ingot_rtmr``, the formats on them, the ring
+registers and the behaviour that you can observe at the ports. The formats of
+codewords, flits, interleave blocks, the marker and the preamble are defined in
+*Ingot-RTMR specification*, Formats, and are used here without repeating them.
+
+The top module has one parameter, INTERLEAVE_DEPTH (D), default 48, with 32
+also legal.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 11 53
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     -
+     - 1.0625 GHz, from the SerDes transmit PLL, east edge
+   * - pclk
+     - in
+     - 1
+     -
+     - 1.0 GHz, from the host PHY, west edge
+   * - ring_clk
+     - in
+     - 1
+     -
+     - 100 MHz, register ring, north edge
+   * - scan_clk
+     - in
+     - 1
+     -
+     - 100 MHz, used in shift mode only
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - pclk_rst_n
+     - in
+     - 1
+     - async
+     - pclk domain reset, active low
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - ring domain reset, active low
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 selects scan_clk in all three clock muxes and opens every clock gate
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - scan_in
+     - in
+     - 16
+     - scan_clk
+     - chain inputs, unconnected in the RTL
+   * - scan_out
+     - out
+     - 16
+     - scan_clk
+     - chain outputs, tied low in the RTL
+   * - pipe_rx_data
+     - in
+     - 128
+     - pclk
+     - lane L on bits [32L+31:32L], byte j on bits [8j+7:8j]
+   * - pipe_rx_valid
+     - in
+     - 1
+     - pclk
+     - RxDataValid, common to all lanes (low one cycle in 65)
+   * - pipe_rx_start_block
+     - in
+     - 1
+     - pclk
+     - first cycle of a 128b/130b block
+   * - pipe_rx_sync_header
+     - in
+     - 2
+     - pclk
+     - block header, valid with start_block: 2'b10 data, 2'b01 ordered set
+   * - pipe_rx_elec_idle
+     - in
+     - 1
+     - async
+     - RxElecIdle, host receive side in electrical idle (L1)
+   * - pipe_tx_data
+     - out
+     - 128
+     - pclk
+     - as pipe_rx_data
+   * - pipe_tx_valid
+     - out
+     - 1
+     - pclk
+     - TxDataValid
+   * - pipe_tx_start_block
+     - out
+     - 1
+     - pclk
+     - first cycle of a block
+   * - pipe_tx_sync_header
+     - out
+     - 2
+     - pclk
+     - block header, valid with start_block
+   * - pipe_tx_elec_idle
+     - out
+     - 1
+     - pclk
+     - TxElecIdle
+   * - fiber_rx_data
+     - in
+     - 128
+     - core_clk
+     - one fiber word per cycle while fiber_rx_valid is high
+   * - fiber_rx_valid
+     - in
+     - 1
+     - core_clk
+     - far SerDes has lock
+   * - fiber_tx_data
+     - out
+     - 128
+     - core_clk
+     - one fiber word per cycle while fiber_tx_valid is high
+   * - fiber_tx_valid
+     - out
+     - 1
+     - core_clk
+     - H2F link active
+   * - ring_in_data
+     - in
+     - 32
+     - ring_clk
+     - ring word in
+   * - ring_in_valid
+     - in
+     - 1
+     - ring_clk
+     - ring word valid
+   * - ring_out_data
+     - out
+     - 32
+     - ring_clk
+     - ring word out
+   * - ring_out_valid
+     - out
+     - 1
+     - ring_clk
+     - ring word valid
+   * - ring_node_id
+     - in
+     - 3
+     - static
+     - node number on the ring (strap)
+
+Every output except scan_out is driven from a flop.
+
+Host side (PIPE subset)
+=======================
+
+Only the data path of PIPE is used. The PHY deskews the four lanes, so one
+start_block and one sync_header serve all of them.
+
+Receive
+-------
+
+A block starts in a cycle with pipe_rx_valid and pipe_rx_start_block both
+high, and its header is pipe_rx_sync_header in that cycle. A data block
+(2'b10) is four valid cycles, one word each. An ordered set block (2'b01, SKP
+or any other) is dropped whole, whatever its length (2 to 6 valid cycles).
+Cycles with pipe_rx_valid low carry nothing and do not count towards a block.
+
+The first data word after pclk or core reset release, or after
+pipe_rx_elec_idle falls, is word 0 of a flit, and each following group of 16
+data words is the next flit. A flit whose word 0 bits [15:0] are zero is an
+idle flit. PIPE RX words are ignored while pclk_rst_n or core_rst_n is active.
+
+pipe_rx_elec_idle is asynchronous and is synchronized inside the block. Its
+rise starts H2F L1 entry and its fall starts H2F L1 exit.
+
+Transmit
+--------
+
+The block sends data blocks (pipe_tx_sync_header 2'b10, four words) and drops
+pipe_tx_valid for one cycle in every 65. A SKP ordered set (2'b01) is inserted
+at the first flit boundary after 370 data blocks. Each lane of the SKP carries
+0x99 bytes and ends with E1 00 00 00, so the set is 3, 4 or 5 cycles long
+(12, 16 or 20 bytes a lane) for a TX FIFO level at or above 40, between the
+marks, or at or below 8.
+
+At each flit boundary a data flit is sent only when all 16 of its words are
+in the TX FIFO. Otherwise an all-zero idle flit (16 words, four data blocks)
+is sent. Flits leave in the order they were received on the fiber, and idle
+flits received on the fiber never reach PIPE.
+
+pipe_tx_elec_idle is high after reset and while the F2H link is down with the
+TX FIFO empty and no flit in progress. It falls when the deinterleaver first
+locks, and the TX side then sends idle flits until data arrives.
+
+Fiber side
+==========
+
+Each direction carries one 128-bit word per core_clk cycle while its valid is
+high. The words are, in order:
+
+1. N preamble words (N = PREAMBLE_LEN, at least 32), each with PREAMBLE_SYNC
+   in bits [63:0] and four copies of the remaining count in bits [127:64].
+2. Interleave blocks of 17·D/2 words, back to back, in position-major order,
+   each with the marker on the parity word of flit 0.
+
+Every flit slot of a block holds a data flit or an all-zero idle flit. The
+fiber ports carry no sideband, and the block does no rate matching on the
+fiber side because the link is frequency-locked to core_clk.
+
+fiber_tx_valid rises with the first preamble word of an H2F link start (core
+reset release with the host active, or L1 exit) and stays high while the link
+runs. On L1 entry the current block is completed with idle flits and sent, and
+fiber_tx_valid falls after its last word. fiber_tx_data is not defined while
+fiber_tx_valid is low.
+
+fiber_rx words are taken only while fiber_rx_valid is high and core_rst_n is
+inactive. A fall of fiber_rx_valid at any word discards the partial block.
+Complete blocks already received are still delivered.
+
+Ring node
+=========
+
+Frame
+-----
+
+A frame is two valid words in consecutive ring_clk cycles, a header and a data
+word. A cycle with ring_in_valid low ends any frame, so the next valid word is
+a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Meaning
+   * - 31
+     - response (0 in a request)
+   * - 30
+     - write
+   * - 29
+     - error (unknown address), set only in a response
+   * - 26:24
+     - node id
+   * - 7:0
+     - register address
+   * - others
+     - zero
+
+Every valid input word leaves on ring_out one ring_clk cycle later with
+ring_out_valid high. A request (bit 31 = 0) whose node id equals ring_node_id
+is answered in place. Its header leaves with bit 31 set, bit 30 unchanged and
+bit 29 set for an unknown address. A read's data word is replaced by the
+register value (zero for an unknown address or COUNTER_CONTROL). A write's
+data word leaves unchanged. Frames for other nodes, and responses, pass
+unchanged. A write to a read-only address is ignored and is not an error.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 12 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 32'h494E4731
+     - [31:0] block identifier ("ING1")
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0
+     - [0] bypass, correction off
+   * - 0x02
+     - PREAMBLE_LEN
+     - RW
+     - 64
+     - [15:0] preamble words, below 32 counts as 32
+   * - 0x03
+     - STATUS
+     - RO
+     - 0
+     - [0] F2H locked, [1] hunting, [2] fiber_tx_valid, [3] fiber_rx_valid,
+       [4] host receive side in electrical idle
+   * - 0x04
+     - EVENTS
+     - RW1C
+     - 0
+     - [0] alignment lost, [1] RX FIFO overflow, [2] TX FIFO overflow
+   * - 0x05
+     - CORRECTED
+     - RO
+     - 0
+     - [31:0] corrected symbols, last snapshot
+   * - 0x06
+     - UNCORRECTABLE
+     - RO
+     - 0
+     - [31:0] uncorrectable codewords, last snapshot
+   * - 0x07
+     - LATENCY_MAX
+     - RO
+     - 0
+     - [5:0] largest decoder latency in core_clk cycles, last snapshot
+   * - 0x08
+     - COUNTER_CONTROL
+     - WO, reads 0
+     - 0
+     - [0] snapshot, [1] clear (clears the counters and snapshots the zeroes)
+
+Unused bits read zero. The reset values of CONTROL, PREAMBLE_LEN, EVENTS and
+the snapshot copies come from ring_rst_n. The counters behind 0x05 to 0x07 are
+reset by core_rst_n.
+
+STATUS is sampled through a two-flop synchronizer on ring_clk, so a read shows
+the state of two to three ring_clk cycles earlier.
+
+Counters
+--------
+
+The counters live in the always-on core domain and saturate at 2^32-1.
+CORRECTED adds, for every decoded pair, the symbols corrected in its codewords
+whose root count equals the locator degree (0 to 8 a pair). UNCORRECTABLE adds
+the codewords of the pair that are uncorrectable (0 to 2). LATENCY_MAX keeps
+the largest decoder latency seen (expected 15).
+
+A COUNTER_CONTROL write with bit 0 or bit 1 set sends a request to the core
+side by a toggle handshake. The core side copies the counters into snapshot
+registers (or, for a clear, zeroes the counters, LATENCY_MAX and the snapshot)
+and returns an acknowledge, after which the ring side copies the snapshot into
+the registers that 0x05 to 0x07 read. The ring side copy is complete three
+ring_clk cycles after the cycle that took the request's data word.
+
+EVENTS bits are set by the rising edge of the event in the core domain, which
+crosses to ring_clk by a toggle and a two-flop synchronizer. Writing 1 to a bit
+clears it.
+
+Concurrent requests
+===================
+
+Where two requests meet on one register, counter or resource, the outcome is
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ring write against a counter increment
+     - The counters are read-only on the ring, so a write to 0x05 to 0x07 is
+       ignored and the increment is kept.
+   * - snapshot against an increment in the same core_clk cycle
+     - The snapshot holds the count before that increment, and the increment
+       stays in the counter.
+   * - clear against an increment in the same core_clk cycle
+     - The clear wins and that increment is lost.
+   * - event against an EVENTS write-1-to-clear in the same ring_clk cycle
+     - The event wins and the bit stays set.
+   * - second snapshot or clear request while one is pending
+     - It is held and sent as one follow-up request as soon as the pending one
+       is acknowledged. Any number of requests made while one is pending merge
+       into that follow-up, and it is a clear if any of them asked for a clear.
+       No request is lost.
+   * - read of 0x05 to 0x07 right after a snapshot request
+     - Returns the last completed snapshot. A read whose data word is taken one
+       to three ring_clk cycles after the request's data word returns the
+       previous snapshot, and one taken four or more cycles after returns the
+       new one. The read in the next frame, sent back to back, therefore
+       returns the previous snapshot.
+   * - bypass change against traffic
+     - CONTROL bit 0 reaches the core within three core_clk cycles and is
+       sampled at word 0 of each pair, so every pair is either wholly
+       corrected or wholly bypassed. Latency and throughput do not change, and
+       no flit is lost.
+   * - PREAMBLE_LEN change against traffic
+     - The core side takes the new value only once two successive synchronized
+       samples agree, and uses it at the next H2F link start. A preamble in
+       progress keeps its length.
+   * - marker loss against a preamble
+     - A preamble lock takes effect whether the receiver is hunting or counting
+       missing markers. It replaces the hunt and resets the missing-marker
+       count.
+   * - preamble arriving while locked
+     - The receiver stays on its current alignment while the marker is found,
+       and the preamble words, which are not part of a block, cost at most the
+       block they fall in. If the far end restarted, the marker goes missing and
+       the receiver realigns through the loss rule and the hunt.
+   * - reset of one domain against traffic in another
+     - As given in *Ingot-RTMR specification*, Resets. No port accepts a
+       transfer while the logic behind it is in reset: PIPE RX words are
+       dropped while pclk or core reset is active, fiber_rx words while core
+       reset is active, and ring input words while ring reset is active (when
+       ring_out_valid is 0).
+   * - event raised by a core reset
+     - Not reported. The ring side ignores event toggles until it has seen the
+       core reset end.
+   * - snapshot request during a core reset
+     - Acknowledged at once with zero values.
+   * - ring reset with a snapshot request pending
+     - The request is abandoned. The handshake settles inside a reset of at
+       least the minimum length, and 0x05 to 0x07 read zero until the next
+       snapshot.

@@ -176,6 +176,7 @@ not change the architecture.
   path needs a maximum-delay constraint with its reason, and the testbench
   needs an assertion that no entry is read before it is written (ppm,
   planned).
-- core_rst_n must be long enough for the ring_clk side to see it, because the
-  ring side masks event toggles cleared by the core reset. This makes ring_clk,
-  not core_clk, set its minimum length (resets, planned).
+- A short core reset clears the core's event toggles, which the ring side
+  would report as events. The ring side masks event toggles until four ring_clk
+  edges after it sees the core reset end, so no event is reported and
+  core_rst_n needs no more than its 6 ns (resets, planned).

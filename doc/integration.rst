@@ -106,8 +106,8 @@ low.
      - Set by
      - Clocks that must run
    * - core_rst_n
-     - 30 ns
-     - ring_clk
+     - 6 ns
+     - core_clk
      - core_clk, pclk, ring_clk
    * - pclk_rst_n
      - 6 ns

@@ -353,6 +353,11 @@ whose root count equals the locator degree (0 to 8 a pair). UNCORRECTABLE adds
 the codewords of the pair that are uncorrectable (0 to 2). LATENCY_MAX keeps
 the largest decoder latency seen (expected 15).
 
+Every pair that passes the decoder is counted, whether or not its flit is
+delivered. Pair 0 of a block tried during a hunt is therefore counted too, and
+a wrong alignment adds 2 to UNCORRECTABLE for each phase tried. In bypass the
+decoder still decodes and counts, and only the correction is turned off.
+
 A COUNTER_CONTROL write with bit 0 or bit 1 set sends a request to the core
 side by a toggle handshake. The core side copies the counters into snapshot
 registers (or, for a clear, zeroes the counters, LATENCY_MAX and the snapshot)
@@ -422,8 +427,8 @@ as below.
        reset is active, and ring input words while ring reset is active (when
        ring_out_valid is 0).
    * - event raised by a core reset
-     - Not reported. The ring side ignores event toggles until it has seen the
-       core reset end.
+     - Not reported. The ring side ignores event toggles from the assertion of
+       core_rst_n until four ring_clk cycles after it sees the release.
    * - snapshot request during a core reset
      - Acknowledged at once with zero values.
    * - ring reset with a snapshot request pending

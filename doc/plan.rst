@@ -476,11 +476,10 @@ sets its minimum length.
    * - core_rst_n
      - core_clk: synchronizer 2, enable flop 1, gated edges 2. pclk: FIFO far
        sides, synchronizer 2 and pointer flop 1. ring_clk: the ring node's
-       copy of the core reset must stay low until the event toggles cleared by
-       the core reset have passed the ring's two-flop synchronizer
-     - core_clk 4.7 ns, pclk 3.0 ns, ring_clk 2 periods after the first
-       core_clk edge (21 ns)
-     - 30 ns, set by ring_clk
+       reset synchronizer asserts at once and masks events until four ring_clk
+       edges after release, so it adds nothing to the low time
+     - core_clk 4.7 ns, pclk 3.0 ns
+     - 6 ns, set by core_clk
    * - pclk_rst_n
      - pclk: synchronizer 2, PIPE and pointer flops 1. core_clk: synchronizer
        2, host enable flop 1, two gated edges of the host gate
@@ -492,8 +491,9 @@ sets its minimum length.
      - ring_clk 2 periods after the first ring_clk edge (20 ns)
      - 30 ns, set by ring_clk
 
-The 6 ns and 30 ns figures round the edge counts up so that they hold for any
-phase of assertion and for pclk at -300 ppm. The testbench exercises every
+The 6 ns figures round the edge counts up so that they hold for any phase of
+assertion and for pclk at -300 ppm, and 30 ns leaves one ring_clk period of
+margin over the 20 ns that ring_rst_n needs. The testbench exercises every
 reset at exactly its minimum length.
 
 Reset of one domain alone

@@ -1,0 +1,104 @@
+# Layout settings by stage
+
+# Paths
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design_name ingot_rtmr
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set build_dir [env_or BUILD_DIR $repo_dir/build/flow]
+set synth_netlist [env_or SYNTH_NETLIST $repo_dir/build/synth/ingot_rtmr.v]
+set sdc_file [env_or SDC_FILE $repo_dir/constraints/func.sdc]
+set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+file mkdir $build_dir
+
+# Threads
+set_thread_count [env_or THREADS 4]
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# The slow corner (SS, 0.63 V, 100 C) sets setup; the SRAM views are typical only.
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz
+                 OA_*_SS_nldm_211120.lib.gz SIMPLE_*_SS_nldm_211120.lib.gz
+                 SEQ_*_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+  }
+}
+
+# Cells kept out of repair: weak drives, DFFHQx4 (no scan twin) and the clock gates
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+proc read_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# Floorplan
+set start_utilization 0.52
+set aspect_ratio 1.5
+set core_margin 0.54
+set west_strip_width 70.0
+set macro_channel 10.0
+set macro_back_gap 2.16
+set east_clearance 20.0
+set regfile_back_gap 2.16
+set macro_halo_x 5.0
+set macro_halo_y 2.0
+set tap_distance 25
+
+# Pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+set pin_corner_keepout 2.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.256 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
+set m67_cut_pitch 0.078
+set m89_cut_pitch 0.114
+
+# Scan
+set scan_keep_patterns {*u_sync* *reset_sync* *rst_sync*}
+set scan_enable_port scan_en
+
+# Placement
+set place_density 0.62
+set clock_wire_layer M5

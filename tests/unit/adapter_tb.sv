@@ -2,6 +2,10 @@
 
 `timescale 1ps / 1fs
 
+`ifndef TX_START_WORDS
+`define TX_START_WORDS 8
+`endif
+
 module adapter_tb;
 
   // Clocks
@@ -117,7 +121,9 @@ module adapter_tb;
   );
 
   // Loop the slots back into the transmit side
-  ingot_tx_adapter u_tx (
+  ingot_tx_adapter #(
+    .START_WORDS (`TX_START_WORDS)
+  ) u_tx (
     .clk                 (host_clk),
     .clk_on              (core_clk),
     .rst_n               (core_rst_n),

@@ -13,6 +13,7 @@ THREADS ?= 4
 PNR_RUN ?= $(error PNR_RUN comes from tools/tools.mk)
 OPENROAD ?= openroad
 PYTHON ?= python3
+IMAGE_CONVERT ?= convert
 
 FLOW := build/flow
 SETTINGS := flow/settings.tcl
@@ -46,18 +47,22 @@ $(FLOW)/3_place.def $(FLOW)/3_place.v: $(FLOW)/3_place.odb
 # Draw the placed layout with the open tools
 doc/layout.png: $(FLOW)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(FLOW)/logs/picture.log
+	$(IMAGE_CONVERT) $(FLOW)/3_place.png -colors 32 -strip PNG8:$@
 
 check-floorplan: $(FLOW)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/3_place.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS)
 
-# Show that the check fails on a broken floorplan
+# Show that the check fails on a broken floorplan (a macro in R90, a PIPE pin on the east edge)
 check-floorplan-bad:
+	@mkdir -p $(FLOW)
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
-	    --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS); then \
-	  echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
-	else \
-	  echo "check-floorplan-bad: the check failed on the broken floorplan, as it must"; \
+	    --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS) > $(FLOW)/check_floorplan_bad.txt; then \
+	  cat $(FLOW)/check_floorplan_bad.txt; echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
 	fi
+	@cat $(FLOW)/check_floorplan_bad.txt
+	grep -q "^FAIL macro orientation: .* W$$" $(FLOW)/check_floorplan_bad.txt
+	grep -q "^FAIL pin sides: .*pipe_rx_data\[0\] on east" $(FLOW)/check_floorplan_bad.txt
+	@echo "check-floorplan-bad: the check failed on the R90 macro and the misplaced pin, as it must"
 
 flow-clean:
 	rm -rf $(FLOW)

@@ -1,0 +1,20 @@
+# Layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the placed layout from DEF
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/3_place.def
+
+# Draw cells, macros and pins without the supply grid
+# Cells smaller than a few pixels are not drawn, so the picture is taken wide and reduced afterwards.
+set picture [env_or PICTURE $build_dir/3_place.png]
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/M2 false} \
+  $picture
+puts "picture: wrote $picture"

@@ -76,4 +76,33 @@ report_design_area > $report/area.rpt
 report_checks -path_count 20 > $report/timing.rpt
 report_wns > $report/wns.rpt
 report_results > $report/results.rpt
+
+# Count cells, flops and area by unit
+array set cells {}
+array set flops {}
+array set macros {}
+array set area {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set unit top
+  regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit
+  set master [get_property $cell ref_name]
+  foreach table {cells flops macros area} {
+    if {![info exists ${table}($unit)]} { set ${table}($unit) 0 }
+  }
+  if {[regexp {^fake} $master]} {
+    incr macros($unit)
+    continue
+  }
+  incr cells($unit)
+  if {[regexp {^(DFF|SDF)} $master]} { incr flops($unit) }
+  set area($unit) [expr {$area($unit) + [get_property $cell area]}]
+}
+set channel [open $report/units.rpt w]
+puts $channel [format "%-24s %8s %8s %8s %12s" unit cells flops macros area_um2]
+foreach unit [lsort [array names cells]] {
+  puts $channel [format "%-24s %8d %8d %8d %12.1f" $unit $cells($unit) $flops($unit) $macros($unit) $area($unit)]
+}
+close $channel
+
 puts "synth: wrote $out/$top.v"

@@ -46,7 +46,9 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # Cells kept out of repair: weak drives, DFFHQx4 (no scan twin) and the clock gates
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+# Flops stay LVT because the clock plan assumes LVT clock-to-output, so repair may not trade them to RVT or SLVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*
+                    SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L

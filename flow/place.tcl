@@ -137,19 +137,32 @@ foreach clock {core_clk pclk ring_clk} {
 }
 
 # List the worst core_clk paths with their logic depth
+# Depth counts the gates between the two registers, buffers included, read from the full report: the lines
+# of the launching clock pin, its output and the endpoint are taken off.
+set paths_report $report_dir/3_place_core_clk_paths.rpt
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > $paths_report
 puts $summary "\n# core_clk, ten worst paths: slack_ps depth start end"
-foreach path_end [find_timing_paths -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1] {
-  set depth 0
-  set pins [[$path_end path] pins]
-  foreach pin $pins {
-    if {[$pin is_driver] && ![$pin is_top_level_port]} {
-      incr depth
-    }
+set handle [open $paths_report]
+set in_data 0
+foreach line [split [read $handle] \n] {
+  if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+    set depth -3
+    set in_data 0
+    set arrived 0
+  } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
+  } elseif {!$arrived && [string match "*clock network delay*" $line]} {
+    set in_data 1
+  } elseif {$in_data && [string match "*data arrival time*" $line]} {
+    set in_data 0
+    set arrived 1
+  } elseif {$in_data && [regexp {\(\w+_ASAP7_75t_\w+\)|\(fake\w+\)} $line]} {
+    incr depth
+  } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+    puts $summary [format "%8.1f %3d %s %s" $slack $depth $start $end]
   }
-  set start [get_full_name [lindex $pins end]]
-  puts $summary [format "%8.1f %3d %s %s" [sta::time_sta_ui [$path_end slack]] [expr {$depth - 1}] \
-    $start [get_full_name [$path_end pin]]]
 }
+close $handle
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {

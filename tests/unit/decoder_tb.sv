@@ -365,14 +365,16 @@ module decoder_tb;
     queue_flit(sent_a, sent_b, received_a, received_b, flit_bypass, gap);
   endtask
 
-  // Driver
+  // Driver, stopped early by a reset in mid-traffic
+  logic abort = 1'b0;
+
   task automatic drive_all();
-    while (pending.size() > 0) begin
+    while (pending.size() > 0 && !abort) begin
       flit_t flit;
       flit = pending.pop_front();
       expected_flits.push_back(flit);
       expected_counts.push_back(flit);
-      for (int k = 0; k < 17; k++) begin
+      for (int k = 0; k < 17 && !abort; k++) begin
         @(negedge clk_dein);
         dei_valid = 1'b1;
         dei_first = (k == 0);
@@ -629,6 +631,35 @@ module decoder_tb;
     $display("decoder_tb: bypass");
     for (int n = 0; n < 30; n++) begin
       queue_random($urandom_range(6, 0), $urandom_range(6, 0), 1'($urandom_range(1, 0)), $urandom_range(1, 0));
+    end
+    drive_all();
+    drain();
+
+    // Reset in mid-traffic, then an errored pair and clean pairs
+    $display("decoder_tb: reset in mid-traffic");
+    for (int n = 0; n < 12; n++) begin
+      queue_random($urandom_range(4, 1), $urandom_range(4, 0), 1'b0, 0);
+    end
+    fork
+      drive_all();
+    join_none
+    repeat (100 + $urandom_range(16, 0)) @(negedge clk_dein);
+    abort = 1'b1;
+    rst_n = 1'b0;
+    @(negedge clk_dein);
+    dei_valid = 1'b0;
+    dei_first = 1'b0;
+    dei_last = 1'b0;
+    repeat (4) @(negedge clk_dein);
+    pending.delete();
+    expected_flits.delete();
+    expected_counts.delete();
+    word_index = 16;
+    abort = 1'b0;
+    rst_n = 1'b1;
+    queue_random(3, 4, 1'b0, 0);
+    for (int n = 0; n < 4; n++) begin
+      queue_random(0, 0, 1'b0, 0);
     end
     drive_all();
     drain();

@@ -16,8 +16,11 @@ in every codeword, crosses back to pclk and returns the flits to PIPE with the
 ordered sets and rate matching that the local host expects. A register node
 on the ring gives configuration, status and error counts.
 
-The block is one flat level on ASAP7 with ten SRAM macros and between 50,000
-and 70,000 cells. Ports, registers and the behaviour seen at them are given in
+The block is one flat level on ASAP7 with ten SRAM macros. It was planned at
+about 50,000 cells. Trial synthesis gave 78,063 cells at D = 48 and 70,013 at
+D = 32 (runs trial_synthesis_d48 and trial_synthesis_d32), both under the
+specification's ceiling of 100,000. The RTL default is D = 48, and this
+document gives the sizes for both depths where they differ. Ports, registers and the behaviour seen at them are given in
 *Ingot-RTMR interface*. Budgets and assumptions that the chip team must meet
 are given in *Ingot-RTMR integration notes*.
 
@@ -167,14 +170,35 @@ The PIPE receive registers take a block start when pipe_rx_valid and
 pipe_rx_start_block are both high, with its header on pipe_rx_sync_header in
 that cycle. Data blocks (header 2'b10) are four valid cycles. Ordered set
 blocks (header 2'b01) are dropped whole, whatever their length (2 to 6 valid
-cycles). Cycles with pipe_rx_valid low carry nothing. The first data word after
-reset release, or after pipe_rx_elec_idle falls, is word 0 of a flit, and every
-16 data words after it form the next flit.
+cycles). Cycles with pipe_rx_valid low carry nothing.
+
+Flit framing starts at the first data word after pclk reset release or after
+pipe_rx_elec_idle falls, and every 16 data words after it form the next flit.
+Framing restarts only on those two events. A core reset alone keeps the
+framing, and writing resumes at the next word 0. A flit left incomplete when
+the host enters electrical idle is discarded once electrical idle has been
+seen for 7 core_clk cycles with fewer than 12 of its words visible.
 
 Data words go into the RX crossing FIFO (32 entries of 129 bits, the word and
 a flit-first flag), written and stored on pclk with one clock gate per entry.
-An idle flit from the host is dropped whole at the write side when the level
-seen there is 24 or more at its word 0.
+An idle flit from the host is dropped whole at the write side when the
+writer's view of the level is 24 or more at its word 0.
+
+Crossing FIFOs
+--------------
+
+Both crossing FIFOs (``ingot_async_fifo``) keep each pointer as an entry index,
+a binary count and a registered Gray code. The codes run over 2·DEPTH values
+taken from the middle of the reflected Gray sequence (16 to 111 in 7 bits for
+48 entries, 0 to 63 for 32), so the wrap also changes exactly one bit. Each
+Gray pointer crosses through two flops on the always-on side. The head word is
+read through a register per group of eight entries and a group select, and an
+entry becomes readable only on an edge that also reloads its group register,
+so a stale word is never taken when a gate opens.
+
+The RX start decision sees a word 3 to 4 core_clk edges after the pclk edge
+that wrote it. A writer sees a read 2 to 3 edges of its own clock after it,
+so its view of the level is never below the true level.
 
 Slot scheduler and encoder
 --------------------------
@@ -183,8 +207,15 @@ The fiber offers one flit slot every 17 core_clk cycles (16.0 ns). At each slot
 start (the slot_start pulse from the interleaver) the core side of the RX
 adapter starts a data flit only when at least 12 words of the next flit are
 visible with its word 0 at the head of the FIFO. Otherwise the slot carries an
-idle flit. The flit's words leave in the 16 cycles after slot_start, and the
-encoder, one register stage, adds the parity word in the cycle after word 15.
+idle flit. Word 0 leaves in the cycle after slot_start and words 1 to 15 in
+the next 15 cycles. If a word of a started flit is not visible in time (an
+under-run, or a flit cut short by a reset), the flit is completed with zero
+words, and a word carrying the flit-first flag is never taken inside a flit.
+A slot_start that arrives while a slot is still being sent is ignored.
+
+The encoder has one register stage. Word k leaves one cycle after it enters,
+and the parity word leaves in the cycle after word 15. Encoded word k of a
+slot therefore reaches the interleaver 2 + k cycles after slot_start.
 
 RX FIFO size and thresholds
 ---------------------------
@@ -192,49 +223,78 @@ RX FIFO size and thresholds
 PIPE cannot be stalled, so the FIFO must absorb whatever arrives while the core
 side waits. The figures below are worst cases at pclk +300 ppm.
 
-- The host writes at most one word per ns. A word becomes visible to the core
-  side after the Gray pointer register, the two-flop synchronizer and the
-  level compare, so up to 4 written words may be unseen at a slot start.
+- The host writes at most one word per ns, and with a lag of up to 4 core_clk
+  edges up to 4 written words may be unseen at a slot start.
 - A slot that fails the start threshold saw at most 11 words, so the FIFO held
   at most 11 + 4 = 15. During the 16 ns of the idle slot at most 16 more words
   arrive, so the level peaks at 31 before the next slot starts reading. The
   FIFO has 32 entries.
 - With the threshold at 12, words 12 to 15 of the flit are still to come. The
-  largest gap inside a flit is one invalid cycle and one ordered set of 6
-  cycles, so word 15 is written at most 4 + 7 = 11 ns after the slot start.
-  The core side reads it 15 core_clk cycles (14.1 ns) after the start, which
-  leaves 3.1 ns. Note that these last words are read on the strength of this
-  rate argument, not of the pointer, so the path from FIFO storage to the
-  core-side read mux has a maximum-delay constraint instead of a cut, and the
-  testbench asserts that no entry is read before it is written.
+  largest gap between words 11 and 15 is 11 pclk cycles (one 6-cycle ordered
+  set, the one invalid cycle in 65 and four words). Word 15 is needed 15
+  core_clk cycles (14.1 ns) after the slot start, and the visibility lag
+  varies by about 2 core_clk cycles, which leaves about 1.2 ns.
 - In sustained traffic the level seen at a host word 0 stays below one flit
   plus the pointer lag (20). The idle-flit drop level of 24 is above that, so
   host idle flits are kept in normal flow and dropped only after an idle slot
   has left a backlog, which lets the FIFO recover without waiting for the far
   end's idle share.
 
+The adapters' loopback unit testbench saw a peak RX level of 30 of 32 in all of
+its runs. No full-block figure exists yet.
+
 Interleaver
 -----------
 
-The interleaver writes each encoded word into its bank at flit·17 + k and reads
-a full block for the fiber while the next block is written (see Memories). Its
-corner turn takes word k of all D/2 flits of the block and emits positions 8k
-to 8k+7 position-major. fiber_tx_data and fiber_tx_valid are driven from
-flops.
+The interleaver issues slot_start every 17 cycles and writes encoded word k of
+flit f at address 17f + k of the bank half being written. Halves swap every
+block, so block b is written during block period b and read during period
+b + 1. The corner turn is one matrix of D/16 sub-blocks of 8 x 8 byte pairs.
+Each step of a group shifts one sub-block by rows or by columns, loading one
+edge and emitting the opposite one, and the direction alternates every group
+while the bank is read in flit order 0, 8, 16, 1, 9, 17 and so on.
+
+From the first slot_start of a link start to word 0 of block 0 on
+fiber_tx_data takes 18·D/2 + 6 cycles (438 at D = 48). The preamble is timed
+to end in the cycle before block 0. A preamble longer than that delays the
+first slot_start instead. PREAMBLE_LEN is sampled when the link starts.
+
+A link start commits to at least one block. Host activity (not in electrical
+idle, or the RX FIFO not empty) is sampled 4 cycles before the end of each
+block's write period. If the host is inactive no more slots are issued, the
+block in progress is completed and sent, and fiber_tx_valid falls after its
+last word. Once the link is stopping, it restarts (with a new preamble) only
+after the interleaver has gone idle. fiber_tx_data and fiber_tx_valid are
+driven from flops, and fiber_tx_data is zero whenever fiber_tx_valid is low.
 
 Fiber-to-host path
 ==================
 
-Input stage and alignment
--------------------------
+Input stage and deinterleaver
+-----------------------------
 
 fiber_rx_data and fiber_rx_valid are registered twice on the always-on branch,
 so the first word after the link wakes is held while the deinterleave gate
-opens. The deinterleaver aligns on the preamble or on the marker (see
-Alignment), turns each group of D/2 words through its corner turn into
-flit-major order and writes the bank. It reads complete blocks back flit by
-flit, removes the marker from flit 0 and passes 17 words a flit to the
-decoder, tagging each flit as deliverable when it belongs to a locked block.
+opens. Valid is forced low during core reset. Stage 1 valid wakes the
+deinterleave and host gates and drives STATUS bit 3, and stage 2 feeds the
+deinterleaver, which registers the word twice more before its alignment logic.
+
+The deinterleaver aligns on the preamble or on the marker (see Alignment),
+turns each group of D/2 words through its corner turn into flit-major order
+and writes the bank. A block's bank read starts in the cycle after its last
+bank write, which happens once the first group of the following block has been
+taken. With no gap in the stream, word 0 of flit 0 of block b leaves the
+deinterleaver D/2 + 7 cycles after the last word of block b was received.
+Flits then leave back to back, 17 words each, with the marker removed from
+flit 0 and each flit tagged as deliverable when it belongs to a locked block.
+
+When fiber_rx_valid falls the receiver returns at once to preamble search and
+locked falls, while complete blocks may still be leaving. The partial block is
+dropped. If it was still in its first group, the last group of the previous
+block is flushed out of the corner turn (at most D/2 cycles) and that block is
+delivered. If a new block starts during the flush, which can only happen when
+a preamble lock completes within D/2 words of fiber_rx_valid rising, the flush
+is abandoned and the previous block is lost.
 
 Decoder
 -------
@@ -243,18 +303,35 @@ The syndrome unit accumulates 8 syndromes for each of A and B at 8 bytes a
 cycle per codeword. Two key-equation solvers (reformulated inversionless
 Berlekamp-Massey, 13 processing elements, one iteration a cycle) find the
 locator and evaluator of A and B. The Chien and Forney stage searches 16
-positions a cycle, one word a cycle, in three stages. The data words wait in a
-delay line of two 64x64 register files used side by side as one 128-bit word,
-32 cycles deep, with a correction-valid bit per word kept in flops.
+positions a cycle, one word a cycle, in three stages, and takes the error
+value as X^-8 · omega(X^-1) / lambda_odd(X^-1). A pair whose syndromes are all
+zero never loads the solvers, so a clean stream never opens the decoder gate.
+
+The data words wait in two 64x64 register files used side by side as one
+128-bit word. 32 of the 64 entries are used, and the read address runs 3
+ahead of the write address, so a word returns 30 cycles after it was written
+and the read and write addresses never coincide. The word flags (valid, first,
+last, deliver, pair 0, flit tag, decoded and correction-valid) move in a
+30-stage shift register beside the register files. Correction-valid is
+stamped into the pair's 17 words in cycle 1, as nonzero syndromes and not
+bypass, and the XOR is applied only when it and the Chien error-valid are both
+set.
 
 A codeword whose locator degree exceeds 4 is not corrected. A codeword whose
-Chien root count differs from its degree is known to be uncorrectable only at
-the end of its search, after its first words have left. Such a codeword can
-leave with up to three wrong symbol changes, because its root count is below
-its degree and the degree is at most 4. It is counted as uncorrectable, and
-corrected symbols are counted only for codewords whose root count equals the
-degree. Bypass (CONTROL bit 0) keeps the latency and turns the correction XOR
-off. It is sampled at word 0 of a pair and holds for that pair.
+Chien root count over positions 0 to 135 differs from its degree is known to
+be uncorrectable only at the end of its search. The corrections at the roots
+already found have then been applied, at most three symbols, because the root
+count is below the degree and the degree is at most 4. Such a codeword is
+counted as uncorrectable, and corrected symbols (the degree of each
+correctable codeword, 0 to 8 a pair) are counted only for codewords whose root
+count equals the degree. A codeword with more than 4 errors that decodes to
+another codeword is counted as corrected, because it cannot be detected.
+
+Bypass (CONTROL bit 0) is sampled with word 0 of a flit at the decoder input
+and holds for that flit. It turns the correction XOR off and keeps the
+latency, and the decoder still decodes and counts. A flit cut short (no word
+16) passes uncorrected with no pair result and no latency sample. The decoder
+passes words 0 to 15 of every flit and drops the parity word.
 
 Decoder timeline
 ----------------
@@ -263,7 +340,7 @@ Cycle 0 is the cycle in which word 16 of a pair enters the syndrome unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 14 86
 
    * - Cycle
      - Step
@@ -271,47 +348,55 @@ Cycle 0 is the cycle in which word 16 of a pair enters the syndrome unit.
      - last syndrome accumulation, partial nonzero ORs formed from the
        syndromes' next state and registered with them
    * - 1
-     - syndromes held, four-input OR into the decoder gate enable flop
+     - syndromes held, partial ORs into the decoder gate enable flop,
+       correction-valid stamped into the pair's words
    * - 2
      - decoder gate open, the gated edge at the end of the cycle loads both
        solvers
    * - 3 to 10
-     - eight solver iterations
-   * - 11
-     - Chien and Forney stage 1 for word 0 (8 positions of each codeword)
-   * - 12
-     - stage 2, inverse of the locator derivative
-   * - 13
+     - eight solver iterations, done in cycle 10
+   * - 11 to 27
+     - Chien and Forney stage 1 for words 0 to 16 (8 positions of each
+       codeword a word)
+   * - 12 to 28
+     - stage 2, inverse of the odd part of the locator, root count
+   * - 13 to 29
      - stage 3, error values
-   * - 14
-     - correction XOR with the delayed word 0, output register
+   * - 14 to 30
+     - correction XOR with the delayed word and output register
    * - 15
-     - first corrected word at the decoder output
+     - word 0 at the decoder output, latency sample (15)
+   * - 31
+     - pair result: corrected and uncorrectable counts, and for a pair 0 the
+       marker answer to the deinterleaver
 
-The Chien and Forney stage then streams one word a cycle for all 17 words of
-the pair (the parity word is included in the root count) and holds the solver
-result while it does, so the solvers are free for the next pair 17 cycles
-later. The latency bound is 17 cycles, and the plan reaches 15 because the
-partial ORs are taken from the syndromes' next state. Taking them from the
-registered syndromes would move every step one cycle later (latency 16, delay
-line 33). The decoder gate stays enabled until the last Chien and Forney stage
-of the pair has loaded, and a word corrects only when its correction-valid bit
-is set, so a closed gate never applies stale error values to a clean pair.
+The Chien and Forney stage holds the solver result while it streams the 17
+words (the parity word is included in the root count), so the solvers are
+free for the next pair 17 cycles later. The latency bound is 17 cycles, and
+the design reaches 15 because the partial ORs are taken from the syndromes'
+next state. Taking them from the registered syndromes would move every step
+one cycle later (latency 16). The decoder gate must pass the edges ending
+cycles 2 to 31 of an errored pair. Its enable holds while a solver or any
+Chien and Forney stage is busy (cycles 2 to 30), and the deinterleave gate
+also stays open while any word is in the delay line, so no pulse flop freezes
+high behind a closed gate.
 
-The decoder measures its own latency from cycle 0 to the pair's first
-corrected word and keeps the largest value since reset in LATENCY_MAX.
+The decoder counts deinterleave-clock cycles from cycle 0 to the pair's first
+corrected word and keeps the largest value since reset in LATENCY_MAX. The
+deinterleave gate is open for the whole interval, so the count is in core_clk
+cycles. It saturates at 63.
 
 TX adapter
 ----------
 
-The decoder passes 16 words per flit (the parity word is dropped). Only flits
-marked deliverable are written into the TX crossing FIFO (48 entries of 129
-bits, written and stored on core_clk with one clock gate per entry, read at
-pclk). Idle flits from the fiber are never written. At every flit boundary the
-PIPE side starts a data flit only when all 16 of its words are visible, and
-otherwise sends an all-zero idle flit. It sends data blocks (header 2'b10, four
-words), drops pipe_tx_valid one cycle in every 65, and inserts a SKP ordered
-set (header 2'b01) at the first flit boundary after 370 data blocks.
+Only flits marked deliverable with a nonzero header (word 0 bits [15:0]) are
+written into the TX crossing FIFO (48 entries of 129 bits, written and stored
+on core_clk with one clock gate per entry, read at pclk). Idle flits from the
+fiber are never written. At every flit boundary the PIPE side starts a data
+flit when 8 of its words are visible with word 0 at the head, and otherwise
+sends an all-zero idle flit. It sends data blocks (header 2'b10, four words),
+drops pipe_tx_valid one cycle in every 65, and inserts a SKP ordered set
+(header 2'b01) at the first flit boundary after 370 data blocks.
 
 .. list-table::
    :header-rows: 1
@@ -328,20 +413,31 @@ set (header 2'b01) at the first flit boundary after 370 data blocks.
 Every SKP byte is 0x99 except the last 4 bytes of each lane (the last word),
 which are E1 00 00 00.
 
+pipe_tx_elec_idle is high after pclk reset. It falls when the deinterleaver
+is locked (seen through a synchronizer on pclk), and rises again at a flit
+boundary when the deinterleaver is not locked and no word is visible in the
+TX FIFO.
+
 TX FIFO size and thresholds
 ---------------------------
 
-- A data flit from the fiber arrives as 16 words in 16 consecutive core_clk
-  cycles. A flit that just misses a boundary (fewer than 16 words visible)
-  waits one idle flit and at most one 5-cycle SKP ordered set, 22 pclk cycles.
-- While it waits the fiber side can deliver 22 ns × 1.0 words/ns = 22 more
-  words, since one flit every 16.0 ns is exactly one word per ns. With the
-  waiting flit and 4 words of pointer lag the level peaks at 16 + 4 + 22 = 42.
-  The FIFO has 48 entries, which leaves 6.
-- The high mark of 40 sits just under that peak and the low mark of 8 under
-  half a flit. Shortening or lengthening one SKP by one cycle every
+- A kept flit is written in 16 consecutive core_clk cycles (15.1 ns), faster
+  than PIPE reads it (at least 16.25 ns). Once 8 words are visible, the other
+  8 are written within 7.5 ns while the reader needs at least 8 ns to reach
+  word 8, so a flit started at 8 visible words cannot under-run unless a reset
+  cuts it.
+- Starting at 8 instead of 16 means that a flit seldom waits a whole idle flit
+  at the boundary, which is what fills the FIFO. A start rule of all 16 words
+  let the writer's view reach 48 (true level 45 to 46) in the adapters'
+  loopback unit testbench at +300 ppm, -300 ppm and other seeds. With 8 the
+  peak level there was 35 to 38 over 8 runs, which leaves 10 entries.
+- The high mark of 40 and the low mark of 8 bound the level that the ppm
+  drift can build. Shortening or lengthening one SKP by one cycle every
   372 data blocks (1,488 words, 93 flits) moves 672 ppm, which covers the
   600 ppm between two hosts at ±300 ppm.
+
+The 48 entries rest on these testbench peaks, not on a closed bound. A
+full-block ppm run (planned) will replace them.
 
 Rate budget
 ===========
@@ -375,16 +471,22 @@ throughput figure therefore counts slots at the fiber ports, data or idle
 Alignment
 =========
 
+The receiver is in one of four states: preamble search, countdown, locked and
+hunt. It enters preamble search after core reset and whenever fiber_rx_valid
+is low, and the preamble is looked for only in that state.
+
 Preamble countdown
 ------------------
 
 A received word qualifies as a preamble word when bits [63:0] equal
 PREAMBLE_SYNC exactly and at least three of the four count copies agree (that
-value is its count). The receiver keeps a candidate countdown that it
-decrements every word. A qualifying word whose count equals the candidate's
-current value agrees with it, and any other qualifying word replaces it. After
-three agreeing qualifying words the receiver is locked, and block 0 starts in
-the word after the countdown reaches 0.
+value is its count). The receiver keeps one candidate, whose count it
+decrements every word, qualifying or not, and drops once the count passes 0.
+A qualifying word whose count equals the candidate's current value agrees with
+it, and any other qualifying word starts a new candidate with its own count.
+The third agreeing word, counting the one that started the candidate, locks
+the receiver. locked rises two cycles after that word was received, and block
+0 starts with the word after the one whose count is 0.
 
 The minimum length of 32 follows from the burst that the interleave covers,
 12 words at D = 48. A burst of up to 12 bad words anywhere in a preamble of 32
@@ -392,25 +494,44 @@ leaves 20 good words, at least 10 of them on one side of the burst, and three
 agreeing words lock. The countdown carries the receiver to block 0 even when
 the burst hits the last words.
 
+If 17·D/2 valid words (408 at D = 48) pass without a preamble lock, the
+receiver hunts, and the next word starts the first attempt.
+
 Marker check
 ------------
 
-With an assumed alignment, flit 0 of each block is decoded after the marker is
-removed. The marker is found when neither codeword of pair 0 is uncorrectable,
-and missing when either is. Correctable errors in pair 0 therefore never cost
-alignment. Alignment is lost after 4 blocks in a row with the marker missing,
-the align_lost event is raised, and the receiver hunts.
+With an assumed alignment, pair 0 of each block is decoded after the marker is
+removed. The decoder's answer comes back 31 cycles after word 16 of the pair
+entered it, while the next block is being assembled. The marker is found when
+neither codeword of pair 0 is uncorrectable, and missing when either is.
+Correctable errors in pair 0 therefore never cost alignment. A found marker
+resets the missing count. On the fourth block in a row with the marker
+missing, align_lost pulses for one cycle (EVENTS bit 0), the block being
+assembled is dropped, the rest of the block being read out is not delivered
+from the next flit boundary on, and the hunt starts with the next word.
+
+Blocks are still delivered between a slip and the loss of alignment. After a
+slip of one word at D = 48, assumed flit f of a block holds the codewords of
+real flit f + 8 for f below 16. Those are valid codewords, so they pass the
+decoder and reach PIPE out of order, and the later flits of each block reach
+it with uncorrectable codewords. This is a property of marker alignment with
+a loss rule of four blocks. The deinterleaver's unit testbench saw 75 such
+flits per slip.
 
 Hunt
 ----
 
-While hunting, the receiver assembles a block starting at the current word,
-decodes its pair 0 without delivering it, and locks when the marker is found.
-Otherwise it skips one word and tries the next block, so it tests one word
-phase per block. Blocks are not delivered while hunting. The receiver also
-starts hunting when fiber_rx_valid has been high for one block length (408
-words) without a preamble lock. At D = 48 a hunt tests all 408 phases within
-408 blocks, about 157 us.
+A hunt attempt is assembled like a block, but only flit 0 is read out, as pair
+0 and not deliverable. One word is skipped after each attempt, so each attempt
+tests the next word phase. The answer for attempt n comes back while attempt
+n + 1 is being assembled. When pair 0 of attempt n is correctable, attempt
+n + 1 is dropped and shortened by one word, so that the next block starts on
+the phase that was found, and that block is the first one delivered. Every
+attempt's pair 0 passes the decoder and is counted, so a wrong phase adds 2 to
+UNCORRECTABLE.
+
+At D = 48 a hunt takes at most 408 attempts of 409 words, about 167,000 cycles
+(157 us), after the 408-word search timeout.
 
 Memories
 ========
@@ -461,83 +582,103 @@ Minimum reset length
 --------------------
 
 A reset must stay low long enough for every clock that sees it to pass its
-reset synchronizer (two edges) and, where gated flops must see it, the enable
-flop (one edge) and two gated edges. The slowest clock that must see a reset
-sets its minimum length.
+reset synchronizer (two edges), and where gated flops must see it, the enable
+flop (one edge) and two gated edges. The edges are counted in series, although
+the synchronizer's release delay overlaps them in practice, and a low time of
+E periods always contains E edges. The slowest clock that must see a reset
+sets its minimum length, which is then rounded up to cover the recovery and
+removal times of the synchronizer flops and pclk at -300 ppm.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 26 20
+   :widths: 14 46 20 20
 
    * - Reset
      - Clocks that must see it, edges
      - Time needed
      - Minimum low time
    * - core_rst_n
-     - core_clk: synchronizer 2, enable flop 1, gated edges 2. pclk: FIFO far
-       sides, synchronizer 2 and pointer flop 1. ring_clk: the ring node's
-       reset synchronizer asserts at once and masks events until four ring_clk
-       edges after release, so it adds nothing to the low time
-     - core_clk 4.7 ns, pclk 3.0 ns
+     - core_clk: synchronizer 2, enable flops 1, gated edges 2 (5 edges).
+       pclk: the far sides of both FIFOs, synchronizer 2 and pointer flops 1
+       (3 edges). ring_clk: its synchronizer asserts at once and holds the
+       event mask after release, so it adds no low time.
+     - 4.71 ns (core_clk)
      - 6 ns, set by core_clk
    * - pclk_rst_n
-     - pclk: synchronizer 2, PIPE and pointer flops 1. core_clk: synchronizer
-       2, host enable flop 1, two gated edges of the host gate
-     - pclk 3.0 ns, core_clk 4.7 ns
+     - pclk: synchronizer 2, PIPE and pointer flops 1 (3 edges). core_clk: a
+       second synchronizer on the synchronized pclk reset 2, host enable flop
+       1, two gated edges of the host gate (5 edges).
+     - 4.71 ns (core_clk)
      - 6 ns, set by core_clk
    * - ring_rst_n
-     - ring_clk: synchronizer 2, ring node flops 1, and the snapshot handshake
-       that the reset of the request toggle starts must settle inside the reset
-     - ring_clk 2 periods after the first ring_clk edge (20 ns)
+     - ring_clk: synchronizer 2, ring node flops 1 (3 edges). No other clock
+       sees it.
+     - 30 ns (ring_clk)
      - 30 ns, set by ring_clk
 
-The 6 ns figures round the edge counts up so that they hold for any phase of
-assertion and for pclk at -300 ppm, and 30 ns leaves one ring_clk period of
-margin over the 20 ns that ring_rst_n needs. The testbench exercises every
-reset at exactly its minimum length.
+At 30 ns the extra snapshot request that the reset of the request toggle may
+cause is answered inside the reset, so the ring copy of the snapshot reads zero
+after release. The testbench applies every reset at exactly its minimum
+length, alone and together.
 
 Reset of one domain alone
 -------------------------
 
+Each reset must be applied with its clock running (scan_mode low). No port
+accepts a transfer while the logic behind it is in reset.
+
 core_rst_n alone
-   Every core unit, the counters and the core side of the ring crossings are
-   cleared. fiber_tx_valid falls, fiber_rx words are ignored and STATUS reads
-   zero in its core-driven bits. The pclk sides of both FIFOs see the reset
-   and hold their pointers at zero, so PIPE RX words are dropped and the TX
-   side finishes no flit from the FIFO. The ring keeps CONTROL and
-   PREAMBLE_LEN. Counter and snapshot values return to zero, and an event
-   raised by the reset itself is never reported. After release with the host
-   active, H2F starts the link again with a preamble, and F2H aligns on the far
-   end's stream by preamble or by hunting.
+   Every core unit, the counters, the snapshot registers and the core side of
+   the ring crossings are cleared. fiber_tx_valid falls with fiber_tx_data at
+   zero, fiber_rx words are ignored, and STATUS bits 0 to 3 read zero. Both
+   crossing FIFOs are flushed on both sides, so PIPE RX words are dropped and
+   the TX side finishes no flit from the FIFO. RX flit framing is kept, and
+   writing resumes at the next word 0 after release. The ring keeps CONTROL
+   and PREAMBLE_LEN, and the core copy of PREAMBLE_LEN holds 64 during the
+   reset and then follows the ring register again. A snapshot request made
+   during the reset is acknowledged at once with zeroes. The reset sets no
+   EVENTS bit, and an event in the two ring_clk cycles after the ring side
+   sees the release is lost. After release with the host active, H2F starts
+   the link with a preamble, and F2H aligns on the far end's stream by
+   preamble or by hunting.
 pclk_rst_n alone
-   The PIPE registers and the pclk sides of both FIFOs are cleared, and the
-   core sides hold their pointers at zero. Words already in either FIFO are
-   lost. The interleaver keeps running and fills its slots with idle flits, and
-   the deinterleaver stays locked. Flits from the fiber are dropped at the TX
-   FIFO until the reset ends. The first data word after release is word 0 of a
-   flit.
+   The PIPE registers, the RX framing and the TX generator are cleared, and
+   both crossing FIFOs are flushed on both sides. Words already in either FIFO
+   are lost. The host gate is held open from the assertion until two
+   core_clk edges after the core side sees the release. The interleaver keeps
+   running and fills its slots with idle flits, and the deinterleaver stays
+   locked. Flits from the fiber are dropped at the TX FIFO until the reset
+   ends. pipe_tx_elec_idle is high after the reset until the next lock is
+   seen, and the first data word after release is word 0 of a flit.
 ring_rst_n alone
-   CONTROL returns to 0 (bypass off) and PREAMBLE_LEN to 64. Both reach the
-   core within a few cycles and take effect at the next pair and the next link
-   start. EVENTS and the read copies of the counters return to zero, but the
-   counters themselves keep counting. ring_out_valid is 0 during the reset and
-   ring input words are dropped, so frames passing through this node are lost.
-   Traffic in both directions is not affected.
+   ring_out_valid is 0 and ring input words are dropped, so frames passing
+   through this node are lost. CONTROL returns to 0 (bypass off), PREAMBLE_LEN
+   to 64, and EVENTS, the frame state and the ring copy of the snapshot to
+   zero. Bypass reaches the core within 4 cycles and takes effect at the next
+   flit, and PREAMBLE_LEN at the next link start. The counters keep counting.
+   The reset of the request toggle can look like one more snapshot request to
+   the core, which is answered as a snapshot, never a clear, and the ring copy
+   reads zero until a later snapshot completes. Traffic in both directions is
+   not affected.
 
 Link power states
 =================
 
 H2F entry
-   When pipe_rx_elec_idle rises, the H2F side completes its interleave block
-   with idle flits, sends it and drops fiber_tx_valid.
+   When pipe_rx_elec_idle rises and the RX FIFO has drained, the host is
+   inactive. The interleaver sees this 4 cycles before the end of a block's
+   write period, issues no more slots, sends the block in progress (its empty
+   slots are idle flits) and drops fiber_tx_valid after its last word.
 H2F exit
    When pipe_rx_elec_idle falls, the host and interleave gates wake, the
    interleaver sends the preamble with fiber_tx_valid high, and block 0
-   follows.
+   follows. A link that is still stopping restarts only after the interleaver
+   has gone idle.
 F2H entry
    When fiber_rx_valid falls, at whatever word the far SerDes loses lock, F2H
-   discards the partial block, delivers the complete ones, and sets
-   pipe_tx_elec_idle once the TX FIFO is empty and no flit is in progress.
+   discards the partial block and delivers the complete ones (see Input stage
+   and deinterleaver). pipe_tx_elec_idle rises at the first flit boundary with
+   the deinterleaver unlocked and no word visible in the TX FIFO.
 F2H exit
    When fiber_rx_valid rises, the always-on input stage holds the first words
    while the deinterleave gate opens, and the receiver aligns on the preamble.
@@ -558,8 +699,9 @@ running.
 Clock gating
 ============
 
-After its clock mux, core_clk feeds four regional gates (``ingot_clock_gate``,
-an LVT ICG of the kit) and one ungated always-on branch. Every gate has
+After its clock mux, core_clk feeds four regional gates (``ingot_clock_gate``
+with ICGx8DC_ASAP7_75t_L) and one ungated always-on branch. The per-entry FIFO
+gates use ICGx2_ASAP7_75t_L. Every gate has
 scan_mode on its test enable. Each enable is registered in
 ``ingot_clock_control`` on the always-on clock and drives the gate's ENA.
 
@@ -572,22 +714,24 @@ scan_mode on its test enable. Each enable is registered in
      - Enable (any term)
    * - u_gate_host
      - core side of both adapters, TX FIFO storage, encoder
-     - RX FIFO pending (synchronized write pointer), host out of electrical
-       idle, H2F flit in progress, always-on fiber RX valid, F2H data in
-       flight (deinterleaver busy, decoder output valid, TX FIFO not empty),
-       core or pclk reset
+     - RX FIFO not empty or either of its sides in reset, host active (out of
+       electrical idle or RX FIFO not empty), interleaver busy, always-on
+       fiber RX valid (stage 1), deinterleaver busy, decoder output valid, TX
+       FIFO not empty or either of its sides in reset, core reset, pclk reset
+       seen on core_clk
    * - u_gate_interleave
      - interleaver and its SRAMs, fiber TX registers
-     - host active (link running or starting), preamble or block in progress,
-       core reset
+     - host active, interleaver busy (not idle, or fiber_tx_valid high), core
+       reset
    * - u_gate_deinterleave
      - deinterleaver and its SRAMs, syndromes, delay line, correction
-     - always-on fiber RX valid (stage 1), deinterleaver busy, decoder
-       pipeline busy, core reset
+     - always-on fiber RX valid (stage 1), deinterleaver busy, any word in the
+       delay line or decoder output pending, solver or Chien and Forney busy,
+       core reset
    * - u_gate_decoder
      - both solvers, Chien and Forney
-     - partial nonzero-syndrome ORs, solver or Chien and Forney busy, core
-       reset
+     - partial nonzero-syndrome ORs, solver load pending, solver or Chien and
+       Forney busy, core reset
    * - always-on
      - enable flops, wake logic, fiber RX input stage, FIFO pointer
        synchronizers, reset synchronizers, counters, core side of the ring
@@ -595,8 +739,13 @@ scan_mode on its test enable. Each enable is registered in
      - none
 
 The always-on branch is planned to hold 3 to 7% of the core_clk flops, against
-the specification's limit of 10% (at least 90% gated). These shares are
-estimates until synthesis reports the flop counts.
+the specification's limit of 10% (at least 90% gated). The share is an
+estimate until it is counted on the placed netlist.
+
+The deinterleave gate stays open while the decoder is busy because the
+correction stage in its region takes the Chien and Forney outputs, and while
+any word is in the delay line so that no pulse flop (syndrome valid, partial
+ORs, output valid, count valid) can freeze high behind a closed gate.
 
 The enable flops are leaves of the always-on branch placed beside their gates.
 The hop from an enable flop to its gate is launched at leaf time and captured
@@ -651,11 +800,13 @@ Outline
 -------
 
 The outline is a 3:2 rectangle, wider east to west, at 52% starting
-utilization. The macros cover 11,704 um^2 (eight 256x128 macros at
-1,404.5 um^2 and two 64x64 register files at 234.1 um^2). With about
-11,000 um^2 of cells, an estimate until trial synthesis, the core is
-(11,000 + 11,704) / 0.52 = 43,660 um^2, which gives about 256 x 171 um. The
-outline is recomputed from the synthesized cell area.
+utilization. The macro footprints cover 11,704 um^2 (eight 256x128 macros of
+16.72 x 84 um and two 64x64 register files of 8.36 x 28 um). Trial synthesis
+at D = 48 (run trial_synthesis_d48) gave 12,656.6 um^2 of standard cells, so
+the core is (12,656.6 + 11,704) / 0.52 = 46,850 um^2, about 265 x 177 um. The
+floorplan script repeats this computation from the synthesized area, and the
+outline is fixed at RTL freeze. The macro band (174 um) and the west strip
+(about 70 um) fit in the 265 um width.
 
 Macros and regions
 ------------------
@@ -727,10 +878,11 @@ Design for test
 Sixteen scan chains, each within one clock tree, are stitched by location
 after global placement. Chains are shared out between the domains in
 proportion to their scanned flops, so that the longest chain is as short as
-possible. With the estimated counts (about 15,000 core_clk, 4,700 pclk,
-because the RX FIFO storage is on pclk, and 200 ring_clk flops) that is 11
-core_clk chains, 4 pclk chains and 1 ring_clk chain. The split is recomputed
-from the synthesized netlist. Synchronizer and reset-synchronizer flops are
+possible. Trial synthesis at D = 48 gave 22,938 flops (run
+trial_synthesis_d48). Of these about 4,700 are on pclk, mostly the RX FIFO
+storage, and about 300 on ring_clk, an estimate from the unit counts. That
+gives 12 core_clk chains of about 1,500 flops, 3 pclk chains of about 1,570
+and 1 ring_clk chain. The split is recomputed from the scan-inserted netlist. Synchronizer and reset-synchronizer flops are
 not scanned, and no chain ends on the first stage of a synchronizer. Flops are
 swapped to SDFH after the floorplan. SDFH has only QN, so chain polarity is
 tracked. In shift mode every clock mux selects scan_clk and every clock gate,

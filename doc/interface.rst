@@ -190,10 +190,12 @@ high, and its header is pipe_rx_sync_header in that cycle. A data block
 or any other) is dropped whole, whatever its length (2 to 6 valid cycles).
 Cycles with pipe_rx_valid low carry nothing and do not count towards a block.
 
-The first data word after pclk or core reset release, or after
-pipe_rx_elec_idle falls, is word 0 of a flit, and each following group of 16
-data words is the next flit. A flit whose word 0 bits [15:0] are zero is an
+The first data word after pclk reset release, or after pipe_rx_elec_idle
+falls, is word 0 of a flit, and each following group of 16 data words is the
+next flit. A core reset alone keeps this framing, and writing resumes at the
+next word 0 after its release. A flit whose word 0 bits [15:0] are zero is an
 idle flit. PIPE RX words are ignored while pclk_rst_n or core_rst_n is active.
+A flit left incomplete when the host enters electrical idle is discarded.
 
 pipe_rx_elec_idle is asynchronous and is synchronized inside the block. Its
 rise starts H2F L1 entry and its fall starts H2F L1 exit.
@@ -208,14 +210,18 @@ at the first flit boundary after 370 data blocks. Each lane of the SKP carries
 (12, 16 or 20 bytes a lane) for a TX FIFO level at or above 40, between the
 marks, or at or below 8.
 
-At each flit boundary a data flit is sent only when all 16 of its words are
-in the TX FIFO. Otherwise an all-zero idle flit (16 words, four data blocks)
-is sent. Flits leave in the order they were received on the fiber, and idle
-flits received on the fiber never reach PIPE.
+At each flit boundary a data flit is sent when 8 of its words are in the TX
+FIFO with word 0 at the head. Otherwise an all-zero idle flit (16 words, four
+data blocks) is sent. Flits leave in the order the deinterleaver delivers
+them. Idle flits received on the fiber, and flits of blocks that are not
+locked, never reach PIPE. Note that after a slip of the far stream, flits can
+be delivered out of order until alignment is lost (see *Ingot-RTMR
+specification*, Marker check).
 
-pipe_tx_elec_idle is high after reset and while the F2H link is down with the
-TX FIFO empty and no flit in progress. It falls when the deinterleaver first
-locks, and the TX side then sends idle flits until data arrives.
+pipe_tx_elec_idle is high after pclk reset. It falls when the deinterleaver
+is locked, and the TX side then sends idle flits until data arrives. It rises
+again at a flit boundary when the deinterleaver is not locked and the TX FIFO
+holds no visible word.
 
 Fiber side
 ==========
@@ -234,9 +240,11 @@ fiber side because the link is frequency-locked to core_clk.
 
 fiber_tx_valid rises with the first preamble word of an H2F link start (core
 reset release with the host active, or L1 exit) and stays high while the link
-runs. On L1 entry the current block is completed with idle flits and sent, and
-fiber_tx_valid falls after its last word. fiber_tx_data is not defined while
-fiber_tx_valid is low.
+runs. Word 0 of block 0 follows the last preamble word in the next cycle, and
+the first flit taken from PIPE is in block 0. A link start sends at least one
+block. On L1 entry the block in progress is completed, its empty slots
+carrying idle flits, and fiber_tx_valid falls after its last word.
+fiber_tx_data is zero while fiber_tx_valid is low.
 
 fiber_rx words are taken only while fiber_rx_valid is high and core_rst_n is
 inactive. A fall of fiber_rx_valid at any word discards the partial block.
@@ -249,8 +257,10 @@ Frame
 -----
 
 A frame is two valid words in consecutive ring_clk cycles, a header and a data
-word. A cycle with ring_in_valid low ends any frame, so the next valid word is
-a header.
+word. A header is the first valid word after an idle cycle or after the data
+word of the previous frame, so frames may follow each other with no gap. A
+header followed by an idle cycle ends its frame, and the next valid word is a
+new header.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +286,8 @@ is answered in place. Its header leaves with bit 31 set, bit 30 unchanged and
 bit 29 set for an unknown address. A read's data word is replaced by the
 register value (zero for an unknown address or COUNTER_CONTROL). A write's
 data word leaves unchanged. Frames for other nodes, and responses, pass
-unchanged. A write to a read-only address is ignored and is not an error.
+unchanged. A write to a read-only address is ignored and is not an error. A
+write to an unknown address is ignored and answered with bit 29.
 
 Registers
 ---------
@@ -342,7 +353,9 @@ the snapshot copies come from ring_rst_n. The counters behind 0x05 to 0x07 are
 reset by core_rst_n.
 
 STATUS is sampled through a two-flop synchronizer on ring_clk, so a read shows
-the state of two to three ring_clk cycles earlier.
+the state of two to three ring_clk cycles earlier. Bit 3 is the always-on
+fiber RX stage 1 valid, which is 0 during core reset. Bit 4 is
+pipe_rx_elec_idle as it stands at the port.
 
 Counters
 --------
@@ -365,9 +378,13 @@ and returns an acknowledge, after which the ring side copies the snapshot into
 the registers that 0x05 to 0x07 read. The ring side copy is complete three
 ring_clk cycles after the cycle that took the request's data word.
 
-EVENTS bits are set by the rising edge of the event in the core domain, which
-crosses to ring_clk by a toggle and a two-flop synchronizer. Writing 1 to a bit
-clears it.
+EVENTS bits are set by the rising edge of the event in the core domain, so an
+event held high for several cycles sets its bit once. The edge crosses to
+ring_clk as a toggle through a two-flop synchronizer and is visible to a read
+3 to 4 ring_clk cycles after it. Writing 1 to a bit clears it.
+
+The counts from the decoder are registered once on the always-on clock and
+added in the next cycle.
 
 Concurrent requests
 ===================
@@ -392,8 +409,8 @@ as below.
    * - event against an EVENTS write-1-to-clear in the same ring_clk cycle
      - The event wins and the bit stays set.
    * - second snapshot or clear request while one is pending
-     - It is held and sent as one follow-up request as soon as the pending one
-       is acknowledged. Any number of requests made while one is pending merge
+     - It is held and sent as one follow-up request in the cycle the pending
+       one's acknowledge arrives. Any number of requests made while one is pending merge
        into that follow-up, and it is a clear if any of them asked for a clear.
        No request is lost.
    * - read of 0x05 to 0x07 right after a snapshot request
@@ -403,23 +420,27 @@ as below.
        new one. The read in the next frame, sent back to back, therefore
        returns the previous snapshot.
    * - bypass change against traffic
-     - CONTROL bit 0 reaches the core within three core_clk cycles and is
-       sampled at word 0 of each pair, so every pair is either wholly
-       corrected or wholly bypassed. Latency and throughput do not change, and
+     - CONTROL bit 0 reaches the core 3 to 4 core_clk cycles after the write's
+       data word and is sampled with word 0 of each flit at the decoder input,
+       so every pair is either wholly corrected or wholly bypassed. Latency and throughput do not change, and
        no flit is lost.
    * - PREAMBLE_LEN change against traffic
-     - The core side takes the new value only once two successive synchronized
-       samples agree, and uses it at the next H2F link start. A preamble in
+     - The core side takes the new value 4 to 5 core_clk cycles after the
+       write, once two successive synchronized samples agree, so it never sees
+       a half-changed value. It is used from the next H2F link start. A preamble in
        progress keeps its length.
    * - marker loss against a preamble
-     - A preamble lock takes effect whether the receiver is hunting or counting
-       missing markers. It replaces the hunt and resets the missing-marker
-       count.
+     - The preamble is looked for only in preamble search, which the receiver
+       enters after core reset and while fiber_rx_valid is low. A preamble that
+       arrives while the receiver is hunting or counting missing markers is
+       not recognised. The receiver realigns through the loss rule and the
+       hunt.
    * - preamble arriving while locked
-     - The receiver stays on its current alignment while the marker is found,
-       and the preamble words, which are not part of a block, cost at most the
-       block they fall in. If the far end restarted, the marker goes missing and
-       the receiver realigns through the loss rule and the hunt.
+     - Not recognised. The preamble words are taken as block words. If the far
+       end restarted without fiber_rx_valid falling, the marker goes missing,
+       alignment is lost after four blocks, and the receiver hunts. If
+       fiber_rx_valid falls first, the receiver returns to preamble search and
+       locks on the new preamble.
    * - reset of one domain against traffic in another
      - As given in *Ingot-RTMR specification*, Resets. No port accepts a
        transfer while the logic behind it is in reset: PIPE RX words are
@@ -428,7 +449,8 @@ as below.
        ring_out_valid is 0).
    * - event raised by a core reset
      - Not reported. The ring side ignores event toggles from the assertion of
-       core_rst_n until four ring_clk cycles after it sees the release.
+       core_rst_n until two ring_clk cycles after its synchronizer releases. An
+       event raised in those two cycles is lost.
    * - snapshot request during a core reset
      - Acknowledged at once with zero values.
    * - ring reset with a snapshot request pending

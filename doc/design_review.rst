@@ -151,8 +151,11 @@ is updated as runs land.
        one word per ns, and 32 entries overflow at full load. The level at
        which idle flits are dropped was not stated.
      - high
-     - TX FIFO of 48 entries, derived in the specification. Idle flits from
-       the fiber are never stored (drop level 0). SKP marks at 40 and 8.
+     - TX FIFO of 48 entries. Idle flits from the fiber are never stored
+       (drop level 0). SKP marks at 40 and 8. The PIPE side starts a data
+       flit at 8 visible words, because a start at all 16 still overflowed 48
+       entries in the adapters' loopback unit testbench. The 48 entries rest
+       on that testbench's peak (35 to 38), not on a closed bound.
      - ppm and workload (planned): every idle phase at full load, TX overflow
        event never set
    * - S4
@@ -168,15 +171,24 @@ is updated as runs land.
 Points found while writing the specification
 ============================================
 
-These are listed so that the testbench and the constraints cover them. They do
-not change the architecture.
+These are weaknesses found by reasoning or by the unit testbenches. They are
+listed so that the testbench and the constraints cover them, and none of them
+is fixed in the design yet.
 
-- The RX FIFO's start threshold of 12 means that words 12 to 15 of a flit are
-  read on a rate argument, not on a synchronized pointer. The storage-to-read
-  path needs a maximum-delay constraint with its reason, and the testbench
-  needs an assertion that no entry is read before it is written (ppm,
-  planned).
+- After a one-word slip of the far stream, blocks are still delivered until
+  the fourth missing marker. Flits of a slipped block reach PIPE out of order
+  or with uncorrectable codewords, 75 flits per slip in the deinterleaver's
+  unit testbench. Covered by alignment (planned), which must expect them.
+- The preamble is recognised only in preamble search. A far end that restarts
+  without fiber_rx_valid falling costs four blocks and a hunt of up to 157 us.
+  Covered by alignment (planned).
+- The RX start threshold of 12 leaves about 1.2 ns of margin against an
+  ordered set inside a flit. An under-run completes the flit with zero words.
+  Covered by ppm (planned), with ordered sets in every position of a flit.
+- The minimum reset lengths (6 ns, 6 ns and 30 ns) are shorter than the 8
+  cycles used by the adapters' unit testbench. No reset has been applied at its
+  minimum length yet. Covered by resets (planned).
 - A short core reset clears the core's event toggles, which the ring side
-  would report as events. The ring side masks event toggles until four ring_clk
-  edges after it sees the core reset end, so no event is reported and
-  core_rst_n needs no more than its 6 ns (resets, planned).
+  would report as events. The ring side masks event toggles until two ring_clk
+  cycles after its synchronizer releases, so no event is reported, and an
+  event raised in that window is lost. Covered by resets and ring (planned).

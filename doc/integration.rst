@@ -116,7 +116,7 @@ low.
    * - ring_rst_n
      - 30 ns
      - ring_clk
-     - ring_clk, core_clk
+     - ring_clk
 
 The derivation is in *Ingot-RTMR specification*, Resets. The resets may be
 asserted and released in any order and one at a time. A reset of one domain
@@ -152,7 +152,9 @@ Power
 =====
 
 The static IR model feeds the block at VDD and VSS bumps, each on a 50 um
-pitch over the block, which are taken as ideal power sources on M9. Macro power
+pitch over the block, with the VSS grid offset by half a pitch in both
+directions. Each bump is taken as an ideal power source on the nearest M9
+strap of its net. Macro power
 is taken as 4 mW per 256x128 macro and 1.5 mW per 64x64 macro (35 mW for the
 ten macros). The standard-cell power comes from the workload run's activity.
 

@@ -454,6 +454,7 @@ as below.
    * - snapshot request during a core reset
      - Acknowledged at once with zero values.
    * - ring reset with a snapshot request pending
-     - The request is abandoned. The handshake settles inside a reset of at
-       least the minimum length, and 0x05 to 0x07 read zero until the next
-       snapshot.
+     - The request is abandoned. The reset of the request toggle may reach the
+       core as one more request, which is answered as a snapshot, never a
+       clear, inside a reset of at least the minimum length. 0x05 to 0x07 read
+       zero until a later snapshot completes.

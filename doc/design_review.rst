@@ -9,8 +9,10 @@ fix a fault. Rows R1 to R10 come from the first pass over the plan, and rows S1
 to S4 from a second pass over the fixed plan.
 
 The testbench runs are workload, idle, errors, ppm, power_states, resets,
-alignment and ring. A run marked "planned" does not exist yet, and this table
-is updated as runs land.
+alignment and ring. A run marked "planned" does not exist yet under that name.
+A run named without the mark exists in the testbench, but this table does not
+record that it passes or that it contains every case listed for it. The table
+is updated as runs land and are checked against its rows.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ is updated as runs land.
      - Rate budget stated: at least one slot in 56 is an idle flit.
        cycles_per_flit counts slots at the fiber ports. The TX adapter drops
        fiber idle flits and adds or removes SKP symbols for ±300 ppm.
-     - workload (planned) in loopback at the real idle share. ppm (planned)
+     - workload in loopback at the real idle share. ppm (planned)
        at both extremes with the fewest idle flits the far end can send.
    * - R4
      - Fiber RX registers behind the closed deinterleave gate lose the first
@@ -84,7 +86,7 @@ is updated as runs land.
      - A gate is enabled while its domain or the far side of a crossing FIFO
        in its region is in reset. Each reset has a minimum length that covers
        every synchronizer, the enable flop and two gated edges.
-     - resets (planned): each reset alone in L1 and in mid-traffic, at its
+     - resets: each reset alone in L1 and in mid-traffic, at its
        minimum length, with a port access in the first cycle after release
    * - R7
      - The unit budgets ignored that ASAP7 has no enable flop. FIFOs and
@@ -105,15 +107,15 @@ is updated as runs land.
        load at the end of cycle 2 and the first corrected word leaves at cycle
        15 with a 32-cycle delay line. The alternative (latency 16, delay 33)
        is stated.
-     - errors (planned): errors in the first and last byte positions of both
-       codewords. FIGURE decoder_latency_cycles from workload (planned).
+     - errors: errors in the first and last byte positions of both
+       codewords. FIGURE decoder_latency_cycles from workload.
    * - R9
      - The decoder gate closes after an errored pair, and the frozen error
        values are applied to the clean pairs that follow.
      - high
      - The gate stays enabled until the last Chien and Forney stage has
        loaded, and each delay-line word carries a correction-valid bit.
-     - errors (planned): an errored pair followed by clean pairs, and an
+     - errors: an errored pair followed by clean pairs, and an
        errored pair after a long clean run
    * - R10
      - A codeword with five errors whose locator has fewer roots than its
@@ -123,8 +125,7 @@ is updated as runs land.
      - Corrections are counted only when the root count equals the degree.
        Such a codeword may leave with up to three added symbol changes and is
        counted as uncorrectable.
-     - errors (planned): five and more errors in one codeword. ring
-       (planned): counters read over the ring.
+     - errors: five and more errors in one codeword. ring: counters read over the ring.
    * - S1
      - The far host leaves L1 while the local host stays in it. The host gate
        waits for the local host, F2H flits never reach the TX FIFO, and
@@ -143,7 +144,7 @@ is updated as runs land.
      - The marker is removed before decoding and is missing only when pair 0
        is uncorrectable. The marker is chosen so that a wrong alignment leaves
        both codewords uncorrectable, which the reference model checks.
-     - alignment and errors (planned): correctable errors in pair 0 while
+     - alignment and errors: correctable errors in pair 0 while
        locked and while hunting
    * - S3
      - The TX FIFO was sized like the RX FIFO. A flit that just misses a
@@ -156,7 +157,7 @@ is updated as runs land.
        flit at 8 visible words, because a start at all 16 still overflowed 48
        entries in the adapters' loopback unit testbench. The 48 entries rest
        on that testbench's peak (35 to 38), not on a closed bound.
-     - ppm and workload (planned): every idle phase at full load, TX overflow
+     - ppm and workload: every idle phase at full load, TX overflow
        event never set
    * - S4
      - A fixed preamble word gives no count, so a burst that hits the preamble
@@ -187,8 +188,8 @@ is fixed in the design yet.
   Covered by ppm (planned), with ordered sets in every position of a flit.
 - The minimum reset lengths (6 ns, 6 ns and 30 ns) are shorter than the 8
   cycles used by the adapters' unit testbench. No reset has been applied at its
-  minimum length yet. Covered by resets (planned).
+  minimum length yet. Covered by resets.
 - A short core reset clears the core's event toggles, which the ring side
   would report as events. The ring side masks event toggles until two ring_clk
   cycles after its synchronizer releases, so no event is reported, and an
-  event raised in that window is lost. Covered by resets and ring (planned).
+  event raised in that window is lost. Covered by resets and ring.

@@ -96,8 +96,10 @@ is updated as runs land and are checked against its rows.
      - One matrix per corner turn, written and read in alternate directions.
        Estimate restated (about 70,000 at 48, 64,000 at 32). Trial synthesis
        sets D, and the planned size is corrected if it is still off.
-     - Trial synthesis with cell and area counts per unit, recorded as a run
-       (planned). The outline is recomputed from it.
+     - Trial synthesis runs trial_synthesis_d48 and trial_synthesis_d32,
+       with cell and area counts per unit: 78,063 and 70,013 cells. The choice
+       of D and the correction of the planned size are still open. The
+       outline is recomputed from the synthesized area.
    * - R8
      - Partial ORs registered at the end of cycle 1 put the enable flop in
        cycle 2 and the first gated edge at the end of cycle 3, one cycle
@@ -144,7 +146,7 @@ is updated as runs land and are checked against its rows.
      - The marker is removed before decoding and is missing only when pair 0
        is uncorrectable. The marker is chosen so that a wrong alignment leaves
        both codewords uncorrectable, which the reference model checks.
-     - alignment and errors: correctable errors in pair 0 while
+     - alignment (planned) and errors: correctable errors in pair 0 while
        locked and while hunting
    * - S3
      - The TX FIFO was sized like the RX FIFO. A flit that just misses a
@@ -157,7 +159,7 @@ is updated as runs land and are checked against its rows.
        flit at 8 visible words, because a start at all 16 still overflowed 48
        entries in the adapters' loopback unit testbench. The 48 entries rest
        on that testbench's peak (35 to 38), not on a closed bound.
-     - ppm and workload: every idle phase at full load, TX overflow
+     - ppm (planned) and workload: every idle phase at full load, TX overflow
        event never set
    * - S4
      - A fixed preamble word gives no count, so a burst that hits the preamble

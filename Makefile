@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl
 export SYNTH_NETLIST SDC_FILE THREADS
 export BUILD_DIR := $(abspath $(FLOW))
 
-.PHONY: floorplan pdn scan place picture check-floorplan check-floorplan-bad flow-clean
+.PHONY: floorplan pdn scan place picture check-floorplan check-floorplan-bad check-place-bad flow-clean
 
 floorplan: $(FLOW)/1_floorplan.odb
 pdn: $(FLOW)/2_pdn.odb
@@ -63,6 +63,20 @@ check-floorplan-bad:
 	grep -q "^FAIL macro orientation: .* W$$" $(FLOW)/check_floorplan_bad.txt
 	grep -q "^FAIL pin sides: .*pipe_rx_data\[0\] on east" $(FLOW)/check_floorplan_bad.txt
 	@echo "check-floorplan-bad: the check failed on the R90 macro and the misplaced pin, as it must"
+
+# Show that placement stops on a macro on its side, a floating supply strap and a constraint that matches nothing
+BAD := $(abspath $(FLOW))/bad
+check-place-bad: $(FLOW)/2_scan.odb
+	mkdir -p $(BAD)/layout $(BAD)/constraints
+	BAD_DIR=$(BAD)/layout $(PNR_RUN) flow/test_break_layout.tcl > $(BAD)/break_layout.log 2>&1
+	! BUILD_DIR=$(BAD)/layout $(PNR_RUN) flow/place.tcl > $(BAD)/layout/place.log 2>&1
+	grep "FAIL macro .* stands in R90" $(BAD)/layout/place.log
+	grep "FAIL check_power_grid VDD" $(BAD)/layout/place.log
+	cp $(FLOW)/2_scan.odb $(BAD)/constraints/2_scan.odb
+	! BUILD_DIR=$(BAD)/constraints SDC_FILE=tests/cases/place_unmatched.sdc $(PNR_RUN) flow/place.tcl \
+	  > $(BAD)/constraints/place.log 2>&1
+	grep "FAIL constraints: .*not found" $(BAD)/constraints/place.log
+	@echo "check-place-bad: placement stopped on each broken input, as it must"
 
 flow-clean:
 	rm -rf $(FLOW)

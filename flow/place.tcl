@@ -10,6 +10,15 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set faults {}
 
+proc stop_on_faults {stage} {
+  foreach fault $::faults {
+    puts "place: FAIL $fault"
+  }
+  if {[llength $::faults]} {
+    error "place: [llength $::faults] checks failed $stage"
+  }
+}
+
 # Read the constraints and fail on any line that matches nothing
 tee -variable sdc_messages [list read_sdc $sdc_file]
 foreach line [split $sdc_messages \n] {
@@ -68,6 +77,14 @@ foreach inst $macros {
     }
   }
 }
+
+# Check that the grid reaches every supply pin
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $report_dir/3_place_grid_start_$net.rpt} grid_error]} {
+    lappend faults "check_power_grid $net: $grid_error"
+  }
+}
+stop_on_faults "before placement"
 
 # Give each tie cell its own driver near its load
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
@@ -180,16 +197,12 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_tns > $report_dir/3_place_tns.rpt
 report_design_area
 
-# Save the placed design
+# Save the placed design, or keep a failed one apart for debugging
+if {[llength $faults]} {
+  write_db $build_dir/3_place_failed.odb
+}
+stop_on_faults "after placement"
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def
 write_verilog -remove_cells [list $tap_master] $build_dir/3_place.v
-
-# Fail on what the checks found
-foreach fault $faults {
-  puts "place: FAIL $fault"
-}
-if {[llength $faults]} {
-  error "place: [llength $faults] checks failed"
-}
 puts "place: wrote $build_dir/3_place.odb"

@@ -7,7 +7,7 @@ in the middle of the die (x 117 to 155 um), the encoder at x 163 to 177 um and t
 north edge. Two runs held units in the west strip (x up to 60.3 um, the deinterleave bank less its halo) with an
 inclusive region. Only registers and named cells carry a unit's name in the flat netlist, so only those joined the
 region, and the unnamed logic followed them by wire. Both runs used the same netlist, settings and local
-constraints as place_01.
+constraints as place_01, with the region added to the placement script for the trial only.
 
 ============================= ============ ============================ ==============================
 Figure                         No region    Adapters, ring, encoder      Adapters only

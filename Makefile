@@ -64,7 +64,8 @@ check-floorplan-bad:
 	grep -q "^FAIL pin sides: .*pipe_rx_data\[0\] on east" $(FLOW)/check_floorplan_bad.txt
 	@echo "check-floorplan-bad: the check failed on the R90 macro and the misplaced pin, as it must"
 
-# Show that placement stops on a macro on its side, a floating supply strap and a constraint that matches nothing
+# Show that placement stops on a macro on its side, a floating supply strap, a constraint that matches nothing and
+# outputs left without a delay
 BAD := $(abspath $(FLOW))/bad
 check-place-bad: $(FLOW)/2_scan.odb
 	mkdir -p $(BAD)/layout $(BAD)/constraints
@@ -76,6 +77,7 @@ check-place-bad: $(FLOW)/2_scan.odb
 	! BUILD_DIR=$(BAD)/constraints SDC_FILE=tests/cases/place_unmatched.sdc $(PNR_RUN) flow/place.tcl \
 	  > $(BAD)/constraints/place.log 2>&1
 	grep "FAIL constraints: .*not found" $(BAD)/constraints/place.log
+	grep -m 1 "FAIL check_setup: unconstrained endpoint" $(BAD)/constraints/place.log
 	@echo "check-place-bad: placement stopped on each broken input, as it must"
 
 flow-clean:

@@ -37,10 +37,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 check_setup -verbose -no_input_delay -no_output_delay > $report_dir/3_place_port_delays.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
   > $report_dir/3_place_check_setup.rpt
+
+# check_setup also lists endpoints that only a set_max_delay bounds (raw resets and RxElecIdle into their
+# synchronizers), so each listed endpoint is looked up and passes only if such a bound reaches it.
 set report [open $report_dir/3_place_check_setup.rpt]
+set warning ""
 foreach line [split [read $report] \n] {
   if {[string match Warning:* $line]} {
-    lappend faults "check_setup: $line"
+    set warning $line
+    if {![string match "*unconstrained endpoint*" $line]} {
+      lappend faults "check_setup: $line"
+    }
+  } elseif {[string match "*unconstrained endpoint*" $warning] && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+    set bounded 0
+    if {[llength $pin] == 1} {
+      foreach path_end [find_timing_paths -to $pin -path_delay max] {
+        if {[$path_end is_path_delay] && ![$path_end is_unconstrained]} {
+          set bounded 1
+        }
+      }
+    }
+    if {$bounded} {
+      puts "place: $endpoint is bounded by set_max_delay alone"
+    } else {
+      lappend faults "check_setup: unconstrained endpoint $endpoint"
+    }
   }
 }
 close $report

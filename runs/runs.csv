@@ -5,3 +5,4 @@ place_01_rvt_flops,b536daf,placement,flops free to RVT; local SDC with an input 
 place_01_lvt_flops,f52376f,placement,flops LVT only; local SDC with an input delay on pipe_rx_elec_idle,86342,22938,14710.4,90.2,runs/place_01.rst
 place_02_region_host_units,cf9fc70,placement,west-strip region for adapters ring node and encoder (dropped),95810,22938,15404.4,-509.3,runs/place_02.rst
 place_02_region_adapters,cf9fc70,placement,west-strip region for the two adapters (dropped),89186,22938,14923.5,-561.1,runs/place_02.rst
+place_01_committed_sdc,94c7a53,placement,flops LVT only; committed constraints,86342,22938,14710.4,90.2,runs/place_01.rst

@@ -100,7 +100,7 @@ foreach inst $macros {
   }
 }
 
-# Check that the grid reaches every supply pin
+# Check the grid for supply shapes that join nothing
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning -error_file $report_dir/3_place_grid_start_$net.rpt} grid_error]} {
     lappend faults "check_power_grid $net: $grid_error"

@@ -83,16 +83,18 @@ proc place_fixed {inst x y orient} {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
-# Place one bank: facing pairs, MY then R0, pins into the channel
+# Place one bank from the west: facing pairs, MY then R0, pins into the channel
+# Each position is rounded up to the site grid from the last macro's edge, so neighbours never overlap.
 proc place_bank {insts x_left y_bottom} {
-  set width [expr {double([[[lindex $insts 0] getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x $x_left
   foreach {west east} $insts {
-    place_fixed $west [snap $x 0.054] $y_bottom MY
-    set x [expr {$x + $width + $::macro_channel}]
-    place_fixed $east [snap $x 0.054] $y_bottom R0
-    set x [expr {$x + $width + $::macro_back_gap}]
+    place_fixed $west [snap_up $x 0.054] $y_bottom MY
+    set x [expr {double([[$west getBBox] xMax]) / $dbu + $::macro_channel}]
+    place_fixed $east [snap_up $x 0.054] $y_bottom R0
+    set x [expr {double([[$east getBBox] xMax]) / $dbu + $::macro_back_gap}]
   }
+  return $x
 }
 
 set core_left $margin
@@ -118,13 +120,13 @@ set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 set bank_width [expr {4.0 * $ram_width + 2.0 * $macro_channel + $macro_back_gap}]
 set band_bottom [snap [expr {$core_top - $ram_height}] 0.048]
 set interleave_left [expr {$core_right - $east_clearance - $bank_width}]
-set deinterleave_left [expr {$interleave_left - $macro_back_gap - $bank_width}]
+set deinterleave_left [snap [expr {$interleave_left - $macro_back_gap - $bank_width}] 0.054]
 if {$deinterleave_left - $core_left < $west_strip_width} {
   puts [format "floorplan: west strip is %.1f um, short of %.1f um" \
     [expr {$deinterleave_left - $core_left}] $west_strip_width]
 }
-place_bank $deinterleave_rams $deinterleave_left $band_bottom
-place_bank $interleave_rams $interleave_left $band_bottom
+set next_x [place_bank $deinterleave_rams $deinterleave_left $band_bottom]
+place_bank $interleave_rams $next_x $band_bottom
 
 # Put the delay line flush with the south edge under the deinterleave bank, pins facing out
 set regfile_width [expr {double([[[lindex $delay_regfiles 0] getMaster] getWidth]) / $dbu}]

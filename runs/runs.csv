@@ -6,3 +6,5 @@ place_01_lvt_flops,f52376f,placement,flops LVT only; local SDC with an input del
 place_02_region_host_units,cf9fc70,placement,west-strip region for adapters ring node and encoder (dropped),95810,22938,15404.4,-509.3,runs/place_02.rst
 place_02_region_adapters,cf9fc70,placement,west-strip region for the two adapters (dropped),89186,22938,14923.5,-561.1,runs/place_02.rst
 place_01_committed_sdc,94c7a53,placement,flops LVT only; committed constraints,86342,22938,14710.4,90.2,runs/place_01.rst
+place_03_back_gap_0216,5c64e27,placement,0.216 um between SRAM backs (dropped),86298,22938,14717.8,-215.7,runs/place_03.rst
+place_03_back_gap_216,5c64e27,placement,2.16 um between SRAM backs with the new rounding,86452,22938,14719.7,36.5,runs/place_03.rst

@@ -106,7 +106,10 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
 # Power
-# The workload run gives the activity. The bumps of each rail lie on a 50 um grid over the block, VSS offset by half
-# a pitch in both directions, each moved to the nearest M9 strap of its net.
+# The workload run gives the activity. The bumps of each rail lie on a 50 um grid over the block (266.1 x 177.4 um),
+# VDD from (25, 25) and VSS from (50, 50), each moved across to the centre line of the nearest M9 strap of its net
+# in the placed layout. Move them again if the die or the M9 straps change.
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 28.74, 25.0], ["M9", 71.94, 25.0], ["M9", 115.14, 25.0], ["M9", 179.94, 25.0], ["M9", 223.14, 25.0], ["M9", 28.74, 75.0], ["M9", 71.94, 75.0], ["M9", 115.14, 75.0], ["M9", 179.94, 75.0], ["M9", 223.14, 75.0], ["M9", 28.74, 125.0], ["M9", 71.94, 125.0], ["M9", 115.14, 125.0], ["M9", 179.94, 125.0], ["M9", 223.14, 125.0], ["M9", 28.74, 175.0], ["M9", 71.94, 175.0], ["M9", 115.14, 175.0], ["M9", 179.94, 175.0], ["M9", 223.14, 175.0]]
+sources.VSS = [["M9", 47.74, 50.0], ["M9", 90.94, 50.0], ["M9", 155.74, 50.0], ["M9", 198.94, 50.0], ["M9", 242.14, 50.0], ["M9", 47.74, 100.0], ["M9", 90.94, 100.0], ["M9", 155.74, 100.0], ["M9", 198.94, 100.0], ["M9", 242.14, 100.0], ["M9", 47.74, 150.0], ["M9", 90.94, 150.0], ["M9", 155.74, 150.0], ["M9", 198.94, 150.0], ["M9", 242.14, 150.0]]

@@ -53,7 +53,7 @@ initialize_floorplan -site $site_name \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Macro placement helpers
+# Find and place macros
 proc macros_matching {master_name path_pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

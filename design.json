@@ -1,0 +1,111 @@
+{
+  "top": "ingot_rtmr",
+  "files": [
+    "rtl/ingot_pkg.sv",
+    "rtl/ingot_sync.sv",
+    "rtl/ingot_reset_sync.sv",
+    "rtl/ingot_clock_gate.sv",
+    "rtl/ingot_clock_mux.sv",
+    "rtl/ingot_sram_256x128.sv",
+    "rtl/ingot_rf_64x64.sv",
+    "rtl/ingot_gf_inverse.sv",
+    "rtl/ingot_corner_turn.sv",
+    "rtl/ingot_async_fifo.sv",
+    "rtl/ingot_rx_adapter.sv",
+    "rtl/ingot_tx_adapter.sv",
+    "rtl/ingot_rs_encoder.sv",
+    "rtl/ingot_interleaver.sv",
+    "rtl/ingot_deinterleaver.sv",
+    "rtl/ingot_syndrome.sv",
+    "rtl/ingot_key_solver.sv",
+    "rtl/ingot_chien_forney.sv",
+    "rtl/ingot_rs_decoder.sv",
+    "rtl/ingot_ring_node.sv",
+    "rtl/ingot_clock_control.sv",
+    "rtl/ingot_rtmr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pclk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ingot_rtmr_tb",
+    "files": [
+      "tb/ingot_model_pkg.sv",
+      "tb/ingot_rtmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=errors +seed=3",
+      "+test=ppm_fast +seed=4",
+      "+test=ppm_slow +seed=5",
+      "+test=power +seed=6",
+      "+test=resets +seed=7",
+      "+test=align_preamble +seed=8",
+      "+test=align_hunt +seed=9",
+      "+test=ring +seed=10"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/ingot_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_flit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -82,3 +82,6 @@ check-place-bad: $(FLOW)/2_scan.odb
 
 flow-clean:
 	rm -rf $(FLOW)
+
+# Later stages and project checks, one include each
+-include flow/stages/*.mk

@@ -127,8 +127,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/3_place_gpl_slack.rpt
 
+# Stitch the scan chains by location
+source $flow_dir/scan_stitch.tcl
+
 # Repair slew, capacitance and fanout
 repair_design
+report_scan_enable $report_dir/3_place_scan_enable.rpt
 
 # Legalize
 detailed_placement

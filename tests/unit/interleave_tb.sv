@@ -475,6 +475,9 @@ module interleave_tb;
   int   pair0_checked = 0;
   int   pair0_failed = 0;
   int   lost_events = 0;
+  int   held_flits = 0;
+  int   held_events = 0;
+  int   pair0_bad_answers = 0;
   logic disturbed = 1'b0;
   logic seen_unlock = 1'b0;
   logic resync_armed = 1'b0;
@@ -501,7 +504,10 @@ module interleave_tb;
     if (result_due.size() > 0 && result_due[0] == cycle) begin
       void'(result_due.pop_front());
       pair0_result_valid <= 1'b1;
-      pair0_uncorrectable <= result_bad.pop_front();
+      pair0_uncorrectable <= result_bad[0];
+      if (result_bad.pop_front() && !disturbed) begin
+        pair0_bad_answers++;
+      end
     end
     if (!disturbed) begin
       seen_unlock = 1'b0;
@@ -558,8 +564,22 @@ module interleave_tb;
               fail("flit delivered after the relock matches no sent flit");
             end
           end else begin
-            fail($sformatf("delivered flit differs from flit %0d", next_flit));
-            next_flit++;
+            // Accept a gap of one block for each uncorrectable pair 0, which holds delivery
+            found = 1'b0;
+            for (int f = next_flit + 1; f <= next_flit + FLITS * pair0_bad_answers && f * 17 < sent.size() && !found; f++) begin
+              if (flit_matches(received, f)) begin
+                found = 1'b1;
+                $display("checker: %0d flits held after %0d uncorrectable pair 0 answers, %0t", f - next_flit, pair0_bad_answers, $time);
+                held_flits += f - next_flit;
+                held_events += pair0_bad_answers;
+                pair0_bad_answers = 0;
+                next_flit = f + 1;
+              end
+            end
+            if (!found) begin
+              fail($sformatf("delivered flit differs from flit %0d", next_flit));
+              next_flit++;
+            end
           end
         end
       end
@@ -605,6 +625,9 @@ module interleave_tb;
   task automatic check_all_delivered();
     if (next_flit != data_flits) begin
       fail($sformatf("%0d of %0d flits delivered in order", next_flit, data_flits));
+    end
+    if (held_flits != FLITS * held_events) begin
+      fail($sformatf("%0d flits held for %0d uncorrectable pair 0 answers", held_flits, held_events));
     end
   endtask
 
@@ -697,6 +720,9 @@ module interleave_tb;
           fail("slip not followed by one loss and a relock");
         end
         $display("%0d flits delivered out of step while the marker was missing", garbage);
+        if (garbage > DECODER_DELAY / 17 + 2) begin
+          fail("delivery not held after the first missing marker");
+        end
         check_all_delivered();
       end
       "stop": begin

@@ -25,6 +25,8 @@ set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
+# Hold scan_clk low because the tester stops it in functional mode, and the muxes deselect it.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -71,8 +73,8 @@ set_output_delay {*}$outside -min 0 $ring_out
 
 # Scan ports, idle in this mode
 # Time the chain ports against ring_clk, the slowest clock. The scan chains start and end on ring_clk registers,
-# so these paths stay inside one domain. scan_clk reaches only the deselected mux inputs here.
-set scan_in [get_ports {scan_in[*] scan_en scan_clk}]
+# so these paths stay inside one domain.
+set scan_in [get_ports {scan_in[*] scan_en}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 5000 $scan_in
 set_input_delay {*}$outside -min 0 $scan_in

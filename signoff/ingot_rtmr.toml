@@ -46,7 +46,7 @@ reason = "the tester holds the resets inactive while it shifts, and scan_clk the
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_sync_pclk.rst_n_out", "u_reset_sync_core.rst_n_out", "u_rx_adapter.u_fifo.*rst_n*", "u_tx_adapter.u_fifo.*rst_n*"]
+from = ["u_reset_sync_pclk.rst_n_out", "u_reset_sync_core.rst_n_out"]
 modes = ["func"]
 reason = "a synchronized reset that another domain sees through a reset synchronizer of its own"
 
@@ -79,10 +79,15 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_adapter.overflow_toggle", "u_tx_adapter.overflow_toggle"]
-reason = "overflow events as toggles"
+from = ["u_rx_adapter.overflow_toggle"]
+reason = "RX FIFO overflow events as toggles"
 
 # Ring crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["fiber_stage1_valid", "u_interleaver.fiber_tx_valid"]
+reason = "STATUS bits from core registers, each read on its own"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_toggle", "u_ring_node.request_clear", "u_ring_node.request_seen", "u_ring_node.event_toggle"]

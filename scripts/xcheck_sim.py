@@ -42,11 +42,13 @@ def open_reset(text, case_path):
 def testbench():
     checks = []
     for index, (port, clock) in enumerate(CONTROL_OUTPUTS.items()):
+        # scan_out must also read zero, since the scan_mode gates hold it low in functional mode
+        extra = f" || {port} !== '0" if port == "scan_out" else ""
         checks.append(f"""
   always @(negedge {clock}) begin
-    if ($realtime >= {CHECK_FROM_NS} && $isunknown({port})) begin
+    if ($realtime >= {CHECK_FROM_NS} && ($isunknown({port}){extra})) begin
       if (unknown[{index}] == 0)
-        $display("{TAG}: {port} unknown at %0t ps: %b", $time, {port});
+        $display("{TAG}: {port} wrong at %0t ps: %b", $time, {port});
       unknown[{index}]++;
     end
     if ($realtime >= {CHECK_FROM_NS}) samples[{index}]++;
@@ -102,7 +104,7 @@ module xcheck_tb;
 
   task automatic report(string port, int seen, int bad);
     if (seen == 0 || bad != 0) begin
-      $display("{TAG}: %s FAIL %0d of %0d samples unknown", port, bad, seen);
+      $display("{TAG}: %s FAIL %0d of %0d samples unknown or wrong", port, bad, seen);
       failures++;
     end else begin
       $display("{TAG}: %s PASS %0d samples known", port, seen);

@@ -1,0 +1,68 @@
+# Project checks: Vt mix, outline and idle power
+
+CHECKS := build/checks
+CHECK_THREADS ?= 2
+VERILATOR ?= verilator
+VT_MIX_DESIGN ?= $(FLOW)/3_place.v
+OUTLINE_DEF ?= $(FLOW)/1_floorplan.def
+POWER_NETLIST ?= $(FLOW)/3_place.v
+POWER_DEF ?= $(FLOW)/3_place.def
+POWER_SPEF ?=
+
+.PHONY: project-checks vt-mix vt-mix-bad outline outline-bad idle-power idle-power-bad
+
+project-checks: vt-mix outline idle-power
+
+vt-mix:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/vt_mix.py $(VT_MIX_DESIGN) | tee $(CHECKS)/vt_mix.txt
+
+# Show that the check fails on a netlist with 37.5% SLVT cells
+vt-mix-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt.v > $(CHECKS)/vt_mix_bad.txt; then \
+	  cat $(CHECKS)/vt_mix_bad.txt; echo "vt-mix-bad: the check passed a netlist with too many SLVT cells"; exit 1; \
+	fi
+	@cat $(CHECKS)/vt_mix_bad.txt
+	grep -q "^FAIL vt-mix: SLVT 37.50% of 8 cells" $(CHECKS)/vt_mix_bad.txt
+	@echo "vt-mix-bad: the check failed on the SLVT-heavy netlist, as it must"
+
+outline:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/outline.py --def $(OUTLINE_DEF) --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
+	  | tee $(CHECKS)/outline.txt
+
+# Show that the check fails on a square die whose utilization is right
+outline-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) scripts/outline.py --def tests/cases/outline_square.def --netlist tests/cases/outline_square.v \
+	    --settings $(SETTINGS) > $(CHECKS)/outline_bad.txt; then \
+	  cat $(CHECKS)/outline_bad.txt; echo "outline-bad: the check passed a square die"; exit 1; \
+	fi
+	@cat $(CHECKS)/outline_bad.txt
+	grep -q "^FAIL outline: die .* ratio 1.0000" $(CHECKS)/outline_bad.txt
+	grep -q "^FAIL orientation" $(CHECKS)/outline_bad.txt
+	@echo "outline-bad: the check failed on the square die, as it must"
+
+# Simulates the idle and workload runs on the netlist, so it takes several minutes
+idle-power:
+	@mkdir -p $(CHECKS)/power
+	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" \
+	  --work $(CHECKS)/power --threads $(CHECK_THREADS) --verilator $(VERILATOR) \
+	  --openroad "$(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)" | tee $(CHECKS)/idle_power.txt
+
+# Show that the judgement fails on a forged idle report above the limit and on a cut-off workload report
+idle-power-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) scripts/idle_power.py --idle-report tests/cases/idle_power_idle.rpt \
+	    --workload-report tests/cases/idle_power_workload.rpt > $(CHECKS)/idle_power_bad.txt; then \
+	  cat $(CHECKS)/idle_power_bad.txt; echo "idle-power-bad: the check passed an idle power of a third"; exit 1; \
+	fi
+	@if $(PYTHON) scripts/idle_power.py --idle-report tests/cases/idle_power_idle.rpt \
+	    --workload-report tests/cases/idle_power_truncated.rpt >> $(CHECKS)/idle_power_bad.txt; then \
+	  cat $(CHECKS)/idle_power_bad.txt; echo "idle-power-bad: the check passed a cut-off report"; exit 1; \
+	fi
+	@cat $(CHECKS)/idle_power_bad.txt
+	grep -q "^FAIL idle-power: idle standard-cell power is 33.33% of full load" $(CHECKS)/idle_power_bad.txt
+	grep -q "^FAIL idle-power: .*idle_power_truncated.rpt has no .*Macro" $(CHECKS)/idle_power_bad.txt
+	@echo "idle-power-bad: the check failed on the forged and the cut-off reports, as it must"

@@ -42,4 +42,5 @@ xcheck-bad: $(XCHECK_NETLIST)
 	grep -q "^xcheck_sim: FAIL" $(SCAN_BUILD)/xcheck_bad.txt
 	@echo "xcheck-bad: the X check failed with the pclk reset open, as it must"
 
+# Place again when the stitching changes
 $(FLOW)/3_place.odb: flow/scan_stitch.tcl

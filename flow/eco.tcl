@@ -1,0 +1,127 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir corners.tcl]
+
+# The functional round repairs slew, setup and hold. The shift round then repairs hold along the scan chains, which
+# the functional constraints hold still.
+set mode [env_or ECO_MODE func]
+set source_db [dict get {func 5_route shift 5_eco_func} $mode]
+set target_db [dict get {func 5_eco_func shift 5_eco} $mode]
+set stage "5_eco_$mode"
+set corners {ss ff}
+read_corner_views $corners
+read_db $build_dir/$source_db.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+read_sdc [dict get [list func $sdc_file shift $repo_dir/constraints/shift.sdc] $mode]
+source $platform_dir/setRC.tcl
+set_supply_layer_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# Time the routed design on extracted wires
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_corner_slacks "eco $mode: before" $corners $report_dir/${stage}_before_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_before_limits.rpt
+
+# Note each cell's master and place, to find what the repair touches
+set before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict lappend nets_before $name [$net getName]
+    }
+  }
+}
+
+# Repair on the extracted wires
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin 5
+}
+repair_timing -hold -hold_margin 5 -hold_missed_only
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL" && [dict exists $nets_before $name]} {
+    foreach net_name [dict get $nets_before $name] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco $mode: [dict size $touched] nets rewired"
+global_connect
+global_route -end_incremental
+
+# Route the touched nets and check the whole design
+set drc_report $report_dir/${stage}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -check_only -output_drc $report_dir/${stage}_drc_check.rpt -verbose 1
+set markers 0
+if {[file exists $report_dir/${stage}_drc_check.rpt]} {
+  set handle [open $report_dir/${stage}_drc_check.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "eco $mode: $markers router DRC markers"
+check_antennas -report_file $report_dir/${stage}_antenna.rpt
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/$target_db.odb
+write_def $build_dir/$target_db.def
+
+# Time the result on extracted wires
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_corner_slacks "eco $mode: after" $corners $report_dir/${stage}_after_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_after_limits.rpt
+if {$markers > 0} {
+  error "eco $mode: $markers router DRC markers left, see $report_dir/${stage}_drc_check.rpt"
+}
+puts "eco $mode: wrote $build_dir/$target_db.odb"

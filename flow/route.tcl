@@ -1,0 +1,76 @@
+# Routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir corners.tcl]
+
+set corners {ss ff}
+read_corner_views $corners
+read_db $build_dir/4_cts.odb
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Read the constraints with the tree in place
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_supply_layer_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route globally
+# M2 and M3 carry the cells' pin access and the rails' vias, so they get less of their capacity than the upper layers.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+set congestion_report $report_dir/5_route_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} route_error]} {
+  puts "route: FAIL global route: $route_error"
+  write_db $build_dir/5_route_failed.odb
+  error "route: global routing overflowed, see $congestion_report"
+}
+estimate_parasitics -global_routing
+report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.txt
+
+# Repair slew, capacitance, setup and hold on the global routes
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+
+# Legalize the repair cells and reroute the nets that moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+global_connect
+estimate_parasitics -global_routing
+report_corner_slacks "route: repaired" $corners $report_dir/5_route_repaired_slack.txt
+write_db $build_dir/5_route_global.odb
+
+# Check antennas ahead of detailed routing
+check_antennas -report_file $report_dir/5_route_antenna_global.rpt
+
+# Route in detail
+set drc_report $report_dir/5_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/5_route_antenna.rpt
+
+# Count the checker's markers afresh
+detailed_route -check_only -output_drc $report_dir/5_route_drc_check.rpt -verbose 1
+set markers 0
+if {[file exists $report_dir/5_route_drc_check.rpt]} {
+  set handle [open $report_dir/5_route_drc_check.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $markers router DRC markers"
+
+# Save the routed design before extraction, which drops the router's patches
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
+
+# Time the routed design on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slacks "route: extracted" $corners $report_dir/5_route_slack.txt
+if {$markers > 0} {
+  error "route: $markers router DRC markers left, see $report_dir/5_route_drc_check.rpt"
+}
+puts "route: wrote $build_dir/5_route.odb"

@@ -1,0 +1,63 @@
+# Routing, ECO, fill, GDS and hand-off views
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+# The kit has no GDS for the fakeram or fakeregfile macros, so both stay black boxes with their LEF pins.
+GDS_ALLOW_EMPTY ?= fake*
+ROUTE_DEPS := flow/corners.tcl $(SETTINGS) $(SDC_FILE)
+VIEW_DIR := $(FLOW)/views
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spef \
+                $(VIEW_DIR)/ingot_rtmr_$(corner).lib $(FLOW)/reports/6_final_shift_$(corner)_slack.txt) \
+              $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/6_final_func.sdc $(VIEW_DIR)/6_final_shift.sdc \
+              $(FLOW)/6_final.v
+
+.PHONY: route eco finish gds views handoff
+
+route: $(FLOW)/5_route.odb
+eco: $(FLOW)/5_eco.odb
+finish: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
+views: $(VIEW_FILES)
+handoff: gds views
+
+$(FLOW)/5_route.odb: $(FLOW)/4_cts.odb flow/route.tcl $(ROUTE_DEPS)
+	mkdir -p $(FLOW)/logs
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW)/logs/5_route.log
+
+$(FLOW)/5_eco_func.odb: $(FLOW)/5_route.odb flow/eco.tcl $(ROUTE_DEPS)
+	ECO_MODE=func $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco_func.log
+
+$(FLOW)/5_eco.odb: $(FLOW)/5_eco_func.odb constraints/shift.sdc
+	ECO_MODE=shift $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco_shift.log
+
+$(FLOW)/6_final.odb: $(FLOW)/5_eco.odb flow/finish.tcl $(SETTINGS)
+	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(FLOW)/logs/6_final.log
+
+$(FLOW)/5_route.def: $(FLOW)/5_route.odb
+$(FLOW)/5_eco.def: $(FLOW)/5_eco.odb
+$(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb
+
+# Stream the final DEF with the kit's cell layouts
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach tag,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(foreach tag,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(FLOW)/logs/6_gds.log
+
+# Write the views one corner a session
+$(VIEW_DIR)/6_final_%.spef: $(FLOW)/6_final.odb flow/views.tcl flow/corners.tcl constraints/func.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_KIND=func $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_func_$*.log
+
+$(FLOW)/reports/6_final_shift_%_slack.txt: $(VIEW_DIR)/6_final_%.spef constraints/shift.sdc
+	VIEW_CORNER=$* VIEW_KIND=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_shift_$*.log
+
+$(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/6_final_%.spef
+	VIEW_CORNER=$* VIEW_KIND=model $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_model_$*.log
+
+$(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
+$(VIEW_DIR)/6_final_func.sdc: $(VIEW_DIR)/6_final_ss.spef
+$(VIEW_DIR)/6_final_shift.sdc: $(FLOW)/reports/6_final_shift_ss_slack.txt

@@ -12,7 +12,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spe
               $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/6_final_func.sdc $(VIEW_DIR)/6_final_shift.sdc \
               $(FLOW)/6_final.v
 
-.PHONY: route eco finish gds views handoff
+.PHONY: route eco finish gds views handoff check-route-bad
 
 route: $(FLOW)/5_route.odb
 eco: $(FLOW)/5_eco.odb
@@ -61,3 +61,13 @@ $(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/6_final_%.spef
 $(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
 $(VIEW_DIR)/6_final_func.sdc: $(VIEW_DIR)/6_final_ss.spef
 $(VIEW_DIR)/6_final_shift.sdc: $(FLOW)/reports/6_final_shift_ss_slack.txt
+
+# Show that the final stage stops on a stray bar shorted to the routed wires
+check-route-bad: $(FLOW)/5_eco.odb
+	mkdir -p $(BAD)/route
+	BAD_SOURCE=$(FLOW)/5_eco.odb BAD_DB=$(BAD)/route/5_eco.odb $(PNR_RUN) tests/cases/route_short.tcl \
+	  > $(BAD)/route/short.log 2>&1
+	! BUILD_DIR=$(BAD)/route $(PNR_RUN) flow/finish.tcl > $(BAD)/route/finish.log 2>&1
+	grep "finish: [1-9][0-9]* router DRC markers" $(BAD)/route/finish.log
+	grep -A 1 "violation type: Short" $(BAD)/route/reports/6_final_drc.rpt
+	@echo "check-route-bad: the final stage stopped on the short, as it must"

@@ -17,6 +17,43 @@ set_supply_layer_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer each port whose net reaches logic other than a buffer or an inverter
+# The clock roots and the test controls, which case analysis holds in both modes, keep their direct loads.
+set block [ord::get_db_block]
+set direct_ports {core_clk pclk ring_clk scan_clk scan_mode scan_en}
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$port getName] in $direct_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  if {[$port getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -location [list $x $y]
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [sta::find_pin [$port getName]] -buffer_name port_buffer \
+      -location [list $x $y]
+  }
+  incr port_buffers
+}
+puts "route: $port_buffers port buffers"
+detailed_placement
+global_connect
+
 # Route globally
 # M2 and M3 carry the cells' pin access and the rails' vias, so they get less of their capacity than the upper layers.
 set_global_routing_layer_adjustment M2 0.40
@@ -32,8 +69,9 @@ estimate_parasitics -global_routing
 report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.txt
 
 # Repair slew, capacitance, setup and hold on the global routes
+# Setup keeps 30 ps in hand because the SRAM enable path read 26 ps worse once extracted than on the global routes.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 
 # Legalize the repair cells and reroute the nets that moved

@@ -9,20 +9,27 @@ SerDes on the east edge.
 
 In the host-to-fiber direction (H2F) the block takes 256-byte flits from PIPE,
 drops the host's ordered sets, crosses to core_clk, adds RS(136,128) parity to
-each half of the flit, interleaves 48 codewords and sends one 128-bit word per
+each half of the flit, interleaves 32 codewords and sends one 128-bit word per
 core_clk cycle to the SerDes. In the fiber-to-host direction (F2H) it aligns to
 the incoming blocks, undoes the interleave, corrects up to four symbol errors
 in every codeword, crosses back to pclk and returns the flits to PIPE with the
 ordered sets and rate matching that the local host expects. A register node
 on the ring gives configuration, status and error counts.
 
-The block is one flat level on ASAP7 with ten SRAM macros. It was planned at
-about 50,000 cells. Trial synthesis gave 78,063 cells at D = 48 and 70,013 at
-D = 32 (runs trial_synthesis_d48 and trial_synthesis_d32), both under the
-specification's ceiling of 100,000. The RTL default is D = 48, and this
-document gives the sizes for both depths where they differ. Ports, registers and the behaviour seen at them are given in
-*Ingot-RTMR interface*. Budgets and assumptions that the chip team must meet
-are given in *Ingot-RTMR integration notes*.
+The block is one flat level on ASAP7 with ten SRAM macros. Its size was
+estimated at about 50,000 cells, and that estimate is missed. Trial synthesis
+gave 78,063 cells at an interleave depth D of 48 and 70,013 at D = 32 (runs
+trial_synthesis_d48 and trial_synthesis_d32). D is therefore 32, the depth
+nearest the estimate, and the planned size is corrected to about 70,000 cells.
+The excess is storage and decoding that the function needs. The two crossing
+FIFOs are built from flops and make the host adapters about 20,500 cells, and
+the decoder is about 23,000. Nothing was padded, and no function was cut to
+reach the estimate. Both depths are under the specification's ceiling of
+100,000 cells.
+
+Ports, registers and the behaviour seen at them are given in *Ingot-RTMR
+interface*. Budgets and assumptions that the chip team must meet are given in
+*Ingot-RTMR integration notes*.
 
 Clocks and modes
 ================
@@ -94,31 +101,36 @@ Interleave block
 ----------------
 
 An interleave block holds D = INTERLEAVE_DEPTH codewords, that is D/2 flits
-and 17·D/2 words. D is 48 (legal values 32 and 48, because D must be a
-multiple of 16 so that every fiber word carries a single position). Codeword c
-of the block is A of flit c/2 for even c and B of that flit for odd c.
+and 17·D/2 words. D is 32. The requirements accept depths of 32 to 60, and D
+must be a multiple of 16 so that every fiber word carries a single position,
+which leaves 32 and 48. The parameter still accepts 48, and the table gives
+both. Every other figure in this document is for D = 32. Codeword c of the
+block is A of flit c/2 for even c and B of that flit for odd c.
 
 .. list-table::
    :header-rows: 1
 
    * - Size
-     - D = 48
      - D = 32
+     - D = 48
    * - flits per block
-     - 24
      - 16
+     - 24
    * - words per block (17·D/2)
-     - 408
      - 272
+     - 408
    * - block time at core_clk
-     - 384 ns
      - 256 ns
+     - 384 ns
    * - fiber words per position (D/16)
-     - 3
      - 2
+     - 3
    * - burst covered (4·D bytes)
-     - 192 bytes (12 words)
      - 128 bytes (8 words)
+     - 192 bytes (12 words)
+   * - standard cells, trial synthesis
+     - 70,013
+     - 78,063
 
 The block is sent position-major. For p = 0 to 135, and within p for
 w = 0 to D/16-1, one word is sent whose byte lane j holds symbol p of codeword
@@ -174,8 +186,9 @@ cycles). Cycles with pipe_rx_valid low carry nothing.
 
 Flit framing starts at the first data word after pclk reset release or after
 pipe_rx_elec_idle falls, and every 16 data words after it form the next flit.
-Framing restarts only on those two events. A core reset alone keeps the
-framing, and writing resumes at the next word 0. A flit left incomplete when
+Framing restarts only on those two events. A host keeps its PIPE framing
+through a core reset, because it cannot see one, so the block keeps its
+framing too and writing resumes at the next word 0. A flit left incomplete when
 the host enters electrical idle is discarded once electrical idle has been
 seen for 7 core_clk cycles with fewer than 12 of its words visible.
 
@@ -240,8 +253,12 @@ side waits. The figures below are worst cases at pclk +300 ppm.
   has left a backlog, which lets the FIFO recover without waiting for the far
   end's idle share.
 
-The adapters' loopback unit testbench saw a peak RX level of 30 of 32 in all of
-its runs. No full-block figure exists yet.
+The testbench does not report FIFO levels. Read from the RX adapter's
+write-side level with a probe added to the testbench for that reading, the
+writer's view peaked at 31 of 32 entries in each of the ten runs at commit
+229009d. That is the bound derived above, with no entry to spare. No run places
+an ordered set inside a flit, so the 1.2 ns under-run margin rests on the
+derivation alone.
 
 Interleaver
 -----------
@@ -249,13 +266,13 @@ Interleaver
 The interleaver issues slot_start every 17 cycles and writes encoded word k of
 flit f at address 17f + k of the bank half being written. Halves swap every
 block, so block b is written during block period b and read during period
-b + 1. The corner turn is one matrix of D/16 sub-blocks of 8 x 8 byte pairs.
-Each step of a group shifts one sub-block by rows or by columns, loading one
-edge and emitting the opposite one, and the direction alternates every group
-while the bank is read in flit order 0, 8, 16, 1, 9, 17 and so on.
+b + 1. The corner turn is one matrix of D/16 sub-blocks (two) of 8 x 8 byte
+pairs. Each step of a group shifts one sub-block by rows or by columns, loading
+one edge and emitting the opposite one, and the direction alternates every
+group while the bank is read in flit order 0, 8, 1, 9, 2, 10 and so on.
 
 From the first slot_start of a link start to word 0 of block 0 on
-fiber_tx_data takes 18·D/2 + 6 cycles (438 at D = 48). The preamble is timed
+fiber_tx_data takes 18·D/2 + 6 cycles (294). The preamble is timed
 to end in the cycle before block 0. A preamble longer than that delays the
 first slot_start instead. PREAMBLE_LEN is sampled when the link starts.
 
@@ -284,17 +301,18 @@ turns each group of D/2 words through its corner turn into flit-major order
 and writes the bank. A block's bank read starts in the cycle after its last
 bank write, which happens once the first group of the following block has been
 taken. With no gap in the stream, word 0 of flit 0 of block b leaves the
-deinterleaver D/2 + 7 cycles after the last word of block b was received.
+deinterleaver D/2 + 7 cycles (23) after the last word of block b was received.
 Flits then leave back to back, 17 words each, with the marker removed from
-flit 0 and each flit tagged as deliverable when it belongs to a locked block.
+flit 0 and each flit tagged as deliverable when it belongs to a locked block
+and delivery is not held (see Marker check).
 
 When fiber_rx_valid falls the receiver returns at once to preamble search and
 locked falls, while complete blocks may still be leaving. The partial block is
 dropped. If it was still in its first group, the last group of the previous
-block is flushed out of the corner turn (at most D/2 cycles) and that block is
-delivered. If a new block starts during the flush, which can only happen when
-a preamble lock completes within D/2 words of fiber_rx_valid rising, the flush
-is abandoned and the previous block is lost.
+block is flushed out of the corner turn (at most D/2 = 16 cycles) and that
+block is delivered. If a new block starts during the flush, which can only
+happen when a preamble lock completes within 16 words of fiber_rx_valid
+rising, the flush is abandoned and the previous block is lost.
 
 Decoder
 -------
@@ -398,25 +416,37 @@ sends an all-zero idle flit. It sends data blocks (header 2'b10, four words),
 drops pipe_tx_valid one cycle in every 65, and inserts a SKP ordered set
 (header 2'b01) at the first flit boundary after 370 data blocks.
 
+The length of each SKP follows the TX FIFO level as the PIPE side sees it.
+
 .. list-table::
    :header-rows: 1
 
-   * - TX FIFO level at the SKP
+   * - TX FIFO level
      - SKP length per lane
-   * - 40 or more (high mark)
+   * - 40 or more (high mark) at any time since the previous SKP, or now
      - 12 bytes (3 cycles)
-   * - between the marks
-     - 16 bytes (4 cycles)
-   * - 8 or less (low mark)
+   * - 8 or less (low mark) now, and not high since the previous SKP
      - 20 bytes (5 cycles)
+   * - otherwise
+     - 16 bytes (4 cycles)
+
+The high mark is remembered over the whole interval because the fiber's idle
+flits are dropped before the FIFO. The level therefore swings by about one
+flit between them, and a sample taken at the SKP alone can fall below 40 while
+the peaks creep up until the FIFO overflows, which the ppm_slow run showed at
+pclk -300 ppm before the rule was changed.
 
 Every SKP byte is 0x99 except the last 4 bytes of each lane (the last word),
 which are E1 00 00 00.
 
-pipe_tx_elec_idle is high after pclk reset. It falls when the deinterleaver
-is locked (seen through a synchronizer on pclk), and rises again at a flit
-boundary when the deinterleaver is not locked and no word is visible in the
-TX FIFO.
+pipe_tx_elec_idle is high after pclk reset. It falls when the F2H link locks.
+A flag on the always-on core_clk branch (f2h_draining in ``ingot_rtmr``) is
+set by the lock and cleared only once lock has fallen and the deinterleaver
+and the decoder are empty. The TX side sees it through a synchronizer on pclk,
+and pipe_tx_elec_idle rises at the first flit boundary after it clears with no
+word visible in the TX FIFO. Every complete block is therefore delivered
+before F2H L1 entry. During a hunt after a loss of alignment fiber words keep
+arriving, so the flag stays set and the TX side sends idle flits.
 
 TX FIFO size and thresholds
 ---------------------------
@@ -429,15 +459,17 @@ TX FIFO size and thresholds
 - Starting at 8 instead of 16 means that a flit seldom waits a whole idle flit
   at the boundary, which is what fills the FIFO. A start rule of all 16 words
   let the writer's view reach 48 (true level 45 to 46) in the adapters'
-  loopback unit testbench at +300 ppm, -300 ppm and other seeds. With 8 the
-  peak level there was 35 to 38 over 8 runs, which leaves 10 entries.
+  loopback unit testbench at +300 ppm, -300 ppm and other seeds.
 - The high mark of 40 and the low mark of 8 bound the level that the ppm
   drift can build. Shortening or lengthening one SKP by one cycle every
   372 data blocks (1,488 words, 93 flits) moves 672 ppm, which covers the
   600 ppm between two hosts at ±300 ppm.
 
-The 48 entries rest on these testbench peaks, not on a closed bound. A
-full-block ppm run (planned) will replace them.
+In the full-block ppm runs the writer's view peaked at 44 of 48 entries
+(ppm_slow, when the SKP rule above was introduced at commit dad122d) and 43
+(ppm_fast, at commit 229009d, read with the same level probe as the RX FIFO).
+That leaves a margin of 4 entries. The runs last about seven SKP intervals,
+so the 48 entries rest on testbench peaks, not on a closed bound.
 
 Rate budget
 ===========
@@ -485,17 +517,20 @@ decrements every word, qualifying or not, and drops once the count passes 0.
 A qualifying word whose count equals the candidate's current value agrees with
 it, and any other qualifying word starts a new candidate with its own count.
 The third agreeing word, counting the one that started the candidate, locks
-the receiver. locked rises two cycles after that word was received, and block
-0 starts with the word after the one whose count is 0.
+the receiver. The lock flag (STATUS bit 0, and the source of the TX side's
+flag) is a register that follows the alignment state by one cycle, so it
+rises three cycles after that word was received. Block 0 starts with the word
+after the one whose count is 0.
 
 The minimum length of 32 follows from the burst that the interleave covers,
-12 words at D = 48. A burst of up to 12 bad words anywhere in a preamble of 32
-leaves 20 good words, at least 10 of them on one side of the burst, and three
+8 words (128 bytes). A burst of up to 8 bad words anywhere in a preamble of 32
+leaves 24 good words, at least 12 of them on one side of the burst, and three
 agreeing words lock. The countdown carries the receiver to block 0 even when
-the burst hits the last words.
+the burst hits the last words. The minimum also holds for the 12-word burst of
+D = 48, which leaves at least 10 good words on one side.
 
-If 17·D/2 valid words (408 at D = 48) pass without a preamble lock, the
-receiver hunts, and the next word starts the first attempt.
+If 17·D/2 valid words (272) pass without a preamble lock, the receiver hunts,
+and the next word starts the first attempt.
 
 Marker check
 ------------
@@ -507,16 +542,26 @@ neither codeword of pair 0 is uncorrectable, and missing when either is.
 Correctable errors in pair 0 therefore never cost alignment. A found marker
 resets the missing count. On the fourth block in a row with the marker
 missing, align_lost pulses for one cycle (EVENTS bit 0), the block being
-assembled is dropped, the rest of the block being read out is not delivered
-from the next flit boundary on, and the hunt starts with the next word.
+assembled is dropped, and the hunt starts with the next word.
 
-Blocks are still delivered between a slip and the loss of alignment. After a
-slip of one word at D = 48, assumed flit f of a block holds the codewords of
-real flit f + 8 for f below 16. Those are valid codewords, so they pass the
-decoder and reach PIPE out of order, and the later flits of each block reach
-it with uncorrectable codewords. This is a property of marker alignment with
-a loss rule of four blocks. The deinterleaver's unit testbench saw 75 such
-flits per slip.
+Delivery is held from the first missing marker. Once a block's pair 0 is
+reported uncorrectable, its flits stop being delivered from the next flit
+boundary, and every later block is read out held until one of these occurs:
+
+- the pair 0 of a block is correctable (marker found), which releases delivery
+  from the next flit boundary of that block,
+- a hunt finds the marker, and the block after it is the first one delivered,
+- a new preamble lock is taken.
+
+Held blocks are still decoded and counted, and they count towards the four
+missing markers in a row, so the loss rule and the hunt are as before. The
+cost is one block of flits when pair 0 alone is uncorrectable from noise: the
+rest of that block and the flits of the next block that leave before its own
+answer. After a slip of one word, only the flits that leave before the first
+pair-0 answer are delivered out of step (flits 0 to 2 of the block, because
+the answer comes back 31 cycles after word 16 of pair 0). The deinterleaver's
+unit testbench saw 3 such flits per slip, where 51 reached PIPE without the
+hold.
 
 Hunt
 ----
@@ -530,8 +575,8 @@ the phase that was found, and that block is the first one delivered. Every
 attempt's pair 0 passes the decoder and is counted, so a wrong phase adds 2 to
 UNCORRECTABLE.
 
-At D = 48 a hunt takes at most 408 attempts of 409 words, about 167,000 cycles
-(157 us), after the 408-word search timeout.
+A hunt takes at most 272 attempts of 273 words, about 74,000 cycles (70 us),
+after the 272-word search timeout. No testbench run reaches this worst case.
 
 Memories
 ========
@@ -546,8 +591,8 @@ Memories
    * - interleave bank
      - fakeram_256x128 (16.72 x 84 um)
      - 4
-     - two halves of 512 words, one written while the other is read, 408
-       words filled at D = 48
+     - two halves of 512 words, one written while the other is read, 272
+       words of each half filled
    * - deinterleave bank
      - fakeram_256x128
      - 4
@@ -558,11 +603,20 @@ Memories
      - side by side as one 128-bit word, 32 of 64 entries used, written and
        read every cycle on the deinterleave gated clock
 
-Each half bank (two macros, 512 words) holds one block of 408 words, so one
-block is written while the previous one is read. Each corner turn is a single
-matrix of D/2 words (3,072 flops at D = 48, 2,048 at D = 32), written and read
-in alternate directions on alternate groups. Reading the bank in flit order 0,
-8, 16, 1, 9, 17 and so on lets each incoming word fill the column just
+Each half bank (two macros, 512 words) holds one block of 272 words, so one
+block is written while the previous one is read. A block fills the first macro
+of its half and 16 words of the second. Macros 0 and 1 form half 0, and macros
+2 and 3 half 1.
+
+In the interleave bank the marker word is written at address 16, so only
+macros 0 and 2 ever take it. Each of them has its own registered copy of the
+marker flag, placed beside it, and macros 1 and 3 take the encoder register
+directly. One flag driving the write data of all four macros needed a buffer
+chain longer than the cycle across the bank.
+
+Each corner turn is a single matrix of D/2 words (2,048 flops), written and
+read in alternate directions on alternate groups. Reading the bank in flit
+order 0, 8, 1, 9, 2, 10 and so on lets each incoming word fill the column just
 emitted, so a ping-pong pair, which would double the flops, is not needed.
 
 Resets
@@ -618,8 +672,8 @@ removal times of the synchronizer flops and pclk at -300 ppm.
 
 At 30 ns the extra snapshot request that the reset of the request toggle may
 cause is answered inside the reset, so the ring copy of the snapshot reads zero
-after release. The testbench applies every reset at exactly its minimum
-length, alone and together.
+after release. The testbench applies every reset at exactly its minimum length
+(6 ns, 6 ns and 30 ns), alone and together, in the resets run.
 
 Reset of one domain alone
 -------------------------
@@ -632,8 +686,9 @@ core_rst_n alone
    the ring crossings are cleared. fiber_tx_valid falls with fiber_tx_data at
    zero, fiber_rx words are ignored, and STATUS bits 0 to 3 read zero. Both
    crossing FIFOs are flushed on both sides, so PIPE RX words are dropped and
-   the TX side finishes no flit from the FIFO. RX flit framing is kept, and
-   writing resumes at the next word 0 after release. The ring keeps CONTROL
+   the TX side finishes no flit from the FIFO. The host's PIPE framing runs on
+   through the reset, and the block keeps its RX flit framing too, so writing
+   resumes at the next word 0 after release. The ring keeps CONTROL
    and PREAMBLE_LEN, and the core copy of PREAMBLE_LEN holds 64 during the
    reset and then follows the ring register again. A snapshot request made
    during the reset is acknowledged at once with zeroes. The reset sets no
@@ -644,7 +699,9 @@ core_rst_n alone
 pclk_rst_n alone
    The PIPE registers, the RX framing and the TX generator are cleared, and
    both crossing FIFOs are flushed on both sides. Words already in either FIFO
-   are lost. The host gate is held open from the assertion until two
+   are lost. A flit that the core side had started from the RX FIFO leaves on
+   the fiber completed with zero words in place of the flushed ones, and the
+   flits behind it in the FIFO are lost. The host gate is held open from the assertion until two
    core_clk edges after the core side sees the release. The interleaver keeps
    running and fills its slots with idle flits, and the deinterleaver stays
    locked. Flits from the fiber are dropped at the TX FIFO until the reset
@@ -677,13 +734,16 @@ H2F exit
 F2H entry
    When fiber_rx_valid falls, at whatever word the far SerDes loses lock, F2H
    discards the partial block and delivers the complete ones (see Input stage
-   and deinterleaver). pipe_tx_elec_idle rises at the first flit boundary with
-   the deinterleaver unlocked and no word visible in the TX FIFO.
+   and deinterleaver). pipe_tx_elec_idle rises at the first flit boundary after
+   the deinterleaver and the decoder have emptied, with no word visible in the
+   TX FIFO (see TX adapter), so every complete block reaches PIPE first.
 F2H exit
    When fiber_rx_valid rises, the always-on input stage holds the first words
    while the deinterleave gate opens, and the receiver aligns on the preamble.
    pipe_tx_elec_idle falls when the deinterleaver first locks, and the TX side
-   sends idle flits until data arrives.
+   sends idle flits until data arrives. A loss of alignment with
+   fiber_rx_valid still high is not an L1 entry, and the TX side keeps sending
+   idle flits through the hunt.
 
 Either side may wake first. When the far host wakes first, the local host is
 still in L1 with its gates closed. The host gate wakes on the always-on fiber
@@ -738,9 +798,10 @@ scan_mode on its test enable. Each enable is registered in
        crossings
      - none
 
-The always-on branch is planned to hold 3 to 7% of the core_clk flops, against
-the specification's limit of 10% (at least 90% gated). The share is an
-estimate until it is counted on the placed netlist.
+The always-on branch was planned to hold 3 to 7% of the core_clk flops,
+against the specification's limit of 10% (at least 90% gated). The count at
+the clock tree stage is given in *core_clk trunk*, Branch latency (run
+cts_01), and is within the limit.
 
 The deinterleave gate stays open while the decoder is busy because the
 correction stage in its region takes the Chien and Forney outputs, and while
@@ -772,22 +833,22 @@ tree delayed into the same window as the leaves.
 
    * - Budget at SS
      - Limit
-     - Measured
    * - port to each gate clock pin, mux included
      - 120 ps
-     - to be measured on the routed database
    * - match between the four gate arrivals
      - 15 ps
-     - to be measured on the routed database
    * - gate and regional tree
      - 230 ps
-     - to be measured on the routed database
    * - insertion to every core_clk flop and macro pin
      - 350 ps
-     - to be measured on the routed database
    * - skew over all core_clk sinks, always-on included
      - 80 ps
-     - to be measured on the routed database
+
+The tap points and the branch latencies measured at the clock tree stage are
+given in *core_clk trunk*, Tap points and Branch latency. Those figures use
+placement parasitics and typical-only SRAM views, so they are estimates, and
+they still miss the trunk, insertion and skew limits. Routed figures are not
+measured yet.
 
 pclk enters mid-height on the west edge and has its own tree over the west
 strip, with the same 350 ps insertion and 80 ps skew limits. ring_clk serves
@@ -802,11 +863,13 @@ Outline
 The outline is a 3:2 rectangle, wider east to west, at 52% starting
 utilization. The macro footprints cover 11,704 um^2 (eight 256x128 macros of
 16.72 x 84 um and two 64x64 register files of 8.36 x 28 um). Trial synthesis
-at D = 48 (run trial_synthesis_d48) gave 12,656.6 um^2 of standard cells, so
-the core is (12,656.6 + 11,704) / 0.52 = 46,850 um^2, about 265 x 177 um. The
+at D = 32 (run trial_synthesis_d32) gave 11,476.9 um^2 of standard cells, so
+the core is (11,476.9 + 11,704) / 0.52 = 44,580 um^2, about 259 x 172 um. The
 floorplan script repeats this computation from the synthesized area, and the
 outline is fixed at RTL freeze. The macro band (174 um) and the west strip
-(about 70 um) fit in the 265 um width.
+(about 70 um) fit in the 259 um width. The recorded placement runs (place_01
+to place_03) and runs scan_01 and cts_01 placed the D = 48 netlist on its
+outline of about 265 x 177 um.
 
 Macros and regions
 ------------------
@@ -875,18 +938,48 @@ standard-cell power at TT.
 Design for test
 ===============
 
-Sixteen scan chains, each within one clock tree, are stitched by location
-after global placement. Chains are shared out between the domains in
-proportion to their scanned flops, so that the longest chain is as short as
-possible. Trial synthesis at D = 48 gave 22,938 flops (run
-trial_synthesis_d48). Of these about 4,700 are on pclk, mostly the RX FIFO
-storage, and about 300 on ring_clk, an estimate from the unit counts. That
-gives 12 core_clk chains of about 1,500 flops, 3 pclk chains of about 1,570
-and 1 ring_clk chain. The split is recomputed from the scan-inserted netlist. Synchronizer and reset-synchronizer flops are
-not scanned, and no chain ends on the first stage of a synchronizer. Flops are
-swapped to SDFH after the floorplan. SDFH has only QN, so chain polarity is
-tracked. In shift mode every clock mux selects scan_clk and every clock gate,
-regional or per entry, is held open by scan_mode.
+Sixteen scan chains, each within one clock domain, are stitched by location
+after global placement. The flops of a domain are cut into strips of equal
+count, one chain a strip, and the chains are shared out between the domains so
+that the longest chain is as short as possible. The split is 11 core_clk, 4
+pclk and 1 ring_clk chain. The pclk domain holds 5,386 scan flops because the
+RX FIFO storage is on pclk, so the single pclk chain first planned (a split of
+about 14, 1 and 1) would have been 5,386 flops long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Chains
+     - Length
+   * - core_clk
+     - 17,274
+     - 11
+     - 1,570 or 1,571
+   * - pclk
+     - 5,386
+     - 4
+     - 1,346 or 1,347
+   * - ring_clk
+     - 144
+     - 1
+     - 144
+
+These counts come from run scan_01, which stitched the D = 48 netlist. At
+D = 32 the core_clk domain is about 2,050 flops smaller (trial synthesis), so
+its chains shorten to about 1,385 flops and the split stays the same. The
+stitching runs again at every placement.
+
+Both ends of every chain are gated with scan_mode, so in functional mode no
+path enters a chain from scan_in and scan_out stays low. Synchronizer and
+reset-synchronizer flops are not scanned, and no chain ends on the first stage
+of a synchronizer. Flops are swapped to SDFH after the floorplan. SDFH has
+only QN, so chain polarity is tracked. In shift mode every clock mux selects
+scan_clk and every clock gate, regional or per entry, is held open by
+scan_mode. Connectivity and polarity were shown by a zero-delay shift
+simulation of the placed netlist in run scan_01. Shift timing and the
+testbench do not exercise scan mode yet.
 
 Where each target is measured
 =============================
@@ -921,6 +1014,8 @@ Where each target is measured
    * - static IR drop 3% per rail
      - sign-off IR analysis
 
-No figure in this table has been measured yet. Each will name the run that
-produced it, and figures that rest on the typical-only SRAM views will be
-marked as estimates.
+The workload run gives cycles_per_flit 17.0 and decoder_latency_cycles 15.
+It passes at commit 5af8529, where all ten testbench runs pass, and again at
+commit 229009d. The clock figures so far come from the clock tree stage (run
+cts_01, see *core_clk trunk*), before routing and on typical-only SRAM views,
+so they are estimates. No other figure in this table has been measured yet.

@@ -7,8 +7,9 @@ registers and the behaviour that you can observe at the ports. The formats of
 codewords, flits, interleave blocks, the marker and the preamble are defined in
 *Ingot-RTMR specification*, Formats, and are used here without repeating them.
 
-The top module has one parameter, INTERLEAVE_DEPTH (D), default 48, with 32
-also legal.
+The top module has one parameter, INTERLEAVE_DEPTH (D), default 32, with 48
+also legal. The figures below are for D = 32, where a block is 16 flits in 272
+fiber words.
 
 Ports
 =====
@@ -71,12 +72,14 @@ Ports
      - in
      - 16
      - scan_clk
-     - chain inputs, unconnected in the RTL
+     - chain inputs, unconnected in the RTL and gated by scan_mode once the
+       chains are stitched
    * - scan_out
      - out
      - 16
      - scan_clk
-     - chain outputs, tied low in the RTL
+     - chain outputs, tied low in the RTL and gated by scan_mode once the
+       chains are stitched, so low in functional mode
    * - pipe_rx_data
      - in
      - 128
@@ -192,10 +195,16 @@ Cycles with pipe_rx_valid low carry nothing and do not count towards a block.
 
 The first data word after pclk reset release, or after pipe_rx_elec_idle
 falls, is word 0 of a flit, and each following group of 16 data words is the
-next flit. A core reset alone keeps this framing, and writing resumes at the
-next word 0 after its release. A flit whose word 0 bits [15:0] are zero is an
-idle flit. PIPE RX words are ignored while pclk_rst_n or core_rst_n is active.
-A flit left incomplete when the host enters electrical idle is discarded.
+next flit. Your PIPE framing runs on through a core reset alone, and the block
+keeps its own framing in step with it, so writing resumes at the next word 0
+after the release. A flit whose word 0 bits [15:0] are zero is an idle flit.
+PIPE RX words are ignored while pclk_rst_n or core_rst_n is active. A flit
+left incomplete when the host enters electrical idle is discarded.
+
+A pclk reset flushes the RX FIFO. A flit that was already leaving for the
+fiber when its remaining words were flushed is completed with zero words, so
+the far host receives it with its header and zeroes in place of the lost
+words. The flits behind it in the FIFO are lost.
 
 pipe_rx_elec_idle is asynchronous and is synchronized inside the block. Its
 rise starts H2F L1 entry and its fall starts H2F L1 exit.
@@ -206,22 +215,43 @@ Transmit
 The block sends data blocks (pipe_tx_sync_header 2'b10, four words) and drops
 pipe_tx_valid for one cycle in every 65. A SKP ordered set (2'b01) is inserted
 at the first flit boundary after 370 data blocks. Each lane of the SKP carries
-0x99 bytes and ends with E1 00 00 00, so the set is 3, 4 or 5 cycles long
-(12, 16 or 20 bytes a lane) for a TX FIFO level at or above 40, between the
-marks, or at or below 8.
+0x99 bytes and ends with E1 00 00 00. Its length follows the TX FIFO level.
 
-At each flit boundary a data flit is sent when 8 of its words are in the TX
-FIFO with word 0 at the head. Otherwise an all-zero idle flit (16 words, four
-data blocks) is sent. Flits leave in the order the deinterleaver delivers
-them. Idle flits received on the fiber, and flits of blocks that are not
-locked, never reach PIPE. Note that after a slip of the far stream, flits can
-be delivered out of order until alignment is lost (see *Ingot-RTMR
-specification*, Marker check).
+.. list-table::
+   :header-rows: 1
 
-pipe_tx_elec_idle is high after pclk reset. It falls when the deinterleaver
-is locked, and the TX side then sends idle flits until data arrives. It rises
-again at a flit boundary when the deinterleaver is not locked and the TX FIFO
-holds no visible word.
+   * - TX FIFO level
+     - SKP length
+   * - 40 or more at any time since the previous SKP, or now
+     - 3 cycles (12 bytes a lane)
+   * - 8 or less now, and not 40 or more since the previous SKP
+     - 5 cycles (20 bytes a lane)
+   * - otherwise
+     - 4 cycles (16 bytes a lane)
+
+At each flit boundary a data flit is sent when 8 of its words are visible in
+the TX FIFO with word 0 at the head. Otherwise an all-zero idle flit (16
+words, four data blocks) is sent. Flits leave in the order the deinterleaver
+delivers them. Idle flits received on the fiber, flits of blocks that are not
+locked and flits held after a missing marker never reach PIPE.
+
+Delivery is held from the flit boundary after a block's pair 0 is found
+uncorrectable (marker missing). Later blocks stay held until a block's pair 0
+is correctable, a hunt finds the marker, or a new preamble lock is taken. When
+pair 0 alone is uncorrectable from noise, one block of flits (16) is lost.
+After a slip of the far stream by one word, the flits that leave before the
+first pair-0 answer (the first 3 of the block) reach PIPE out of step, and
+nothing more is delivered until alignment is found again. See *Ingot-RTMR
+specification*, Marker check.
+
+pipe_tx_elec_idle is high after pclk reset. It falls when the F2H link locks,
+and the TX side then sends idle flits until data arrives. After lock falls it
+stays low until the deinterleaver and the decoder are empty, and it rises at
+the first flit boundary after that with no word visible in the TX FIFO. Every
+complete block received before fiber_rx_valid fell therefore reaches PIPE
+first. A loss of alignment while fiber_rx_valid stays high keeps the path busy,
+so the TX side sends idle flits through the hunt and does not enter
+electrical idle.
 
 Fiber side
 ==========
@@ -248,7 +278,9 @@ fiber_tx_data is zero while fiber_tx_valid is low.
 
 fiber_rx words are taken only while fiber_rx_valid is high and core_rst_n is
 inactive. A fall of fiber_rx_valid at any word discards the partial block.
-Complete blocks already received are still delivered.
+Complete blocks already received are still delivered. The interleave spreads
+a burst of up to 128 bytes (8 consecutive fiber words) so that no codeword
+takes more than four errors from it.
 
 Ring node
 =========
@@ -353,9 +385,11 @@ the snapshot copies come from ring_rst_n. The counters behind 0x05 to 0x07 are
 reset by core_rst_n.
 
 STATUS is sampled through a two-flop synchronizer on ring_clk, so a read shows
-the state of two to three ring_clk cycles earlier. Bit 3 is the always-on
-fiber RX stage 1 valid, which is 0 during core reset. Bit 4 is
-pipe_rx_elec_idle as it stands at the port.
+the state of two to three ring_clk cycles earlier. Bit 0 is a register that
+follows the deinterleaver's alignment state one core_clk cycle later, and is
+set in countdown and locked. Bit 3 is the always-on fiber RX stage 1 valid,
+which is 0 during core reset. Bit 4 is pipe_rx_elec_idle as it stands at the
+port.
 
 Counters
 --------
@@ -367,8 +401,9 @@ the codewords of the pair that are uncorrectable (0 to 2). LATENCY_MAX keeps
 the largest decoder latency seen (expected 15).
 
 Every pair that passes the decoder is counted, whether or not its flit is
-delivered. Pair 0 of a block tried during a hunt is therefore counted too, and
-a wrong alignment adds 2 to UNCORRECTABLE for each phase tried. In bypass the
+delivered. The pairs of held blocks and pair 0 of each block tried during a
+hunt are therefore counted too, and a wrong alignment adds 2 to UNCORRECTABLE
+for each phase tried. In bypass the
 decoder still decodes and counts, and only the correction is turned off.
 
 A COUNTER_CONTROL write with bit 0 or bit 1 set sends a request to the core
@@ -441,6 +476,12 @@ as below.
        alignment is lost after four blocks, and the receiver hunts. If
        fiber_rx_valid falls first, the receiver returns to preamble search and
        locks on the new preamble.
+   * - missing marker against a flit being delivered
+     - The flit in progress completes. Delivery stops at the next flit
+       boundary.
+   * - fall of fiber_rx_valid while delivery is held
+     - The complete blocks still in the deinterleaver stay held and are not
+       delivered. The hold ends with the next preamble lock.
    * - reset of one domain against traffic in another
      - As given in *Ingot-RTMR specification*, Resets. No port accepts a
        transfer while the logic behind it is in reset: PIPE RX words are

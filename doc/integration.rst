@@ -45,7 +45,9 @@ Clocks
 The three functional clocks are asynchronous to each other, and every path
 between them inside the block goes through a synchronizer or a crossing FIFO.
 The fiber link must be frequency-locked to core_clk, because the block does no
-rate matching on the fiber side. pclk may differ from the far host's pclk by up
+rate matching on the fiber side. The interleave depth is 32, so the fiber
+segment's error bursts must stay within 128 bytes (8 words) for the code to
+correct them. pclk may differ from the far host's pclk by up
 to ±300 ppm. All timing is on the rising edge. scan_clk is used only in shift
 mode and need not run in functional mode.
 
@@ -118,10 +120,15 @@ low.
      - ring_clk
      - ring_clk
 
-The derivation is in *Ingot-RTMR specification*, Resets. The resets may be
-asserted and released in any order and one at a time. A reset of one domain
-alone does not stop the others, and what it does to them is given in the same
-section.
+The derivation is in *Ingot-RTMR specification*, Resets, and the testbench
+applies each reset at exactly these lengths. The resets may be asserted and
+released in any order and one at a time. A reset of one domain alone does not
+stop the others, and what it does to them is given in the same section.
+
+The host need not retrain its PIPE link for a core reset alone, because the
+block keeps its RX flit framing through it. A pclk reset loses the flits in
+both crossing FIFOs, and the flit that was leaving for the fiber is completed
+with zero words. The host's link layer must recover those flits.
 
 Static inputs
 =============
@@ -141,8 +148,8 @@ pipe_rx_elec_idle
 Physical
 ========
 
-The outline is a 3:2 rectangle, wider east to west, about 256 x 171 um before
-trial synthesis sets it. Pins are on the west (PIPE, pclk, pclk_rst_n), east
+The outline is a 3:2 rectangle, wider east to west, about 260 x 173 um, which
+the floorplan computes from the synthesized area at 52% starting utilization. Pins are on the west (PIPE, pclk, pclk_rst_n), east
 (fiber, core_clk, core_rst_n) and north (ring, scan, ring_clk, ring_rst_n,
 ring_node_id, scan_clk) edges. Signals use M1 to M7, and M8 and M9 carry the
 block's supply straps. The block contains eight fakeram_256x128 and two
@@ -170,6 +177,12 @@ Scan
 ====
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], shifted by
-scan_clk with scan_en high and scan_mode high. The chains are stitched after
-placement, so scan_out is tied low in the RTL netlist. Synchronizer and
-reset-synchronizer flops are not scanned. Capture is not a timed mode.
+scan_clk with scan_en high and scan_mode high. Chains 0 to 10 hold core_clk
+flops, 11 to 14 pclk flops and 15 the ring_clk flops. Their lengths are given
+in *Ingot-RTMR specification*, Design for test. The chains are stitched after
+global placement, and scan_out is tied low in the RTL netlist. Both ends of
+every chain are gated with scan_mode, which keeps scan_out low in functional
+mode. Every scan flop inverts, and a chain of odd length returns its input
+inverted. The stitching writes the polarity of each chain with the chain
+list. Synchronizer and reset-synchronizer flops are not scanned. Capture is
+not a timed mode.

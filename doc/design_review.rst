@@ -2,27 +2,30 @@
 Ingot-RTMR design review
 ==========================
 
-Each row below is a fault found in the plan by working a concrete case
-through it, with its severity, the fix now in *Ingot-RTMR specification*, and
-the testbench run or project check that covers it. No requirement was eased to
-fix a fault. Rows R1 to R10 come from the first pass over the plan, and rows S1
-to S4 from a second pass over the fixed plan.
+Each row below is a fault found by working a concrete case through the design,
+with its severity, the fix now in *Ingot-RTMR specification*, and the
+testbench run or project check that exercises it. No requirement was eased to
+fix a fault. Rows R1 to R10 come from the first pass over the plan, rows S1 to
+S4 from a second pass over the fixed plan, and rows V1 to V6 from the
+testbench and the mutation check that followed.
 
-The testbench runs are workload, idle, errors, ppm, power_states, resets,
-alignment and ring. A run marked "planned" does not exist yet under that name.
-A run named without the mark exists in the testbench, but this table does not
-record that it passes or that it contains every case listed for it. The table
-is updated as runs land and are checked against its rows.
+The testbench runs are workload, idle, errors, ppm_fast, ppm_slow, power,
+resets, align_preamble, align_hunt and ring, one seed each. All ten pass at
+commit 5af8529 and again at commit 229009d. The status of each row was set by
+reading what its runs do in the testbench. A row is covered when a run
+exercises the case and checks its outcome, partly covered when a run
+exercises only part of it, and not covered when no run does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 4 24 7 23 27 15
 
    * - #
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Runs
+     - Status
    * - R1
      - A sideband marker bit needs 129 bits a word (137.06 Gb/s) on a fiber
        that carries exactly 128 bits per core_clk (136 Gb/s). The marker never
@@ -31,9 +34,13 @@ is updated as runs land and are checked against its rows.
      - Marker in band, XORed onto the parity word of flit 0 of every block and
        removed before decoding. Preamble at every link start, hunt by pair-0
        decode when the preamble is missed or the marker lost.
-     - alignment (planned): hunt from a random word offset with no preamble,
-       preamble after L1 exit, errors in the marker pair, a slipped word with
-       loss and relock reported in EVENTS
+     - align_hunt: hunt from a word offset of 1 to 20 with no preamble.
+       align_preamble: preamble lock, a slipped word and the loss in EVENTS
+       bit 0. power: preamble after each L1 exit. Every run checks the marker
+       on every transmitted block against the model.
+     - partly covered. After the slip no hunt locked within 24 blocks, and the
+       run restarted the far end with a preamble, so relock by hunt after a
+       loss is not shown (see V5).
    * - R2
      - With a 16-entry RX FIFO the core sees too few words at a slot start
        and sends an idle flit. PIPE cannot stall, so 16 more words arrive in
@@ -42,9 +49,11 @@ is updated as runs land and are checked against its rows.
      - high
      - RX FIFO of 32 entries with per-entry gated storage, start threshold 12
        and idle-flit drop level 24, derived in the specification.
-     - ppm (planned): pclk at +300 and -300 ppm, SKP at the PCIe interval,
-       flit starts in every phase against the slot, no data flit lost or
-       repeated
+     - ppm_fast and ppm_slow: pclk at +300 and -300 ppm, host SKP every 370
+       data blocks, every H2F data flit checked in order, RX overflow (EVENTS
+       bit 1) never set. pclk and core_clk differ by 6%, and flit starts drift
+       across the slot.
+     - covered, with ordered sets only between flits (see V3)
    * - R3
      - PIPE with 128b/130b carries at most 126.03 Gb/s (125.7 after SKP)
        against 128 Gb/s of fiber slots. Back-to-back data flits would
@@ -54,8 +63,11 @@ is updated as runs land and are checked against its rows.
      - Rate budget stated: at least one slot in 56 is an idle flit.
        cycles_per_flit counts slots at the fiber ports. The TX adapter drops
        fiber idle flits and adds or removes SKP symbols for ±300 ppm.
-     - workload in loopback at the real idle share. ppm (planned)
-       at both extremes with the fewest idle flits the far end can send.
+     - workload: loopback at the host's real idle share, cycles_per_flit
+       17.0 with no data flit lost. ppm_fast and ppm_slow: far end sending
+       data in 98.2% of slots (125.7 of 128 Gb/s), the fewest idle flits it
+       can send.
+     - covered
    * - R4
      - Fiber RX registers behind the closed deinterleave gate lose the first
        word after L1 exit, with its marker. The host gate's wake synchronizer
@@ -64,9 +76,11 @@ is updated as runs land and are checked against its rows.
      - Ungated always-on branch with the fiber RX input stage (two deep), the
        FIFO pointer synchronizers and the wake logic. Every enable is driven
        from it.
-     - power_states (planned): L1 exit on each link alone and on both, first
-       flit after exit delivered. Always-on share of core_clk flops (under
-       10%) from the project power script (planned).
+     - power: L1 entry and exit of each link alone and of both, every flit
+       after each exit checked in order, every complete block delivered
+       before F2H L1 entry. Always-on share of core_clk flops
+       counted in run cts_01 (see *core_clk trunk*, Branch latency).
+     - covered. The share was counted on the D = 48 placement before routing.
    * - R5
      - Enable flops clocked at the gates' trunk arrival (120 ps or less)
        against leaves at 250 to 350 ps give 130 to 230 ps of skew against a
@@ -75,9 +89,10 @@ is updated as runs land and are checked against its rows.
      - Every ungated flop is a leaf of the always-on branch, balanced into the
        leaves' window. The enable-to-gate hop takes the quarter-cycle loss on
        a few microns of wire.
-     - Project clock script on the routed database at every corner, all
-       core_clk sinks included (planned). Sign-off clock gating checks on the
-       four gates.
+     - Project clock script at SS, TT and FF on the clock tree of run cts_01.
+       Sign-off clock gating checks on the four gates have not run.
+     - not met. The trunk, insertion and skew limits are missed at every
+       corner (*core_clk trunk*, Branch latency). No routed figure exists.
    * - R6
      - pclk_rst_n alone while the host gate is closed clears the write pointer
        but not the read pointer behind the closed gate (left at 11), so later
@@ -86,20 +101,23 @@ is updated as runs land and are checked against its rows.
      - A gate is enabled while its domain or the far side of a crossing FIFO
        in its region is in reset. Each reset has a minimum length that covers
        every synchronizer, the enable flop and two gated edges.
-     - resets: each reset alone in L1 and in mid-traffic, at its
-       minimum length, with a port access in the first cycle after release
+     - resets: pclk and core reset alone in traffic (twice) and in L1, ring
+       reset at each of five ring cycles of a snapshot handshake, all three
+       together, each at its minimum length (6, 6 and 30 ns), with the host's
+       restart and a ring probe frame in the first cycle after release.
+     - covered
    * - R7
      - The unit budgets ignored that ASAP7 has no enable flop. FIFOs and
        corner turns need hold muxes or gates, which puts the block near 70,000
        cells at D = 48, not 51,000.
      - medium
      - One matrix per corner turn, written and read in alternate directions.
-       Estimate restated (about 70,000 at 48, 64,000 at 32). Trial synthesis
-       sets D, and the planned size is corrected if it is still off.
-     - Trial synthesis runs trial_synthesis_d48 and trial_synthesis_d32,
-       with cell and area counts per unit: 78,063 and 70,013 cells. The choice
-       of D and the correction of the planned size are still open. The
-       outline is recomputed from the synthesized area.
+       D set to 32 by trial synthesis, and the planned size corrected to about
+       70,000 cells.
+     - Trial synthesis runs trial_synthesis_d48 and trial_synthesis_d32:
+       78,063 and 70,013 cells. The outline is recomputed from the
+       synthesized area.
+     - closed. Layout runs so far placed the D = 48 netlist.
    * - R8
      - Partial ORs registered at the end of cycle 1 put the enable flop in
        cycle 2 and the first gated edge at the end of cycle 3, one cycle
@@ -109,16 +127,19 @@ is updated as runs land and are checked against its rows.
        load at the end of cycle 2 and the first corrected word leaves at cycle
        15 with a 32-cycle delay line. The alternative (latency 16, delay 33)
        is stated.
-     - errors: errors in the first and last byte positions of both
-       codewords. FIGURE decoder_latency_cycles from workload.
+     - errors: errors in positions 0 and 135 of both codewords of a pair.
+       workload: decoder_latency_cycles 15.
+     - covered
    * - R9
      - The decoder gate closes after an errored pair, and the frozen error
        values are applied to the clean pairs that follow.
      - high
      - The gate stays enabled until the last Chien and Forney stage has
        loaded, and each delay-line word carries a correction-valid bit.
-     - errors: an errored pair followed by clean pairs, and an
-       errored pair after a long clean run
+     - errors: an errored pair (pair 5) followed by seven clean blocks, then
+       an errored pair 0.
+     - covered. The step meant for the last pair names pair 23, which does
+       not exist at D = 32, so it injects nothing.
    * - R10
      - A codeword with five errors whose locator has fewer roots than its
        degree is known only at the end of its search. Its first words have
@@ -127,7 +148,12 @@ is updated as runs land and are checked against its rows.
      - Corrections are counted only when the root count equals the degree.
        Such a codeword may leave with up to three added symbol changes and is
        counted as uncorrectable.
-     - errors: five and more errors in one codeword. ring: counters read over the ring.
+     - errors: two codewords a block with 5 to 8 errors for four blocks,
+       counters equal to the model's (8 uncorrectable), each delivered bad
+       codeword within three symbol changes. ring: counters read over the
+       ring.
+     - partly covered. Which of the 8 codewords failed by root count rather
+       than by degree is left to chance and not reported.
    * - S1
      - The far host leaves L1 while the local host stays in it. The host gate
        waits for the local host, F2H flits never reach the TX FIFO, and
@@ -136,8 +162,9 @@ is updated as runs land and are checked against its rows.
      - The host gate also wakes on the always-on fiber RX valid and on F2H
        data in flight. pipe_tx_elec_idle falls when the deinterleaver first
        locks.
-     - power_states (planned): far end leaves L1 while the local host stays
-       idle
+     - power: far end leaves L1 while the local host stays idle, F2H flits
+       reach PIPE, pipe_tx_elec_idle falls and fiber_tx_valid stays low.
+     - covered
    * - S2
      - Correctable errors in pair 0 change its syndromes, so a check that
        expects the marker's syndromes reports the marker missing, and normal
@@ -146,8 +173,10 @@ is updated as runs land and are checked against its rows.
      - The marker is removed before decoding and is missing only when pair 0
        is uncorrectable. The marker is chosen so that a wrong alignment leaves
        both codewords uncorrectable, which the reference model checks.
-     - alignment (planned) and errors: correctable errors in pair 0 while
-       locked and while hunting
+     - align_preamble: correctable errors in pair 0 for six blocks while
+       locked, no loss event and no flit lost. align_hunt: correctable errors
+       in pair 0 throughout the hunt, which still locks.
+     - covered
    * - S3
      - The TX FIFO was sized like the RX FIFO. A flit that just misses a
        boundary waits an idle flit and a SKP while the fiber keeps delivering
@@ -155,43 +184,87 @@ is updated as runs land and are checked against its rows.
        which idle flits are dropped was not stated.
      - high
      - TX FIFO of 48 entries. Idle flits from the fiber are never stored
-       (drop level 0). SKP marks at 40 and 8. The PIPE side starts a data
-       flit at 8 visible words, because a start at all 16 still overflowed 48
-       entries in the adapters' loopback unit testbench. The 48 entries rest
-       on that testbench's peak (35 to 38), not on a closed bound.
-     - ppm (planned) and workload: every idle phase at full load, TX overflow
-       event never set
+       (drop level 0). SKP marks at 40 and 8, the high mark remembered since
+       the previous SKP. The PIPE side starts a data flit at 8 visible words.
+     - workload, ppm_fast and ppm_slow: TX overflow (EVENTS bit 2) never set,
+       every F2H data flit checked in order.
+     - covered, on testbench peaks (see V4)
    * - S4
      - A fixed preamble word gives no count, so a burst that hits the preamble
        end leaves the receiver without the block 0 position, and it falls
-       back to a hunt of up to 408 blocks.
+       back to a hunt of up to 272 attempts.
      - medium
      - Countdown in every preamble word, lock on three agreeing words, minimum
-       length 32 so that a 12-word burst cannot cost alignment.
-     - alignment (planned): a 12-word burst at every offset of a 32-word
-       preamble, and a PREAMBLE_LEN below 32
+       length 32 so that a burst of 4·D bytes cannot cost alignment.
+     - align_preamble: a 12-word burst at one random offset of a 64-word
+       preamble, block 0 delivered whole. A PREAMBLE_LEN of 10 sends 32
+       preamble words.
+     - partly covered. No run sends a 32-word preamble to the receiver or
+       moves the burst over every offset.
+   * - V1
+     - A stuck-at on the decoder's flit tag register (tag_state in
+       ``ingot_rs_decoder``) survives the mutation check. No run tells it from
+       the working design.
+     - medium
+     - none yet
+     - none
+     - not covered
+   * - V2
+     - The core clock mux with its scan input stuck at 1 survives the mutation
+       check, because no run sets scan_mode.
+     - medium
+     - none in the testbench. Shift is shown only by the zero-delay netlist
+       shift simulation of run scan_01, on the D = 48 placement.
+     - none
+     - not covered
+   * - V3
+     - The RX start threshold of 12 leaves about 1.2 ns against an ordered set
+       inside a flit. An under-run completes the flit with zero words.
+     - medium
+     - none. The margin is derived in the specification, RX FIFO size and
+       thresholds.
+     - none. The host model sends ordered sets only between flits, and its
+       SKPs are always 4 cycles. The RX writer's view reached 31 of 32
+       entries in every run, the derived bound.
+     - not covered
+   * - V4
+     - The TX FIFO margin at ±300 ppm is 4 entries: peaks of 44 of 48
+       (ppm_slow at commit dad122d) and 43 (ppm_fast), over about seven SKP
+       intervals.
+     - medium
+     - none. No closed bound for the TX level exists.
+     - ppm_fast, ppm_slow
+     - partly covered
+   * - V5
+     - A hunt can take 272 attempts of 273 words (about 70 us) after the
+       272-word search timeout.
+     - low
+     - none. The time follows from marker alignment.
+     - align_hunt locks within 20 attempts. In align_preamble the hunt after
+       the slip did not lock within 24 blocks.
+     - not covered
+   * - V6
+     - The delivery hold after a missing marker costs one block of flits when
+       pair 0 alone is uncorrectable, and leaves 3 out-of-step flits per slip.
+     - low
+     - As specified in *Ingot-RTMR specification*, Marker check.
+     - align_preamble takes the flits after a slip without checking them, and
+       no run makes pair 0 alone uncorrectable. The deinterleaver's unit
+       testbench checks both.
+     - partly covered (unit testbench only)
 
 Points found while writing the specification
 ============================================
 
-These are weaknesses found by reasoning or by the unit testbenches. They are
-listed so that the testbench and the constraints cover them, and none of them
-is fixed in the design yet.
+These are weaknesses found by reasoning or by the unit testbenches and left in
+the design.
 
-- After a one-word slip of the far stream, blocks are still delivered until
-  the fourth missing marker. Flits of a slipped block reach PIPE out of order
-  or with uncorrectable codewords, 75 flits per slip in the deinterleaver's
-  unit testbench. Covered by alignment (planned), which must expect them.
 - The preamble is recognised only in preamble search. A far end that restarts
-  without fiber_rx_valid falling costs four blocks and a hunt of up to 157 us.
-  Covered by alignment (planned).
-- The RX start threshold of 12 leaves about 1.2 ns of margin against an
-  ordered set inside a flit. An under-run completes the flit with zero words.
-  Covered by ppm (planned), with ordered sets in every position of a flit.
-- The minimum reset lengths (6 ns, 6 ns and 30 ns) are shorter than the 8
-  cycles used by the adapters' unit testbench. No reset has been applied at its
-  minimum length yet. Covered by resets.
+  without fiber_rx_valid falling costs four blocks and a hunt of up to 70 us.
+  No run restarts the far end with fiber_rx_valid held high.
 - A short core reset clears the core's event toggles, which the ring side
   would report as events. The ring side masks event toggles until two ring_clk
   cycles after its synchronizer releases, so no event is reported, and an
-  event raised in that window is lost. Covered by resets and ring.
+  event raised in that window is lost. The ring node's unit testbench checks
+  this. The resets run reads EVENTS only after ring resets, which clear it, so
+  no top-level run checks it.

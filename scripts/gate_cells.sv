@@ -1,86 +1,59 @@
 // Sequential cell models for netlist simulation
 
 // The kit's sequential models are built on UDP tables, which Verilator does not take, so the RVT flops, latches
-// and clock gates are written out here. LVT and SLVT names reach them through generated wrappers.
-
-`define FLOP_QN(name, edge_) \
-  module name (QN, D, CLK); \
-    output reg QN; \
-    input D, CLK; \
-    always @(edge_ CLK) QN <= ~D; \
-  endmodule
-
-`define FLOP_Q(name, edge_) \
-  module name (Q, D, CLK); \
-    output reg Q; \
-    input D, CLK; \
-    always @(edge_ CLK) Q <= D; \
-  endmodule
-
-`define SCAN_FLOP(name, edge_) \
-  module name (QN, D, SE, SI, CLK); \
-    output reg QN; \
-    input D, SE, SI, CLK; \
-    always @(edge_ CLK) QN <= ~(SE ? SI : D); \
-  endmodule
-
-`define LATCH(name, open_level) \
-  module name (Q, D, CLK); \
-    output reg Q; \
-    input D, CLK; \
-    always_latch if (CLK == open_level) Q = D; \
-  endmodule
-
-`define CLOCK_GATE(name) \
-  module name (GCLK, ENA, SE, CLK); \
-    output GCLK; \
-    input ENA, SE, CLK; \
-    reg enable_latched; \
-    always_latch if (!CLK) enable_latched = ENA | SE; \
-    assign GCLK = CLK & enable_latched; \
-  endmodule
+// and clock gates are written out here. Every netlist cell reaches them, or the kit's combinational models,
+// through generated wrappers.
 
 // Flops
-`FLOP_QN(DFFHQNx1_ASAP7_75t_R, posedge)
-`FLOP_QN(DFFHQNx2_ASAP7_75t_R, posedge)
-`FLOP_QN(DFFHQNx3_ASAP7_75t_R, posedge)
-`FLOP_Q(DFFHQx4_ASAP7_75t_R, posedge)
-`FLOP_QN(DFFLQNx1_ASAP7_75t_R, negedge)
-`FLOP_QN(DFFLQNx2_ASAP7_75t_R, negedge)
-`FLOP_QN(DFFLQNx3_ASAP7_75t_R, negedge)
-`FLOP_Q(DFFLQx4_ASAP7_75t_R, negedge)
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(posedge CLK) QN <= ~D;
+endmodule
 
-// Scan flops
-`SCAN_FLOP(SDFHx1_ASAP7_75t_R, posedge)
-`SCAN_FLOP(SDFHx2_ASAP7_75t_R, posedge)
-`SCAN_FLOP(SDFHx3_ASAP7_75t_R, posedge)
-`SCAN_FLOP(SDFHx4_ASAP7_75t_R, posedge)
-`SCAN_FLOP(SDFLx1_ASAP7_75t_R, negedge)
-`SCAN_FLOP(SDFLx2_ASAP7_75t_R, negedge)
-`SCAN_FLOP(SDFLx3_ASAP7_75t_R, negedge)
-`SCAN_FLOP(SDFLx4_ASAP7_75t_R, negedge)
+module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(posedge CLK) QN <= ~D;
+endmodule
 
-// Latches
-`LATCH(DHLx1_ASAP7_75t_R, 1'b1)
-`LATCH(DHLx2_ASAP7_75t_R, 1'b1)
-`LATCH(DHLx3_ASAP7_75t_R, 1'b1)
-`LATCH(DLLx1_ASAP7_75t_R, 1'b0)
-`LATCH(DLLx2_ASAP7_75t_R, 1'b0)
-`LATCH(DLLx3_ASAP7_75t_R, 1'b0)
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(posedge CLK) QN <= ~D;
+endmodule
 
-// Clock gates
-`CLOCK_GATE(ICGx1_ASAP7_75t_R)
-`CLOCK_GATE(ICGx2_ASAP7_75t_R)
-`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
-`CLOCK_GATE(ICGx3_ASAP7_75t_R)
-`CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
-`CLOCK_GATE(ICGx4_ASAP7_75t_R)
-`CLOCK_GATE(ICGx5_ASAP7_75t_R)
-`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
-`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
-`CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+module DFFHQx4_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always @(posedge CLK) Q <= D;
+endmodule
 
-// Flop with asynchronous set and reset; SETN low drives QN low and wins over RESETN, as in the kit's table
+module DFFLQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(negedge CLK) QN <= ~D;
+endmodule
+
+module DFFLQNx2_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(negedge CLK) QN <= ~D;
+endmodule
+
+module DFFLQNx3_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(negedge CLK) QN <= ~D;
+endmodule
+
+module DFFLQx4_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always @(negedge CLK) Q <= D;
+endmodule
+
+// SETN low drives QN low and wins over RESETN, as in the kit's table
 module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   output reg QN;
   input D, RESETN, SETN, CLK;
@@ -91,12 +64,194 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   end
 endmodule
 
+// Scan flops
+module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+// Latches
+module DHLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (CLK == 1'b1) Q = D;
+endmodule
+
+module DHLx2_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (CLK == 1'b1) Q = D;
+endmodule
+
+module DHLx3_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (CLK == 1'b1) Q = D;
+endmodule
+
+module DLLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (CLK == 1'b0) Q = D;
+endmodule
+
+module DLLx2_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (CLK == 1'b0) Q = D;
+endmodule
+
+module DLLx3_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (CLK == 1'b0) Q = D;
+endmodule
+
+// Clock gates
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
 // Physical cells
-module TAPCELL_ASAP7_75t_R; endmodule
-module FILLERxp5_ASAP7_75t_R; endmodule
-module FILLER_ASAP7_75t_R; endmodule
-module DECAPx1_ASAP7_75t_R; endmodule
-module DECAPx2_ASAP7_75t_R; endmodule
-module DECAPx4_ASAP7_75t_R; endmodule
-module DECAPx6_ASAP7_75t_R; endmodule
-module DECAPx10_ASAP7_75t_R; endmodule
+module TAPCELL_ASAP7_75t_R;
+endmodule
+
+module FILLERxp5_ASAP7_75t_R;
+endmodule
+
+module FILLER_ASAP7_75t_R;
+endmodule
+
+module DECAPx1_ASAP7_75t_R;
+endmodule
+
+module DECAPx2_ASAP7_75t_R;
+endmodule
+
+module DECAPx4_ASAP7_75t_R;
+endmodule
+
+module DECAPx6_ASAP7_75t_R;
+endmodule
+
+module DECAPx10_ASAP7_75t_R;
+endmodule

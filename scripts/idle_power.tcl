@@ -1,4 +1,4 @@
-# Standard-cell power from a SAIF window
+# Standard-cell power from a VCD window
 
 set platform_dir $::env(PLATFORM_DIR)
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -19,19 +19,27 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeregfile_64x64} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
-read_def $::env(POWER_DEF)
+
+# Read the layout, or the netlist alone without wires
+if {$::env(POWER_DEF) ne ""} {
+  read_def $::env(POWER_DEF)
+} else {
+  puts "power: no layout given, so nets carry pin loads only"
+  read_verilog $::env(POWER_NETLIST)
+  link_design ingot_rtmr
+}
 read_sdc $repo_dir/constraints/func.sdc
 
 # Wire loads from the placement, or extracted ones when a SPEF is given
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
-} else {
+} elseif {$::env(POWER_DEF) ne ""} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
 
 # Annotate the window and report
-puts "power: reading $::env(POWER_SAIF) at scope $::env(POWER_SCOPE)"
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+puts "power: reading $::env(POWER_VCD) at scope $::env(POWER_SCOPE)"
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
-report_power
+report_power -digits 5

@@ -4,22 +4,27 @@ module power_trace;
 
   ingot_rtmr_tb bench ();
 
-  string saif_file;
+  string vcd_file;
+  real from_ns = 0.0;
   real stop_ns;
 
-  // Start the dump at time zero
+  // Dump the design from the window start
   initial begin
-    if ($value$plusargs("saif=%s", saif_file)) begin
-      $dumpfile(saif_file);
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      void'($value$plusargs("dump_from_ns=%f", from_ns));
+      #(from_ns);
+      $display("%0.3f ns activity window starts", $realtime);
+      $dumpfile(vcd_file);
       $dumpvars(0, bench.dut);
     end
   end
 
-  // Stop the run early; the dump is written at $finish
+  // End the run at the window end
   initial begin
     if ($value$plusargs("stop_ns=%f", stop_ns)) begin
       #(stop_ns);
-      $display("%0.3f ns activity dump stopped", $realtime);
+      $display("%0.3f ns activity window ends", $realtime);
+      $dumpflush;
       $finish;
     end
   end

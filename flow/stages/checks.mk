@@ -2,11 +2,13 @@
 
 CHECKS := build/checks
 CHECK_THREADS ?= 2
-VERILATOR ?= verilator
-VT_MIX_DESIGN ?= $(FLOW)/3_place.v
+
+# Check the routed layout once it is newer than the placement
+CHECK_STAGE ?= $(shell [ $(FLOW)/6_final.v -nt $(FLOW)/3_place.v ] && echo 6_final || echo 3_place)
+VT_MIX_DESIGN ?= $(FLOW)/$(CHECK_STAGE).v
 OUTLINE_DEF ?= $(FLOW)/1_floorplan.def
-POWER_NETLIST ?= $(FLOW)/3_place.v
-POWER_DEF ?= $(FLOW)/3_place.def
+POWER_NETLIST ?= $(FLOW)/$(CHECK_STAGE).v
+POWER_DEF ?= $(FLOW)/$(CHECK_STAGE).def
 POWER_SPEF ?=
 
 .PHONY: project-checks vt-mix vt-mix-bad outline outline-bad idle-power idle-power-bad
@@ -44,11 +46,11 @@ outline-bad:
 	grep -q "^FAIL orientation" $(CHECKS)/outline_bad.txt
 	@echo "outline-bad: the check failed on the square die, as it must"
 
-# Simulates the idle and workload runs on the netlist, so it takes several minutes
+# Simulates the idle and workload runs on the netlist and reads a VCD of about 2 GB, so it takes about 8 minutes
 idle-power:
 	@mkdir -p $(CHECKS)/power
 	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" \
-	  --work $(CHECKS)/power --threads $(CHECK_THREADS) --verilator $(VERILATOR) \
+	  --work $(CHECKS)/power --threads $(CHECK_THREADS) --sim "$(SIM_RUN)" \
 	  --openroad "$(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)" | tee $(CHECKS)/idle_power.txt
 
 # Show that the judgement fails on a forged idle report above the limit and on a cut-off workload report

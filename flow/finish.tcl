@@ -32,8 +32,10 @@ if {$markers > 0} {
   error "finish: $markers router DRC markers, see $report_dir/6_final_drc.rpt"
 }
 
-# Count the cells by kind
-set counts [dict create logic 0 filler 0 tap 0 macro 0]
+# Count the cells by kind, with the logic's area and its flops
+set counts [dict create logic 0 flops 0 filler 0 tap 0 macro 0]
+set dbu [$block getDbUnitsPerMicron]
+set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -44,9 +46,13 @@ foreach inst [$block getInsts] {
     dict incr counts tap
   } else {
     dict incr counts logic
+    set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      dict incr counts flops
+    }
   }
 }
-puts "finish: cells $counts"
+puts [format "finish: cells %s, logic area %.1f um2" $counts $logic_area]
 
 # Save the final design and its netlist
 write_db $build_dir/6_final.odb

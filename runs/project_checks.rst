@@ -110,6 +110,19 @@ the idle run (``ERROR fiber TX block 0 flit 0: parity word ...``), and the scrip
 the idle run did not pass on the netlist``. The synthesized netlist of that moment passed. This case has no make
 target, because it depends on a stale layout.
 
+Routed database
+---------------
+
+A routed ``build/flow/6_final`` (6_final.v md5 9475e4f3) appeared during this work. It descends from the RTL before
+the interleaver's second copy of the marker flag (its netlist has one ``u_interleaver.marker_due`` flop, the
+placement above has two). On it:
+
+* ``make vt-mix`` passes with 1,299 SLVT cells of 104,610 (1.24%), LVT 27,171 (25.97%), RVT 76,140 (72.78%).
+* ``make idle-power`` fails, as it must, because the idle run fails on that netlist with the same parity-word
+  errors as the stale placement. No power figure was taken from it.
+
+Run ``make project-checks`` again on the first routed database built from the current RTL.
+
 Not checked
 -----------
 

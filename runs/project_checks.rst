@@ -126,6 +126,6 @@ Run ``make project-checks`` again on the first routed database built from the cu
 Not checked
 -----------
 
-The routed netlist, the clock tree's share of idle power and the sign-off figure for workload power were not
-available, so the idle ratio has not been compared with them. Glitch power is not counted, as the simulation has
-no delays.
+No routed netlist of the current RTL was available, so the clock tree's share of idle power is not yet in the
+ratio. The sign-off figure for workload power was not available either, so the workload figure here has not been
+compared with it. Glitch power is not counted, as the simulation has no delays.

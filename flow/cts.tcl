@@ -16,13 +16,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set trunk_cell BUFx12f_ASAP7_75t_L
-set tree_cell BUFx12_ASAP7_75t_L
-set delay_cell BUFx4_ASAP7_75t_L
-set trunk_stage 60.0
-# M6 at double width and double spacing, from the platform's RC table
-set trunk_res [expr {0.0118619 / 2.0}]
-set trunk_cap 0.176146
+set root_cell BUFx24_ASAP7_75t_SL
+set tree_cell BUFx12f_ASAP7_75t_SL
+set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set delay_cell BUFx12_ASAP7_75t_L
+set macro_cell BUFx8_ASAP7_75t_SL
 
 proc um {value} {
   return [expr {round($value * $::dbu)}]
@@ -68,6 +66,26 @@ proc clear_of_macros {x y} {
       set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
         [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
       lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Move a macro pin's point straight across the nearer of its macro's long edges that lies inside the core
+# The SRAM clock pins sit at the top corner, against the core's top edge, where the nearest free row is 80 um away.
+proc off_macro_edge {x y} {
+  set core [$::block getCoreArea]
+  set core_low [expr {[$core yMin] / double($::dbu)}]
+  set core_high [expr {[$core yMax] / double($::dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set below [expr {$y0 - 0.5}]
+      set above [expr {$y1 + 0.5}]
+      if {$below < $core_low || ($above <= $core_high && $y1 - $y < $y - $y0)} {
+        return [clear_of_macros $x $above]
+      }
+      return [clear_of_macros $x $below]
     }
   }
   return [list $x $y]
@@ -125,83 +143,38 @@ set core_box [$block getCoreArea]
 set mux_x [expr {[$core_box xMax] / double($dbu) - 2.0}]
 set mux_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 place_at $core_mux $mux_x $mux_y
-puts [format "cts: core_clk mux at (%.2f, %.2f)" $mux_x $mux_y]
+puts [format "cts: core_clk mux [[$core_mux getMaster] getName] at (%.2f, %.2f)" $mux_x $mux_y]
 
-# Compute the tap points from the region centroids
-set leaves {}
-set gate_pin_cap [get_property [get_lib_pins */ICGx8DC_ASAP7_75t_L/CLK] capacitance]
+# Report the regions
 foreach region $region_names {
   lassign [pin_centroid $sinks($region)] x y
-  set x [expr {$x / $dbu}]
-  set y [expr {$y / $dbu}]
   puts [format "cts: region %-12s %5d flops %2d macros, centroid (%.2f, %.2f)" $region $flops($region) \
-    [llength $macro_pins($region)] $x $y]
-  lassign [clear_of_macros $x $y] x y
-  lappend leaves [list $region $x $y $gate_pin_cap]
-}
-lassign [dme_tree $leaves $mux_x $mux_y $trunk_res $trunk_cap] trunk_root trunk_nodes
-dict for {name node} $trunk_nodes {
-  puts [format "cts: tap %-12s (%7.2f, %7.2f) parent %-7s wire %6.2f um, Elmore %5.2f ps" $name [dict get $node x] \
-    [dict get $node y] [dict get $node parent] [dict get $node wire] [dict get $node delay]]
+    [llength $macro_pins($region)] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Split the mux output into the trunk and the always-on branch
+# Put the four gates beside the mux, on its output net
+# The estimate prices every clock wire near M5, where a buffered M7 trunk ahead of the gates took 120 ps to the far
+# gate. Behind the gates the same distance costs the regional trees about as much, and the gated wire is idle with
+# its region.
+set hand_cells {}
+set index 0
 foreach region $region_names {
   [$gate($region) findITerm CLK] disconnect
+  place_at $gate($region) [expr {$mux_x - 5.0}] [expr {$mux_y + ($index - 1.5) * 1.08}]
+  incr index
 }
 set always_on_root [insert_buffer -net [$core_net getName] -buffer_cell $tree_cell -buffer_name clk_always_on_root \
-  -net_name clk_always_on -location [list $mux_x $mux_y]]
+  -net_name clk_always_on -location [list [expr {$mux_x - 2.0}] $mux_y]]
 set always_on_net [[[$block findInst [get_full_name $always_on_root]] findITerm Y] getNet]
 set core_net [[driver_of_inst $core_mux] getNet]
+foreach region $region_names {
+  [$gate($region) findITerm CLK] connect $core_net
+}
 
-# Build the trunk: a buffer at every merge point and repeaters along the L-shaped edges
-set trunk_master [[ord::get_db] findMaster $trunk_cell]
-set trunk_nets {}
-proc trunk_buffer {name x y in_net} {
-  lassign [clear_of_macros $x $y] x y
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
-  set out [odb::dbNet_create $::block ${name}_net]
-  $out setSigType CLOCK
-  [$inst findITerm A] connect $in_net
-  [$inst findITerm Y] connect $out
-  place_at $inst $x $y
-  lappend ::trunk_nets $out
-  return $out
-}
-proc trunk_edge {name x0 y0 x1 y1 in_net} {
-  set dx [expr {$x1 - $x0}]
-  set dy [expr {$y1 - $y0}]
-  set length [expr {abs($dx) + abs($dy)}]
-  set stages [expr {int(ceil($length / $::trunk_stage))}]
-  for {set k 1} {$k < $stages} {incr k} {
-    set at [expr {$length * $k / $stages}]
-    if {$at <= abs($dx)} {
-      set x [expr {$x0 + ($dx < 0 ? -$at : $at)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($at - abs($dx))}]
-    }
-    set in_net [trunk_buffer ${name}_$k $x $y $in_net]
-  }
-  return $in_net
-}
-proc trunk_node {name x0 y0 in_net} {
-  set node [dict get $::trunk_nodes $name]
-  set x [dict get $node x]
-  set y [dict get $node y]
-  set net [trunk_edge clk_trunk_$name $x0 $y0 $x $y $in_net]
-  if {[dict get $node children] eq {}} {
-    place_at $::gate($name) {*}[clear_of_macros $x $y]
-    [$::gate($name) findITerm CLK] connect $net
-    return
-  }
-  set net [trunk_buffer clk_trunk_$name $x $y $net]
-  foreach child [dict get $node children] {
-    trunk_node $child $x $y $net
-  }
-}
-trunk_node $trunk_root $mux_x $mux_y $core_net
+# Drive the gates and the always-on root from one strong buffer, because the AO22 mux took 91 ps driving their pins
+set root [insert_buffer -net [$core_net getName] -buffer_cell $root_cell -buffer_name clk_root -net_name clk_root \
+  -location [list [expr {$mux_x - 1.0}] $mux_y]]
+lappend hand_cells [$block findInst [get_full_name $root]]
 
 # Keep each enable flop beside its gate
 foreach region $region_names {
@@ -212,45 +185,14 @@ foreach region $region_names {
       [expr {[lindex $location 1] / double($dbu)}]
   }
 }
-
-# Route the trunk on M6 and M7 at double width and spacing
-create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clk_trunk -net [$net getName]
-}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Match the gate arrivals by sizing the last trunk buffer of each branch
-set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-           BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-proc gate_arrivals {} {
-  set arrivals {}
-  foreach region $::region_names {
-    dict set arrivals $region [clock_arrival [$::gate($region) findITerm CLK] core_clk]
-  }
-  return $arrivals
+set arrivals {}
+foreach region $region_names {
+  dict set arrivals $region [clock_arrival [$gate($region) findITerm CLK] core_clk]
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-  set arrivals [gate_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  puts "cts: gate arrivals, pass $pass: $arrivals"
-  foreach region $region_names {
-    set driver [[driver_of [[$gate($region) findITerm CLK] getNet]] getInst]
-    set best ""
-    foreach size $sizes {
-      $driver swapMaster [[ord::get_db] findMaster $size]
-      set miss [expr {abs($latest - [clock_arrival [$gate($region) findITerm CLK] core_clk])}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $size]
-      }
-    }
-    $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-  }
-}
-set arrivals [gate_arrivals]
-puts "cts: gate arrivals after sizing: $arrivals"
+puts "cts: gate arrivals: $arrivals"
 
 # Move the pclk mux beside its port
 set pclk_port [$block findBTerm pclk]
@@ -262,112 +204,243 @@ set ring_mux [[lindex [[[$block findBTerm ring_clk] getNet] getITerms] 0] getIns
 set ring_net [[driver_of_inst $ring_mux] getNet]
 detailed_placement
 
+# Build the FIFO entry trees first
+# The tree builder weighs the delay behind a gate only once the gate's own tree exists, so the 48 TX and 32 RX entry
+# gates get their trees in a call of their own, and the regional and pclk trees then balance against them.
+set entry_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate_entry* [$inst getName]]} {
+    lappend entry_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: [llength $entry_nets] entry tree nets"
+clock_tree_synthesis -clk_nets $entry_nets -root_buf $tree_cell -buf_list $tree_cells -max_skew 0 -no_tree_balance \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 60 -apply_ndr none
+
 # Build the regional, always-on, pclk and ring_clk trees, each on its own net
 set tree_nets [list [$always_on_net getName] [$pclk_net getName] [$ring_net getName]]
 foreach region $region_names {
   lappend tree_nets [[[$gate($region) findITerm GCLK] getNet] getName]
 }
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate_entry* [$inst getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
 puts "cts: [llength $tree_nets] tree nets"
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_cell -buf_list $tree_cell -max_skew 40 -apply_ndr none
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_cell -buf_list $tree_cells -max_skew 0 -no_tree_balance \
+  -apply_ndr none
 
-# Hang each macro on the nearest leaf net of its own region
+# Clock tree walks
+proc child_nets {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG)} $name]} {
+      set out [[driver_of_inst $inst] getNet]
+      if {$out ne "NULL"} {
+        lappend children $out
+      }
+    }
+  }
+  return $children
+}
+proc direct_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV|ICG)} [$master getName]] && ([$master isSequential] || [$master isBlock])} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set has_sink 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[driver_of_inst $inst] getNet]
-      } elseif {[[$inst getMaster] isSequential]} {
-        set has_sink 1
-      }
-    }
-    if {$has_sink} {
+    if {[llength [direct_sinks $net]]} {
       lappend leaves $net
     }
+    lappend pending {*}[child_nets $net]
   }
   return $leaves
 }
+
+# Hang each macro on a buffer beside its clock pin, fed from the parent of the nearest leaf of its region
+# A leaf net reaching over to a macro pin gave the SRAMs 100 to 200 ps of extra latency, so the macro gets a buffer
+# of its own one level up, which lands it with the leaf buffers' loads.
+set macro_master [[ord::get_db] findMaster $macro_cell]
+set macro_index 0
 foreach hookup $macro_hookup {
   lassign $hookup region inst pin
-  set box [$inst getBBox]
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach net [leaf_nets [[$gate($region) findITerm GCLK] getNet]] {
     set driver_box [[[driver_of $net] getInst] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - ([$box yMin] + [$box yMax]) / 2)}]
+    set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $net]
     }
   }
-  [$inst findITerm $pin] connect [lindex $best 1]
-  puts "cts: [$inst getName]/$pin on [[lindex $best 1] getName]"
+  set leaf_driver [[driver_of [lindex $best 1]] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_master clk_macro_$macro_index]
+  set out [odb::dbNet_create $block clk_macro_net_$macro_index]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $out
+  $iterm connect $out
+  place_at $buffer {*}[off_macro_edge [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  lappend hand_cells $buffer
+  puts "cts: [$inst getName]/$pin on [$out getName], fed from [$parent getName]"
+  incr macro_index
 }
+detailed_placement
 estimate_parasitics -placement
 
-# Balance the branches: delay each branch root until its mean arrival meets the latest branch
-proc branch_sinks {} {
-  set branches [dict create always_on [clock_sinks $::always_on_net]]
-  foreach region $::region_names {
-    dict set branches $region [clock_sinks [[$::gate($region) findITerm GCLK] getNet]]
-  }
-  return $branches
+# Feed each macro buffer from higher up until the macro is no later than the latest register
+# The SRAM clock pins (25 fF) stand 86 um from the nearest row, so their wire alone takes about 70 ps.
+set core_roots [list $always_on_net]
+foreach region $region_names {
+  lappend core_roots [[$gate($region) findITerm GCLK] getNet]
 }
-proc mean_arrival {iterms {sample 200}} {
-  set step [expr {max(1, [llength $iterms] / $sample)}]
-  set total 0.0
-  set count 0
-  for {set i 0} {$i < [llength $iterms]} {incr i $step} {
-    set arrival [clock_arrival [lindex $iterms $i] core_clk]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
+set flop_latest 0.0
+foreach root $core_roots {
+  foreach leaf [leaf_nets $root] {
+    if {![string match clk_macro_net_* [$leaf getName]]} {
+      set flop_latest [expr {max($flop_latest, [clock_arrival [lindex [direct_sinks $leaf] 0] core_clk])}]
     }
   }
-  return [expr {$total / $count}]
 }
-set branches [branch_sinks]
-set branch_root [dict create always_on $always_on_net]
-foreach region $region_names {
-  dict set branch_root $region [[$gate($region) findITerm GCLK] getNet]
-}
-set means {}
-dict for {branch iterms} $branches {
-  dict set means $branch [mean_arrival $iterms]
-}
-puts "cts: branch mean arrivals before balancing: $means"
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set delay_index 0
-dict for {branch mean} $means {
-  set stage ""
-  while {$latest - $mean > 8.0} {
-    set net [dict get $branch_root $branch]
-    set root_driver [driver_of $net]
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $tree_cell -buffer_name clk_delay_$delay_index \
-      -net_name clk_delay_net_$delay_index]
-    incr delay_index
-    set new_mean [mean_arrival [dict get $branches $branch]]
-    puts [format "cts: %s branch delayed by one stage, %.1f -> %.1f ps" $branch $mean $new_mean]
-    if {$new_mean - $mean < 2.0} {
+puts [format "cts: latest register arrival %.1f ps" $flop_latest]
+for {set index 0} {$index < $macro_index} {incr index} {
+  set buffer [$block findInst clk_macro_$index]
+  set pin [lindex [direct_sinks [[$buffer findITerm Y] getNet]] 0]
+  while {[set arrival [clock_arrival $pin core_clk]] > $flop_latest} {
+    set feed_driver [[driver_of [[$buffer findITerm A] getNet]] getInst]
+    if {![string match BUF* [[$feed_driver getMaster] getName]]} {
       break
     }
-    set mean $new_mean
+    set upper [[$feed_driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    estimate_parasitics -placement
+    puts [format "cts: clk_macro_%d moved up to %s, %.1f -> %.1f ps" $index [$upper getName] $arrival \
+      [clock_arrival $pin core_clk]]
   }
 }
 
-# Report the trunk and a host leaf path
-set host_flop [lindex [dict get $branches host] end]
+# Balance by delaying early subtrees only
+# Every sink is lifted into a window below the latest arrival of its clock, at the highest net whose whole subtree
+# fits, so that no branch is pushed later than the latest one already is.
+proc leaf_arrival {net clock} {
+  return [clock_arrival [lindex [direct_sinks $net] 0] $clock]
+}
+proc span {net clock} {
+  set low ""
+  set high ""
+  foreach leaf [leaf_nets $net] {
+    set arrival [leaf_arrival $leaf $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  return [list $low $high]
+}
+set delay_index 0
+proc delay_net {net clock floor ceiling} {
+  lassign [span $net $clock] low high
+  set added 0
+  while {$low < $floor} {
+    set inst [insert_buffer -net [$net getName] -buffer_cell $::delay_cell -buffer_name clk_delay_$::delay_index \
+      -net_name clk_delay_net_$::delay_index]
+    lappend ::hand_cells [$::block findInst [get_full_name $inst]]
+    incr ::delay_index
+    incr added
+    lassign [span $net $clock] new_low new_high
+    if {$new_high > $ceiling} {
+      puts [format "cts:   %s: last stage would end at %.1f ps, over %.1f" [$net getName] $new_high $ceiling]
+      break
+    }
+    set low $new_low
+    set high $new_high
+  }
+  return $added
+}
+proc lift {net clock floor ceiling} {
+  lassign [span $net $clock] low high
+  if {$low eq "" || $low >= $floor} {
+    return
+  }
+  if {$high + ($floor - $low) <= $ceiling} {
+    set added [delay_net $net $clock $floor $ceiling]
+    puts [format "cts: %s lifted by %d stages from %.1f ps" [$net getName] $added $low]
+    return
+  }
+  set early {}
+  foreach iterm [direct_sinks $net] {
+    set arrival [clock_arrival $iterm $clock]
+    if {$arrival ne "" && $arrival < $floor} {
+      lappend early [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {[llength $early] && [llength $early] < [llength [direct_sinks $net]] + [llength [child_nets $net]]} {
+    set inst [insert_buffer -load_pins $early -buffer_cell $::delay_cell -buffer_name clk_delay_$::delay_index \
+      -net_name clk_delay_net_$::delay_index]
+    lappend ::hand_cells [$::block findInst [get_full_name $inst]]
+    incr ::delay_index
+    set split [[[$::block findInst [get_full_name $inst]] findITerm Y] getNet]
+    lift $split $clock $floor $ceiling
+  }
+  foreach child [child_nets $net] {
+    lift $child $clock $floor $ceiling
+  }
+}
+set window 60.0
+set core_latest 0.0
+foreach net $core_roots {
+  lassign [span $net core_clk] low high
+  puts [format "cts: core_clk branch %-40s %6.1f to %6.1f ps before balancing" [$net getName] $low $high]
+  set core_latest [expr {max($core_latest, $high)}]
+}
+foreach net $core_roots {
+  lift $net core_clk [expr {$core_latest - $window}] $core_latest
+}
+lassign [span $pclk_net pclk] low pclk_latest
+puts [format "cts: pclk %.1f to %.1f ps before balancing" $low $pclk_latest]
+lift $pclk_net pclk [expr {$pclk_latest - $window}] $pclk_latest
+detailed_placement
+estimate_parasitics -placement
+foreach net $core_roots {
+  lassign [span $net core_clk] low high
+  puts [format "cts: core_clk branch %-40s %6.1f to %6.1f ps after balancing" [$net getName] $low $high]
+}
+lassign [span $pclk_net pclk] low high
+puts [format "cts: pclk %.1f to %.1f ps after balancing" $low $high]
+
+# Keep the hand-placed clock cells through repair
+set_dont_touch [lmap inst $hand_cells {$inst getName}]
+set_dont_touch [list [$core_mux getName] [$pclk_mux getName] {*}[lmap region $region_names {$gate($region) getName}]]
+
+# Report the host gate path and a host leaf
+set host_flop [lindex [clock_sinks [[$gate(host) findITerm GCLK] getNet]] end]
 report_checks -path_delay max -through [sta::db_to_sta_pin [$gate(host) findITerm CLK]] -format full_clock_expanded \
   -digits 1 > $report_dir/4_cts_host_gate_path.rpt
 with_output_to_variable text [list report_arrival [sta::db_to_sta_pin $host_flop]]

@@ -21,6 +21,9 @@ read_sdc [dict get [list func $sdc_file shift $repo_dir/constraints/shift.sdc] $
 source $platform_dir/setRC.tcl
 set_supply_layer_rc
 set_dont_use $dont_use_cells
+# Free the kit's delay cells for hold repair. The platform's *xp* pattern bars them, and with plain buffers alone the
+# fast-corner hold repair took 18,213 cells, which put the block past the specification's ceiling of 100,000.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rc_rules $platform_dir/rcx_patterns.rules
 
@@ -46,7 +49,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design
+  repair_design -case_ports
   repair_timing -setup -setup_margin 5
 }
 

@@ -15,13 +15,19 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_supply_layer_rc
 set_dont_use $dont_use_cells
+# Free the kit's delay cells for hold repair. The platform's *xp* pattern bars them, and with plain buffers alone the
+# fast-corner hold repair took 18,213 cells, which put the block past the specification's ceiling of 100,000.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer each port whose net reaches logic other than a buffer or an inverter
-# The clock roots and the test controls, which case analysis holds in both modes, keep their direct loads.
+# The test controls, which case analysis holds in both modes, and scan_clk keep their direct loads. The functional
+# clocks get a tree buffer, which delays every register of a clock alike.
 set block [ord::get_db_block]
-set direct_ports {core_clk pclk ring_clk scan_clk scan_mode scan_en}
+set direct_ports {scan_clk scan_mode scan_en}
+set clock_ports {core_clk pclk ring_clk}
 set port_buffer_cell BUFx2_ASAP7_75t_L
+set clock_buffer_cell BUFx12f_ASAP7_75t_SL
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -42,7 +48,10 @@ foreach port [$block getBTerms] {
   set box [$port getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  if {[$port getIoType] eq "INPUT"} {
+  if {[$port getName] in $clock_ports} {
+    insert_buffer -buffer_cell $clock_buffer_cell -net [$net getName] -buffer_name clock_port_buffer \
+      -location [list $x $y]
+  } elseif {[$port getIoType] eq "INPUT"} {
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -location [list $x $y]
   } else {
     insert_buffer -buffer_cell $port_buffer_cell -load_pins [sta::find_pin [$port getName]] -buffer_name port_buffer \
@@ -70,7 +79,9 @@ report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.t
 
 # Repair slew, capacitance, setup and hold on the global routes
 # Setup keeps 30 ps in hand because the SRAM enable path read 26 ps worse once extracted than on the global routes.
-repair_design
+# The nets of scan_en and scan_mode are repaired too, though case analysis holds them, because sign-off limits
+# their slew.
+repair_design -case_ports
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 

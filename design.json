@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,7 +83,8 @@
       "+test=resets +seed=7",
       "+test=align_preamble +seed=8",
       "+test=align_hunt +seed=9",
-      "+test=ring +seed=10"
+      "+test=ring +seed=10",
+      "+test=scan +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -368,17 +368,15 @@ set delay_index 0
 proc delay_net {net clock floor ceiling} {
   lassign [span $net $clock] low high
   set added 0
-  while {$low < $floor} {
+  set step 20.0
+  while {$low < $floor && $high + $step <= $ceiling} {
     set inst [insert_buffer -net [$net getName] -buffer_cell $::delay_cell -buffer_name clk_delay_$::delay_index \
       -net_name clk_delay_net_$::delay_index]
     lappend ::hand_cells [$::block findInst [get_full_name $inst]]
     incr ::delay_index
     incr added
     lassign [span $net $clock] new_low new_high
-    if {$new_high > $ceiling} {
-      puts [format "cts:   %s: last stage would end at %.1f ps, over %.1f" [$net getName] $new_high $ceiling]
-      break
-    }
+    set step [expr {max(5.0, $new_high - $high)}]
     set low $new_low
     set high $new_high
   }

@@ -22,7 +22,7 @@ clock-report: $(FLOW)/4_cts.odb
 	    $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/reports/clock_$$corner.txt || status=1; \
 	done; exit $$status
 
-# Show that the figures fail on a tree whose decoder gate stands far from its trunk tap
+# Show that the figures fail on a tree whose decoder gate stands across the die from the mux
 clock-report-bad: $(FLOW)/4_cts.odb
 	mkdir -p $(BAD)/clock
 	BAD_DB=$(BAD)/clock/4_cts_gate_moved.odb $(PNR_RUN) tests/cases/clock_gate_moved.tcl > $(BAD)/clock/move.log 2>&1

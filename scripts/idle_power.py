@@ -103,7 +103,8 @@ def write_models(netlist, work):
 
 
 def simulate(args, work, plusargs, log, extra=()):
-    """Run the bench on the netlist; return its figures and whether it passed."""
+    """Run the bench on the netlist; return its figures, whether it passed, and whether it stopped clean at the
+    window end."""
     sources = write_models(args.netlist, work)
     sources += [os.path.join(REPO, "models", f"{name}.sv") for name in MACROS]
     sources += [args.netlist, os.path.join(REPO, "tb", "ingot_model_pkg.sv"),
@@ -135,7 +136,7 @@ def simulate(args, work, plusargs, log, extra=()):
         with open(log) as handle:
             sys.stdout.write("".join(handle.readlines()[-15:]))
         raise CheckError(f"simulation exited with {result.returncode}, see {log}")
-    return figures, passed, stopped
+    return figures, passed, stopped and not errors
 
 
 def power_report(args, vcd, report):
@@ -258,7 +259,7 @@ def main():
         _, _, stopped = simulate(args, args.work, "+test=idle +seed=2", os.path.join(args.work, "idle_window.log"),
                                  [f"+vcd={idle_vcd}", f"+dump_from_ns={start}", f"+stop_ns={end}"])
         if not stopped or not os.path.isfile(idle_vcd):
-            raise CheckError(f"the idle run did not stop at {end} ns with {idle_vcd}")
+            raise CheckError(f"the idle run did not stop without errors at {end} ns with {idle_vcd}")
 
         # Workload run: the whole run, as the sign-off power check takes it
         workload_vcd = os.path.join(args.work, "workload.vcd")

@@ -1,86 +1,72 @@
-core_clk trunk
-==============
+core_clk tree
+=============
 
-core_clk enters on the east edge and passes the scan clock mux (``u_mux_core``, a single OA222 cell after
-synthesis). From the mux a trunk of ``BUFx12f`` buffers runs west to the four regional gates (``u_gate_host``,
-``u_gate_interleave``, ``u_gate_deinterleave``, ``u_gate_decoder``). A second buffer on the mux output starts the
-always-on branch. Each gate drives a regional tree built by the tree builder on the gate's own net, and the always-on
-branch, pclk and ring_clk get trees of their own in the same call. The clock tree stage (``make cts``) runs
-flow/cts.tcl on the placed database and writes ``4_cts.odb`` and ``4_cts.def``.
+core_clk enters on the east edge and passes the scan clock mux (``u_mux_core``). The mux is built in the RTL from an
+``AO22x2`` cell with an ``INVx2`` on the select, because synthesis maps a plain mux to an ``OA222x2`` with the clock
+on two of its inputs. One ``BUFx24`` root buffer beside the mux drives the four regional gates (``u_gate_host``,
+``u_gate_interleave``, ``u_gate_deinterleave``, ``u_gate_decoder``) and the root of the always-on branch. The gates
+are placed beside the root, so the ungated part of the tree is one buffer long and the wire to each region is gated
+with it. Each gate drives its own regional tree. pclk and ring_clk get trees of their own from their muxes, which
+are placed beside their ports on the west edge.
 
-Tap points
-----------
+The clock tree stage (``make cts``) runs flow/cts.tcl on the placed database and writes ``4_cts.odb`` and
+``4_cts.def``. Helper procedures that the stage and the figures script share are in flow/trunk.tcl.
 
-The tap points are computed from the placed database each time the stage runs, so you never edit them by hand.
-flow/trunk.tcl collects the register and macro clock pins below each gate (through buffers and the per-entry FIFO
-gates) and takes their centroid as the leaf of that region. It then builds a zero-skew tree over the four leaves by
-deferred-merge embedding under the Elmore delay model:
+Building the trees
+------------------
 
-1. The two subtrees whose merging regions are nearest are merged first. The split point on the wire between them
-   follows the Elmore tapping-point formula of *physdes-rs 0.1.6, Physical Design in Rust*, module ``dme``, section
-   "ElmoreDelayCalculator::calculate_tapping_point". Where the formula falls outside the wire, the faster side is
-   lengthened until both delays meet, as in section "compute_merging_segment" of the same module.
-2. Merging regions are kept as rectangles in rotated coordinates (u = x + y, v = x - y), where a Manhattan arc is
-   a segment parallel to an axis and the Manhattan distance is the larger of the two gaps.
-3. The tree is embedded top-down. The root goes to the point of its region nearest the mux, and every other node
-   to the point of its region nearest its parent, as described in *Tracciamento delle linee del clock* (Università
-   degli Studi di Trieste, Ricerca Operativa), sections "Algoritmo DME", "Prima fase" and "Seconda fase".
+The stage works in this order:
 
-The wire is taken as M6 at double width (5.93 ohm/um, 0.176 fF/um) and each leaf as the clock pin of an
-``ICGx8DC`` cell. A point that falls inside a macro or its halo is moved to the nearest edge of the halo. The stage
-then places a buffer at every merge point and repeaters at most 60 um apart along each L-shaped edge (horizontal
-first), moves each gate to its leaf and its enable flop beside it, and gives every trunk net the ``clk_trunk`` rule
-(double width and spacing on M6 and M7). Finally the last buffer before each gate is sized so that the four gate
-arrivals meet the latest one.
+1. The SRAM and register file clock pins are disconnected, so that the tree builder sees registers only.
+2. The core_clk mux is moved beside its port, the root buffer is added, and the gates and their enable flops are
+   placed beside it.
+3. The 48 TX FIFO entry gates and the 32 RX FIFO entry gates get their trees in a first call of the tree builder,
+   with wide sink clusters (32 sinks, 60 um). The builder weighs the delay behind a gate only once that gate's tree
+   exists, so these trees must come first.
+4. The regional, always-on, pclk and ring_clk trees are built in a second call. The builder then balances the
+   directly driven flops of each region against the entry gates' trees.
+5. Each macro clock pin gets a ``BUFx8`` of its own, placed straight below its macro, because no rows run beside the
+   SRAM clock pins. The buffer is fed from the parent of the nearest leaf net and moved up one level at a time until
+   the macro is no later than the latest register.
+6. Early subtrees are delayed by ``BUFx12`` stages into a window from 60 ps below the latest arrival of their clock
+   up to that arrival. A subtree is delayed at the highest net whose whole subtree fits, so that no branch ends later
+   than the latest one already does.
+7. The hand-placed cells are marked dont-touch, the constraints are read again with propagated clocks, and setup
+   and hold are repaired at SS.
 
-The tap points below are those that ``make cts`` printed for run cts_01:
+Tree cells are SLVT (``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``), the delay stages are LVT, and the gates
+and registers stay LVT. The builder gets ``-max_skew 0`` and ``-no_tree_balance``, so that it spends no skew on data
+paths and does not delay whole trees to save hold buffers.
 
-============ =========== ========== ======================
-Node         x (um)      y (um)     Contents
-============ =========== ========== ======================
-host         37.75       78.97      7,412 flops
-decoder      65.53       56.76      1,301 flops
-interleave   242.47      80.46      3,540 flops, 4 macro pins
-deinterleave 174.96      46.52      4,540 flops, 8 macro pins
-merge0       62.75       78.97      host and decoder
-merge1       191.75      80.46      interleave and deinterleave
-merge2       140.55      78.97      root, fed from the mux at (263.57, 90.83)
-============ =========== ========== ======================
+Clock figures
+-------------
 
-Branch latency
---------------
+The figures below were measured by scripts/clock_report.tcl (``make clock-report``) on the CTS database of run
+cts_02 (build/flow/4_cts.odb), with parasitics estimated from placement. They are estimates: the wires are not
+routed, and the SRAM views are typical only.
 
-After the trees are built, each branch root (the gate output, or the always-on root) is delayed by ``BUFx12``
-stages until its mean arrival meets the latest branch. The SRAM clock pins are taken off the tree before the tree
-builder runs and are put back on the nearest leaf net of their own region afterwards.
+============================= ========= ========= ========= =========== ==========
+Figure                        SS (ps)   TT (ps)   FF (ps)   Limit (ps)  Result SS
+============================= ========= ========= ========= =========== ==========
+Mux output                    32.1      23.3      18.4
+Port to each gate             65.2-65.8 49.4-50.0 40.9-41.6 120         pass
+Gate arrival spread           0.6       0.6       0.6       15          pass
+host region                   364-383   281-299   237-255
+interleave region             324-342   244-274   200-242
+deinterleave region           324-380   251-310   212-272
+decoder region                344-348   267-271   225-230
+always-on branch              338-341   263-267   223-228
+core_clk insertion            382.6     310.2     272.4     350         miss
+core_clk skew                 58.5      65.9      72.0      80          pass
+pclk insertion                264.9     204.3     173.3     350         pass
+pclk skew                     19.9      17.4      17.5      80          pass
+============================= ========= ========= ========= =========== ==========
 
-The figures are measured by scripts/clock_report.tcl (``make clock-report``) at SS on the CTS database of run
-cts_01 (build/flow/4_cts.odb), with parasitics estimated from placement. They are estimates: the SRAM views are
-typical only, and the wires are not routed yet. Routed figures are not yet measured.
+Of the 15,302 core_clk flops, 14,744 (96.4%) sit behind the regional gates, against the specification's 90%.
 
-============================= ========= ========= ========== =============
-Branch                        Min (ps)  Max (ps)  Mean (ps)  Limit (ps)
-============================= ========= ========= ========== =============
-Mux output                    98.4
-Trunk to u_gate_host          267.4                          120
-Trunk to u_gate_interleave    262.9                          120
-Trunk to u_gate_deinterleave  262.4                          120
-Trunk to u_gate_decoder       267.4                          120
-Gate arrival spread           5.1                            15
-host region                   463.8     663.7     616.4      350 (max)
-interleave region             616.2     732.4     617.8      350 (max)
-deinterleave region           613.0     813.5     617.4      350 (max)
-decoder region                623.1     626.4     624.9      350 (max)
-always-on branch              616.8     619.0     618.1      350 (max)
-All core_clk sinks            463.8     813.5                350, skew 80
-pclk                          221.0     395.2     338.1      350, skew 80
-============================= ========= ========= ========== =============
-
-At TT the gates see 189 to 194 ps and the core_clk sinks 338 to 640 ps (pclk 158 to 288 ps). At FF the gates
-see 148 to 153 ps and the core_clk sinks 267 to 543 ps (pclk 122 to 227 ps). Every corner misses the trunk, core_clk
-insertion and skew, and pclk skew limits, for the causes given in run record cts_01.
-
-Of the 17,350 core_clk flops, 16,793 (96.8%) sit behind the regional gates, against the specification's 90%.
+The latest core_clk sinks are the TX FIFO entries of the host region. Their path passes the mux, the root buffer,
+the host gate, five buffers of the regional tree, an entry gate and four buffers of the entry tree. Run record
+cts_02 gives the stage delays.
 
 Running the figures
 -------------------
@@ -88,5 +74,5 @@ Running the figures
 ``make clock-report`` runs the script once for each of SS, TT and FF, one session a corner, and fails if any limit
 is missed or any figure cannot be computed. Set ``CLOCK_DB`` to time another database, and ``CLOCK_SPEF`` to a path
 with the word CORNER in it to read extracted parasitics for each corner. ``make clock-report-bad`` moves the decoder
-gate to the far corner of a copy of the database (tests/cases/clock_gate_moved.tcl) and shows the script failing on
-the trunk latency and the gate spread.
+gate to the southwest corner of a copy of the database (tests/cases/clock_gate_moved.tcl) and shows the script
+failing on the gate's latency and the gate spread.

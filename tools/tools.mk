@@ -29,10 +29,24 @@ SIM_RUN = poppy sim
 # Equivalence of the layout netlist with the RTL
 EQUIV_NETLIST ?= build/flow/3_place.v
 EQUIV_DIR := build/equiv
-EQUIV_WALL_S ?= 3600
+EQUIV_WALL_S ?= 300
+EQUIV_RUN = THREADS=$(THREADS) LIB_DIR=$(ASAP7_LIB_DIR) tools/equiv/run.sh
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
-	@THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) LIB_DIR=$(ASAP7_LIB_DIR) \
-	  tools/equiv/run.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(RTL_FILES)
+	@EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(RTL_FILES)
 
-.PHONY: synth equiv
+# Show that the proof fails on the netlist with one gate changed
+# With four clocks a real fault ends as no answer (exit 2) rather than a difference, so any exit but 0 is the
+# expected result, and a shorter budget suffices because the sound netlist passes in well under a minute.
+EQUIV_BAD_WALL_S ?= 120
+
+equiv-bad: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	@mkdir -p $(EQUIV_DIR)_bad
+	@python3 tools/equiv/break_gate.py $(EQUIV_NETLIST) $(EQUIV_DIR)_bad/netlist.v
+	@if EQUIV_WALL_S=$(EQUIV_BAD_WALL_S) $(EQUIV_RUN) $(EQUIV_DIR)_bad/netlist.v $(EQUIV_DIR)_bad \
+	    $(SYNTH_DIR)/stages $(RTL_FILES); then \
+	  echo "equiv-bad: FAIL, the netlist with a changed gate passed"; exit 1; \
+	fi
+	@echo "equiv-bad: PASS, the netlist with a changed gate was not proved"
+
+.PHONY: synth equiv equiv-bad

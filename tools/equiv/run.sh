@@ -2,20 +2,32 @@
 # Equivalence of a layout netlist with the RTL
 #
 # tools/equiv/run.sh NETLIST WORK_DIR STAGES_DIR RTL_FILES..
-set -euo pipefail
+set -uo pipefail
 
 netlist=$1 work=$2 stages=$3
 shift 3
 here=$(cd "$(dirname "$0")" && pwd)
-root=$PWD
 lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 threads=${THREADS:-4}
-wall=${EQUIV_WALL_S:-3600}
+wall=${EQUIV_WALL_S:-300}
+
+verdict() {
+  echo "equiv: $1 $netlist: $2"
+  exit "$3"
+}
+
+# Refuse a netlist older than the RTL, since the proof would compare two versions
+for file in "$@"; do
+  if [ "$file" -nt "$netlist" ]; then
+    verdict FAIL "$file is newer than the netlist, rebuild it first" 5
+  fi
+done
+[ -d "$stages" ] || verdict FAIL "no synthesis stages in $stages" 5
 
 # Work in the real folder, because the checker refuses paths through links
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/run.log" "$work"/eqcheck.work.*
 mkdir -p "$work/in"
 echo "equiv: $netlist against the RTL in $work"
 
@@ -33,12 +45,20 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 
 # Write the reference without the scan outputs
 echo "equiv: writing the reference"
-gatesyn ref --top ingot_rtmr "${lib_args[@]}" --remove-port scan_out \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
-  || { tail -20 "$work/ref.log"; exit 1; }
+if ! gatesyn ref --top ingot_rtmr "${lib_args[@]}" --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1; then
+  tail -20 "$work/ref.log"
+  verdict FAIL "the reference could not be written (see $work/ref.log)" 4
+fi
+
+# Check that the x sources of the RTL are the reviewed ones
+grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt" | sort > "$work/x_findings.txt"
+if ! diff -u "$here/x_findings.txt" "$work/x_findings.txt"; then
+  verdict FAIL "the RTL's x sources differ from tools/equiv/x_findings.txt" 4
+fi
 
 # Copy the netlist with scan_out turned into an inner wire
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+if ! python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head = re.search(r"module\s+ingot_rtmr\s*\((.*?)\);", text, re.S)
@@ -49,28 +69,29 @@ if count != 1:
     sys.exit("equiv: scan_out declaration not found in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 PY
+then
+  verdict FAIL "the netlist could not be copied" 3
+fi
 
 # Fill in the job
-hints=""
-if [ -d "$stages" ]; then
-  cp -r "$stages" "$work/in/stages"
-  hints="'in/stages'"
-fi
+cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@HINTS@|$hints|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@HINTS@|'in/stages'|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
   "$here/job.yaml.in" > "$work/job.yaml"
 
 # Prove
-echo "equiv: running the checker (wall budget ${wall} s)"
+echo "equiv: running the checker on $threads threads (wall budget ${wall} s)"
 cd "$work"
-set +e
+start=$SECONDS
 eqcheck --config job.yaml > run.log 2>&1
 status=$?
-set -e
-tail -15 run.log
-cd "$root"
-if [ $status -ne 0 ]; then
-  echo "equiv: FAIL (exit $status)"
-  exit 1
+seconds=$((SECONDS - start))
+grep -v "search is at work" run.log | tail -8 | cut -c1-400
+
+# Pass only on exit 0 with a report that agrees
+result=$(python3 -c "import json; print(json.load(open('report.json'))['verdict'])" 2>/dev/null || echo "no report")
+if [ $status -eq 0 ] && [ "$result" = EQUIVALENT ]; then
+  verdict PASS "EQUIVALENT in ${seconds} s" 0
 fi
-echo "equiv: PASS"
+[ $status -eq 0 ] && status=5
+verdict FAIL "$result (exit $status) after ${seconds} s, see $work/eqcheck.log" $status

@@ -66,11 +66,11 @@ proc buffered_nets {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|HB|INV)} $master_name]} {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
         continue
       }
       foreach output [signal_iterms $inst OUTPUT] {
-        lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master_name]}]]
+        lappend pending [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
       }
     }
   }
@@ -328,10 +328,10 @@ proc report_scan_enable {report_path} {
         continue
       }
       incr fanout
-      if {[regexp {^(BUF|HB|INV)} $master_name]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
         incr drivers
         foreach output [signal_iterms $inst OUTPUT] {
-          lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master_name]}] \
+          lappend pending [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}] \
             [expr {$level + 1}]]
         }
       } elseif {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SE"} {

@@ -8,3 +8,5 @@ place_02_region_adapters,cf9fc70,placement,west-strip region for the two adapter
 place_01_committed_sdc,94c7a53,placement,flops LVT only; committed constraints,86342,22938,14710.4,90.2,runs/place_01.rst
 place_03_back_gap_0216,5c64e27,placement,0.216 um between SRAM backs (dropped),86298,22938,14717.8,-215.7,runs/place_03.rst
 place_03_back_gap_216,5c64e27,placement,2.16 um between SRAM backs with the new rounding,86452,22938,14719.7,36.5,runs/place_03.rst
+place_04_marker_flag_per_macro,8b66b76,placement,marker flag per macro (replaced),75265,,,-243.7,runs/place_04.rst
+place_04_marker_in_enc_q,1498cb7,placement,marker added at the interleaver input register,75012,,,-8.8,runs/place_04.rst

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design -case_ports
+  repair_design -case_ports -slew_margin 20
   repair_timing -setup -setup_margin 5
 }
 

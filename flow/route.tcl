@@ -69,10 +69,24 @@ set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 set congestion_report $report_dir/5_route_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion_report -verbose} route_error]} {
+if {[catch {tee -variable route_messages \
+              [list global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose]} \
+       route_error]} {
   puts "route: FAIL global route: $route_error"
   write_db $build_dir/5_route_failed.odb
-  error "route: global routing overflowed, see $congestion_report"
+  error "route: global routing failed, see $congestion_report"
+}
+
+# Stop on any overflow left in the final congestion table
+# The router accepts a route with a few overflowed edges, so the total is read from its table.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages -> \
+       overflow_h overflow_v overflow]} {
+  error "route: no final congestion table in the global route's output"
+}
+puts "route: global route overflow $overflow (horizontal $overflow_h, vertical $overflow_v)"
+if {$overflow > 0} {
+  write_db $build_dir/5_route_failed.odb
+  error "route: global routing left $overflow overflowed edges, see $congestion_report"
 }
 estimate_parasitics -global_routing
 report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.txt
@@ -80,8 +94,9 @@ report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.t
 # Repair slew, capacitance, setup and hold on the global routes
 # Setup keeps 30 ps in hand because the SRAM enable path read 26 ps worse once extracted than on the global routes.
 # The nets of scan_en and scan_mode are repaired too, though case analysis holds them, because sign-off limits
-# their slew.
-repair_design -case_ports
+# their slew. A 20% slew margin covers sign-off reading their flops' SE pins at up to 0.347 ns after a repair to
+# the 0.32 ns limit.
+repair_design -case_ports -slew_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 

@@ -83,7 +83,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $r
        overflow_h overflow_v overflow]} {
   error "route: no final congestion table in the global route's output"
 }
-puts "route: global route overflow $overflow (horizontal $overflow_h, vertical $overflow_v)"
+puts "route: global route overflow $overflow (largest horizontal $overflow_h, largest vertical $overflow_v)"
 if {$overflow > 0} {
   write_db $build_dir/5_route_failed.odb
   error "route: global routing left $overflow overflowed edges, see $congestion_report"

@@ -62,8 +62,8 @@ $(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
 $(VIEW_DIR)/6_final_func.sdc: $(VIEW_DIR)/6_final_ss.spef
 $(VIEW_DIR)/6_final_shift.sdc: $(FLOW)/reports/6_final_shift_ss_slack.txt
 
-# Show that the final stage stops on a stray bar shorted to the routed wires
-check-route-bad: $(FLOW)/5_eco.odb
+# Show that the final stage stops on a stray bar shorted to the routed wires, and routing on an overflow
+check-route-bad: $(FLOW)/5_eco.odb $(FLOW)/4_cts.odb
 	mkdir -p $(BAD)/route
 	BAD_SOURCE=$(FLOW)/5_eco.odb BAD_DB=$(BAD)/route/5_eco.odb $(PNR_RUN) tests/cases/route_short.tcl \
 	  > $(BAD)/route/short.log 2>&1
@@ -71,3 +71,9 @@ check-route-bad: $(FLOW)/5_eco.odb
 	grep "finish: [1-9][0-9]* router DRC markers" $(BAD)/route/finish.log
 	grep -A 1 "violation type: Short" $(BAD)/route/reports/6_final_drc.rpt
 	@echo "check-route-bad: the final stage stopped on the short, as it must"
+	mkdir -p $(BAD)/overflow
+	BAD_SOURCE=$(FLOW)/4_cts.odb BAD_DB=$(BAD)/overflow/4_cts.odb $(PNR_RUN) tests/cases/route_blocked_band.tcl \
+	  > $(BAD)/overflow/band.log 2>&1
+	! BUILD_DIR=$(BAD)/overflow $(PNR_RUN) flow/route.tcl > $(BAD)/overflow/route.log 2>&1
+	grep "route: global routing left [1-9][0-9]* overflowed edges" $(BAD)/overflow/route.log
+	@echo "check-route-bad: routing stopped on the overflow under the blocked band, as it must"

@@ -21,7 +21,7 @@ The stage works in this order:
 2. The core_clk mux is moved beside its port, the root buffer is added, and the gates and their enable flops are
    placed beside it.
 3. The 48 TX FIFO entry gates and the 32 RX FIFO entry gates get their trees in a first call of the tree builder,
-   with wide sink clusters (32 sinks, 60 um). The builder weighs the delay behind a gate only once that gate's tree
+   with wide sink clusters (64 sinks, 120 um). The builder weighs the delay behind a gate only once that gate's tree
    exists, so these trees must come first.
 4. The regional, always-on, pclk and ring_clk trees are built in a second call. The builder then balances the
    directly driven flops of each region against the entry gates' trees.
@@ -48,24 +48,24 @@ routed, and the SRAM views are typical only.
 ============================= ========= ========= ========= =========== ==========
 Figure                        SS (ps)   TT (ps)   FF (ps)   Limit (ps)  Result SS
 ============================= ========= ========= ========= =========== ==========
-Mux output                    32.1      23.3      18.4
-Port to each gate             65.2-65.8 49.4-50.0 40.9-41.6 120         pass
-Gate arrival spread           0.6       0.6       0.6       15          pass
-host region                   364-383   281-299   237-255
-interleave region             324-342   244-274   200-242
-deinterleave region           324-380   251-310   212-272
-decoder region                344-348   267-271   225-230
-always-on branch              338-341   263-267   223-228
-core_clk insertion            382.6     310.2     272.4     350         miss
-core_clk skew                 58.5      65.9      72.0      80          pass
-pclk insertion                264.9     204.3     173.3     350         pass
-pclk skew                     19.9      17.4      17.5      80          pass
+Mux output                    31.7      23.1      18.2
+Port to each gate             65.3-65.7 49.7-50.1 41.5-41.9 120         pass
+Gate arrival spread           0.4       0.4       0.4       15          pass
+host region                   356-376   278-294   236-251
+interleave region             316-343   238-263   196-232
+deinterleave region           316-346   241-272   200-240
+decoder region                337-341   261-265   219-223
+always-on branch              326-329   253-259   214-221
+core_clk insertion            375.7     293.7     250.9     350         miss
+core_clk skew                 60.1      55.9      55.4      80          pass
+pclk insertion                274.0     210.5     177.5     350         pass
+pclk skew                     16.4      13.1      12.4      80          pass
 ============================= ========= ========= ========= =========== ==========
 
-Of the 15,302 core_clk flops, 14,744 (96.4%) sit behind the regional gates, against the specification's 90%.
+Of the 15,300 core_clk flops, 14,742 (96.4%) sit behind the regional gates, against the specification's 90%.
 
 The latest core_clk sinks are the TX FIFO entries of the host region. Their path passes the mux, the root buffer,
-the host gate, five buffers of the regional tree, an entry gate and four buffers of the entry tree. Run record
+the host gate, four buffers of the regional tree, an entry gate and four buffers of the entry tree. Run record
 cts_02 gives the stage delays.
 
 Running the figures

@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $entry_nets] entry tree nets"
 clock_tree_synthesis -clk_nets $entry_nets -root_buf $tree_cell -buf_list $tree_cells -max_skew 0 -no_tree_balance \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 60 -apply_ndr none
+  -sink_clustering_size 64 -sink_clustering_max_diameter 120 -apply_ndr none
 
 # Build the regional, always-on, pclk and ring_clk trees, each on its own net
 set tree_nets [list [$always_on_net getName] [$pclk_net getName] [$ring_net getName]]

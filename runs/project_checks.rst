@@ -8,7 +8,8 @@ FAIL line and stops make on a failure, including a missing file or a report it c
 
 The figures below come from the placed database ``build/flow/3_place`` of the flow run on the repository at commit
 229009d (3_place.v md5 8b894d8d, 3_place.def md5 0359de56), with the floorplan ``1_floorplan.def`` and the
-synthesized netlist of the same run. This layout has no clock tree yet.
+synthesized netlist of the same run. This layout has no clock tree yet. The routed database, on which idle power
+fails at 15.17%, is covered in its own section below.
 
 ================================ ===================== ============================================
 Figure                           Value                 Limit
@@ -77,10 +78,9 @@ All 331,834 pins were annotated in both windows. The run takes about 8 minutes, 
 workload VCD (1.9 GB, deleted after the report).
 
 The milliwatt figures are estimates, because the wire loads come from the placement and not from extraction. The
-ratio is also likely to rise on the routed netlist: the placed netlist has no clock tree, and the trunk and the
-always-on branch keep running in idle. Run ``make idle-power`` again once ``6_final`` exists. The route stage writes
-SS and FF parasitics only, so ``POWER_SPEF`` is left empty by default and the routed run also uses placement
-estimates.
+placed netlist has no clock tree, while the trunk and the always-on branch keep running in idle, so its ratio is
+low. The routed figures in the next section include the tree. The route stage writes SS and FF parasitics only,
+so ``POWER_SPEF`` is left empty by default and the routed run also uses placement estimates.
 
 The share of core_clk flops behind the regional gates is measured by the clock report script, so this check does
 not count it.
@@ -113,19 +113,54 @@ target, because it depends on a stale layout.
 Routed database
 ---------------
 
-A routed ``build/flow/6_final`` (6_final.v md5 9475e4f3) appeared during this work. It descends from the RTL before
-the interleaver's second copy of the marker flag (its netlist has one ``u_interleaver.marker_due`` flop, the
-placement above has two). On it:
+The first routed ``build/flow/6_final`` (6_final.v md5 9475e4f3) descended from the RTL before the interleaver's
+second copy of the marker flag (one ``u_interleaver.marker_due`` flop where the current RTL has two). The idle run
+failed on it with the same parity-word errors as the stale placement, so ``make idle-power`` failed, as it must,
+and no power was taken from it. Its Vt mix was 1,299 SLVT cells of 104,610 (1.24%).
 
-* ``make vt-mix`` passes with 1,299 SLVT cells of 104,610 (1.24%), LVT 27,171 (25.97%), RVT 76,140 (72.78%).
-* ``make idle-power`` fails, as it must, because the idle run fails on that netlist with the same parity-word
-  errors as the stale placement. No power figure was taken from it.
+The next routed database (6_final.v md5 9c4d84a7, 6_final.def md5 2607eaa2, repository at commit 8757072) has both
+flops and passes the idle and workload runs. It was copied to ``build/checks/final`` and checked there with
+``make vt-mix VT_MIX_DESIGN=...`` and ``make idle-power POWER_NETLIST=... POWER_DEF=...``.
 
-Run ``make project-checks`` again on the first routed database built from the current RTL.
+============================== ========================= =========================
+Figure                         3_place                   6_final
+============================== ========================= =========================
+SLVT cells                     1,059 of 75,265 (1.41%)   2,479 of 92,409 (2.68%)
+LVT cells                      23,403 (31.09%)           24,809 (26.85%)
+RVT cells                      50,803 (67.50%)           65,121 (70.47%)
+Idle standard cells (mW)       3.7998                    6.9184
+Workload standard cells (mW)   34.0911                   45.6123
+Idle over workload             11.15%                    15.17% (FAIL)
+============================== ========================= =========================
+
+=============== ========== ==========
+Group (mW)      Idle       Workload
+=============== ========== ==========
+Sequential      4.2341     21.2182
+Combinational   1.1925     17.1433
+Clock           1.4918     7.2515
+Macro           1.2890     34.9904
+Total           8.2074     80.6027
+Standard cells  6.9184     45.6123
+=============== ========== ==========
+
+All 366,050 pins were annotated. The check fails on the routed database by 0.17 points::
+
+    FIGURE idle_power_pct 15.17
+    FAIL idle-power: idle standard-cell power is 15.17% of full load, limit 15%
+
+As expected, the clock tree raised the idle clock power from 0.20 to 1.49 mW. The largest group in idle is still
+sequential power (4.23 mW, 61% of the idle standard-cell power), drawn by the flops that keep their clock in L1
+(the always-on branch, the pclk domain and the ring node). The routed DEF also holds 440,257 tap, fill and decap
+cells (7,188 of them SLVT), which are not in the Vt share. Counted in, they would give 1.8% SLVT.
+
+The margin is small next to the error of the method. The wire loads are placement estimates, and the workload
+run includes link-up and the final drain at lower load, which lowers the full-load figure. A sustained-load window
+in the workload run would need a pair of FIGURE lines from the testbench, such as the idle run prints.
 
 Not checked
 -----------
 
-No routed netlist of the current RTL was available, so the clock tree's share of idle power is not yet in the
-ratio. The sign-off figure for workload power was not available either, so the workload figure here has not been
+The routed figures use wire loads estimated from the placement, because the route stage writes SS and FF
+parasitics only. The sign-off figure for workload power was not available either, so the workload figure here has not been
 compared with it. Glitch power is not counted, as the simulation has no delays.

@@ -153,9 +153,9 @@ foreach region $region_names {
 }
 
 # Put the four gates beside the mux, on its output net
-# The estimate prices every clock wire near M5, where a buffered M7 trunk ahead of the gates took 120 ps to the far
-# gate. Behind the gates the same distance costs the regional trees about as much, and the gated wire is idle with
-# its region.
+# The estimate prices every clock wire near M5, where a trunk of one or two BUFx24 stages ahead of the gates reached
+# the far gate at 133 to 167 ps. Behind the gates the same distance costs the regional trees about as much, and the
+# gated wire is idle with its region.
 set hand_cells {}
 set index 0
 foreach region $region_names {

@@ -261,12 +261,20 @@ def main():
         if not stopped or not os.path.isfile(idle_vcd):
             raise CheckError(f"the idle run did not stop without errors at {end} ns with {idle_vcd}")
 
-        # Workload run: the whole run, as the sign-off power check takes it
-        workload_vcd = os.path.join(args.work, "workload.vcd")
-        _, passed, _ = simulate(args, args.work, "+test=workload +seed=1", os.path.join(args.work, "workload.log"),
-                                [f"+vcd={workload_vcd}"])
-        if not passed or not os.path.isfile(workload_vcd):
-            raise CheckError("the workload run did not pass on the netlist or wrote no VCD")
+        # Workload run: find the window of sustained load, then record activity within it
+        figures, passed, _ = simulate(args, args.work, "+test=workload +seed=1", os.path.join(args.work, "workload.log"))
+        if not passed:
+            raise CheckError("the workload run did not pass on the netlist")
+        if "sustained_start_ns" not in figures or "sustained_end_ns" not in figures:
+            raise CheckError("the workload run printed no sustained_start_ns or sustained_end_ns")
+        start, end = figures["sustained_start_ns"], figures["sustained_end_ns"]
+        step(f"workload window {start:.0f} to {end:.0f} ns")
+        workload_vcd = os.path.join(args.work, "workload_window.vcd")
+        _, _, stopped = simulate(args, args.work, "+test=workload +seed=1",
+                                 os.path.join(args.work, "workload_window.log"),
+                                 [f"+vcd={workload_vcd}", f"+dump_from_ns={start}", f"+stop_ns={end}"])
+        if not stopped or not os.path.isfile(workload_vcd):
+            raise CheckError(f"the workload run did not stop without errors at {end} ns with {workload_vcd}")
 
         idle_report = os.path.join(args.work, "idle_power.rpt")
         workload_report = os.path.join(args.work, "workload_power.rpt")

@@ -116,5 +116,7 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 # in the placed layout. Move them again if the die or the M9 straps change.
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 sources.VDD = [["M9", 28.74, 25.0], ["M9", 71.94, 25.0], ["M9", 115.14, 25.0], ["M9", 179.94, 25.0], ["M9", 223.14, 25.0], ["M9", 28.74, 75.0], ["M9", 71.94, 75.0], ["M9", 115.14, 75.0], ["M9", 179.94, 75.0], ["M9", 223.14, 75.0], ["M9", 28.74, 125.0], ["M9", 71.94, 125.0], ["M9", 115.14, 125.0], ["M9", 179.94, 125.0], ["M9", 223.14, 125.0], ["M9", 28.74, 175.0], ["M9", 71.94, 175.0], ["M9", 115.14, 175.0], ["M9", 179.94, 175.0], ["M9", 223.14, 175.0]]
 sources.VSS = [["M9", 47.74, 50.0], ["M9", 90.94, 50.0], ["M9", 155.74, 50.0], ["M9", 198.94, 50.0], ["M9", 242.14, 50.0], ["M9", 47.74, 100.0], ["M9", 90.94, 100.0], ["M9", 155.74, 100.0], ["M9", 198.94, 100.0], ["M9", 242.14, 100.0], ["M9", 47.74, 150.0], ["M9", 90.94, 150.0], ["M9", 155.74, 150.0], ["M9", 198.94, 150.0], ["M9", 242.14, 150.0]]

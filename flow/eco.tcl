@@ -48,8 +48,12 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires
 global_route -start_incremental
+# Lift case analysis from the test nets while they are repaired, as in the routing stage
 if {$mode eq "func"} {
-  repair_design -case_ports -slew_margin 20
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  report_check_types -max_slew -violators > $report_dir/${stage}_test_net_slew.rpt
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 5
 }
 
@@ -68,7 +72,8 @@ if {$mode eq "shift"} {
   set_false_path -hold -to [concat $capture_pins $functional_outputs]
   puts "eco shift: [llength $capture_pins] register pins and [llength $functional_outputs] outputs left out of hold repair"
 }
-repair_timing -hold -hold_margin 5 -hold_missed_only
+# Hold keeps 8 ps in hand because sign-off read a fiber input path 6 ps worse at FF than this session.
+repair_timing -hold -hold_margin 8 -hold_missed_only
 
 # Legalize only the new and resized cells
 set locked {}

@@ -93,10 +93,12 @@ report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.t
 
 # Repair slew, capacitance, setup and hold on the global routes
 # Setup keeps 30 ps in hand because the SRAM enable path read 26 ps worse once extracted than on the global routes.
-# The nets of scan_en and scan_mode are repaired too, though case analysis holds them, because sign-off limits
-# their slew. A 20% slew margin covers sign-off reading their flops' SE pins at up to 0.347 ns after a repair to
-# the 0.32 ns limit.
-repair_design -case_ports -slew_margin 20
+# Case analysis is lifted from scan_en and scan_mode while their nets are repaired, because the timer gives a
+# constant net no slew and sign-off limits it all the same. The constraints hold both at 0 in this mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 

@@ -10,3 +10,9 @@ place_03_back_gap_0216,5c64e27,placement,0.216 um between SRAM backs (dropped),8
 place_03_back_gap_216,5c64e27,placement,2.16 um between SRAM backs with the new rounding,86452,22938,14719.7,36.5,runs/place_03.rst
 place_04_marker_flag_per_macro,8b66b76,placement,marker flag per macro (replaced),75265,,,-243.7,runs/place_04.rst
 place_04_marker_in_enc_q,1498cb7,placement,marker added at the interleaver input register,75012,,,-8.8,runs/place_04.rst
+route_01_first,a2d7369,routing,clock tree of 4a7054b; global overflow 0 and tightest gcell 91%; router DRC 0; extracted FF hold +2.0 ps,,,,-15.3,runs/route_01.rst
+route_02_shift_eco_all_paths,7e5d02e,eco,shift-mode hold repaired on every path (dropped): 8030 hold buffers; SS pclk -470.4 ps,,,,-253.5,runs/route_02.rst
+route_02_final,bd74af9,final,183 port buffers; overflow 0; router DRC 0; FF hold +5.1 ps; shift hold -494 ps open; sign-off setup +74.3 ps,104610,22938,16689.8,61.3,runs/route_02.rst
+route_03_a_final,8e7d281,final,clock tree of a845384; clock port buffers; one M7 edge overflowed; router DRC 0; FF hold +8.1 ps; sign-off slew 48 SE pins over,92409,20891,14885.3,55.9,runs/route_03.rst
+route_03_b_final,9301651,final,clock tree of dbbd112; overflow 0; router DRC 0; SS hold +7.7 ps; FF hold +5.4 ps; shift hold -391.7 ps open,91383,20891,14745.0,118.7,runs/route_03.rst
+route_04_final,fb310e1,final,clock tree after dbbd112; overflow 0; router DRC 0; FF hold +8.3 ps; sign-off electrical 13 of 13 and func slack met; shift hold -320 ps open,90689,20889,14635.8,55.4,runs/route_04.rst

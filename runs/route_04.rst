@@ -47,6 +47,9 @@ FF. It failed only in shift mode::
 The same three items fail at TT and FF. They are the paths between the clock trees under scan_clk that run
 route_02 describes, and the ECO leaves them alone because padding them costs functional setup.
 
+``--only routing`` on the same DEF passed all five items (the router's checker afresh, opens, shorts, inside and
+the top layer), with 565,170 um of signal wire.
+
 Open
 ----
 

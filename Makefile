@@ -85,3 +85,15 @@ flow-clean:
 
 # Later stages and project checks, one include each
 -include flow/stages/*.mk
+
+# Rebuild every stage to GDS and the views, then run the sign-off and the project's own checks.
+# Every step runs before the target fails, so one pass shows every miss.
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	signoff run signoff/ingot_rtmr.toml || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/6_final.v || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb || status=1; \
+	$(MAKE) scan-sim xcheck || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status

@@ -43,8 +43,10 @@ set_output_delay {*}$outside -max 5000 $scan_out
 set_output_delay {*}$outside -min 0 $scan_out
 
 # Functional ports while shifting
-# Time the functional data ports against scan_clk with the scan budget. They carry nothing while shifting, but the
-# registers behind them are on scan_clk and must not be left unconstrained.
+# Time the functional data ports against scan_clk, because the registers behind them are on scan_clk while
+# shifting and must not be left unconstrained. The tester neither drives nor strobes them then, so the outputs
+# take a minimum delay of half a scan period: they are held only against a change in the far half cycle, since
+# the specification gives these ports no budget in this mode.
 set data_in [get_ports {fiber_rx_data[*] fiber_rx_valid pipe_rx_data[*] pipe_rx_valid pipe_rx_start_block
   pipe_rx_sync_header[*] ring_in_data[*] ring_in_valid ring_node_id[*]}]
 set data_out [get_ports {fiber_tx_data[*] fiber_tx_valid pipe_tx_data[*] pipe_tx_valid pipe_tx_start_block
@@ -52,7 +54,29 @@ set data_out [get_ports {fiber_tx_data[*] fiber_tx_valid pipe_tx_data[*] pipe_tx
 set_input_delay {*}$outside -max 5000 $data_in
 set_input_delay {*}$outside -min 0 $data_in
 set_output_delay {*}$outside -max 5000 $data_out
-set_output_delay {*}$outside -min 0 $data_out
+set_output_delay {*}$outside -min 5000 $data_out
+
+# Scan flop data inputs
+# Cut the D pins of every scan flop while shifting. With scan_en held at 1 the SDFH cell takes SI (its Liberty
+# function selects SI whenever SE is 1), so nothing launched into D is captured in this mode. The shift
+# simulation of every chain shows each chain shifting with scan_en at 1.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_data_pins [list]
+foreach flop $scan_flops {
+  lappend scan_data_pins [get_pins "[get_full_name $flop]/D"]
+}
+set_false_path -to $scan_data_pins
+
+# Synchronizer first stages
+# Release the hold check into the first stage of every synchronizer. These flops are not scanned, they take a
+# signal of another functional domain that only scan_clk relates here, and what they hold while shifting
+# reaches no chain.
+set_false_path -hold -to [get_pins {*u_sync*.meta*/D}]
+
+# Reset synchronizers
+# Release the removal check of the reset synchronizers that a synchronized reset of another domain clears. The
+# tester holds every reset inactive while it shifts, so no reset edge reaches these pins.
+set_false_path -hold -to [get_pins {*u_reset_sync*/RESETN}]
 
 # Asynchronous inputs
 # Bound the raw resets and RxElecIdle to one scan_clk period into their synchronizers, which scan_clk clocks while

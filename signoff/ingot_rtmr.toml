@@ -23,13 +23,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The functional ports carry nothing while shifting. Their registers are on scan_clk then, so they are held to the
-# scan budget rather than left unconstrained.
+# The functional ports carry nothing while shifting, and the tester neither drives nor strobes them. Their
+# registers are on scan_clk then, so they are timed against it: inputs with the scan budget, outputs held only
+# against a change in the far half of the scan period.
 [[timing.port]]
 name = ["pipe_*", "fiber_*", "ring_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [5.0, 5.0]
 
 # Resets
 [[crossing]]
@@ -85,8 +86,13 @@ reason = "RX FIFO overflow events as toggles"
 # Ring crossings between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["fiber_stage1_valid", "u_interleaver.fiber_tx_valid"]
+from = ["fiber_stage1_valid", "u_interleaver.fiber_tx_valid", "u_deinterleaver.locked", "u_deinterleaver.hunting"]
 reason = "STATUS bits from core registers, each read on its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["f2h_draining"]
+reason = "F2H link state for the TX side's electrical idle, a level that changes once per link event"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,12 +117,12 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
 # Power
-# The workload run gives the activity. The bumps of each rail lie on a 50 um grid over the block (266.1 x 177.4 um),
+# The workload run gives the activity. The bumps of each rail lie on a 50 um grid over the block (260.1 x 173.3 um),
 # VDD from (25, 25) and VSS from (50, 50), each moved across to the centre line of the nearest M9 strap of its net
 # in the placed layout. Move them again if the die or the M9 straps change.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
-sources.VDD = [["M9", 28.74, 25.0], ["M9", 71.94, 25.0], ["M9", 115.14, 25.0], ["M9", 179.94, 25.0], ["M9", 223.14, 25.0], ["M9", 28.74, 75.0], ["M9", 71.94, 75.0], ["M9", 115.14, 75.0], ["M9", 179.94, 75.0], ["M9", 223.14, 75.0], ["M9", 28.74, 125.0], ["M9", 71.94, 125.0], ["M9", 115.14, 125.0], ["M9", 179.94, 125.0], ["M9", 223.14, 125.0], ["M9", 28.74, 175.0], ["M9", 71.94, 175.0], ["M9", 115.14, 175.0], ["M9", 179.94, 175.0], ["M9", 223.14, 175.0]]
+sources.VDD = [["M9", 28.74, 25.0], ["M9", 71.94, 25.0], ["M9", 115.14, 25.0], ["M9", 179.94, 25.0], ["M9", 223.14, 25.0], ["M9", 28.74, 75.0], ["M9", 71.94, 75.0], ["M9", 115.14, 75.0], ["M9", 179.94, 75.0], ["M9", 223.14, 75.0], ["M9", 28.74, 125.0], ["M9", 71.94, 125.0], ["M9", 115.14, 125.0], ["M9", 179.94, 125.0], ["M9", 223.14, 125.0]]
 sources.VSS = [["M9", 47.74, 50.0], ["M9", 90.94, 50.0], ["M9", 155.74, 50.0], ["M9", 198.94, 50.0], ["M9", 242.14, 50.0], ["M9", 47.74, 100.0], ["M9", 90.94, 100.0], ["M9", 155.74, 100.0], ["M9", 198.94, 100.0], ["M9", 242.14, 100.0], ["M9", 47.74, 150.0], ["M9", 90.94, 150.0], ["M9", 155.74, 150.0], ["M9", 198.94, 150.0], ["M9", 242.14, 150.0]]

@@ -83,7 +83,13 @@ if {[llength $failures]} {
   puts "clock_report: FAIL [join $failures {, }]"
   exit 1
 }
-set core_mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+# Take the muxes by name, since the layout puts a buffer on each clock port ahead of them
+set core_mux [$block findInst u_mux_core.u_mux]
+set pclk_mux [$block findInst u_mux_pclk.u_mux]
+if {$core_mux eq "NULL" || $pclk_mux eq "NULL"} {
+  puts "clock_report: FAIL the clock muxes u_mux_core.u_mux and u_mux_pclk.u_mux are not in the layout"
+  exit 1
+}
 set mux_out ""
 foreach iterm [$core_mux getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -156,7 +162,6 @@ if {$share eq "" || $share < 90.0} {
 }
 
 # pclk
-set pclk_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
 foreach iterm [$pclk_mux getITerms] {
   if {[$iterm isOutputSignal]} {
     set pclk_out $iterm

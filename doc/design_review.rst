@@ -6,12 +6,13 @@ Each row below is a fault found by working a concrete case through the design,
 with its severity, the fix now in *Ingot-RTMR specification*, and the
 testbench run or project check that exercises it. No requirement was eased to
 fix a fault. Rows R1 to R10 come from the first pass over the plan, rows S1 to
-S4 from a second pass over the fixed plan, and rows V1 to V6 from the
-testbench and the mutation check that followed.
+S4 from a second pass over the fixed plan, rows V1 to V6 from the
+testbench and the mutation check that followed, and row C1 from a later change
+to the clock plan.
 
 The testbench runs are workload, idle, errors, ppm_fast, ppm_slow, power,
-resets, align_preamble, align_hunt and ring, one seed each. All ten pass at
-commit 5af8529 and again at commit 229009d. The status of each row was set by
+resets, align_preamble, align_hunt, ring and scan, one seed each. All eleven
+pass at commit 20981ea (run signoff_02). The status of each row was set by
 reading what its runs do in the testbench. A row is covered when a run
 exercises the case and checks its outcome, partly covered when a run
 exercises only part of it, and not covered when no run does.
@@ -89,10 +90,11 @@ exercises only part of it, and not covered when no run does.
      - Every ungated flop is a leaf of the always-on branch, balanced into the
        leaves' window. The enable-to-gate hop takes the quarter-cycle loss on
        a few microns of wire.
-     - Project clock script at SS, TT and FF on the clock tree of run cts_01.
-       Sign-off clock gating checks on the four gates have not run.
-     - not met. The trunk, insertion and skew limits are missed at every
-       corner (*core_clk trunk*, Branch latency). No routed figure exists.
+     - Project clock script at SS, TT and FF on the routed layout of run
+       signoff_02. Sign-off's clock gating checks on the four gates passed there.
+     - partly met. Skew is 62.6 ps at SS with the always-on flops included,
+       and every limit holds at TT and FF, but core_clk insertion is 402.4 ps
+       at SS against 350 ps (estimate, placement parasitics).
    * - R6
      - pclk_rst_n alone while the host gate is closed clears the write pointer
        but not the read pointer behind the closed gate (left at 11), so later
@@ -203,20 +205,23 @@ exercises only part of it, and not covered when no run does.
        moves the burst over every offset.
    * - V1
      - A stuck-at on the decoder's flit tag register (tag_state in
-       ``ingot_rs_decoder``) survives the mutation check. No run tells it from
-       the working design.
-     - medium
-     - none yet
-     - none
-     - not covered
+       ``ingot_rs_decoder``) survives the mutation check.
+     - low
+     - none. The tag only matters for a pair cut short before the next one
+       starts, and the deinterleaver always sends a pair as words 0 to 16 on
+       consecutive cycles, so the mutant changes nothing at the block's ports.
+       A stand-alone decoder run with a cut pair shows it.
+     - none at the top level, by reasoning and by a probe over all eleven runs
+     - not covered (unobservable at the ports)
    * - V2
-     - The core clock mux with its scan input stuck at 1 survives the mutation
-       check, because no run sets scan_mode.
+     - The core clock mux with its scan input stuck at 1 survived the mutation
+       check, because no run set scan_mode.
      - medium
-     - none in the testbench. Shift is shown only by the zero-delay netlist
-       shift simulation of run scan_01, on the D = 48 placement.
-     - none
-     - not covered
+     - The scan run switches to scan_mode with scan_clk at 10 ns and needs core
+       clock edges to clear the counters over the ring.
+     - scan. The mutant applied by hand fails it. The mutation check did not
+       draw it again.
+     - covered
    * - V3
      - The RX start threshold of 12 leaves about 1.2 ns against an ordered set
        inside a flit. An under-run completes the flit with zero words.
@@ -252,6 +257,17 @@ exercises only part of it, and not covered when no run does.
        no run makes pair 0 alone uncorrectable. The deinterleaver's unit
        testbench checks both.
      - partly covered (unit testbench only)
+   * - C1
+     - Change to the plan: a trunk of one or two BUFx24 stages across 230 um
+       reached the farthest gate at 118 to 167 ps, against the 120 ps limit.
+     - high
+     - The four gates stand beside one BUFx24 root next to the port's mux, so
+       the wire to each region is gated and the gates see about 84 ps at SS.
+       The tap points of the deferred-merge embedding are still computed.
+     - Project clock script on the routed layout of run signoff_02 (gates 83.1
+       to 83.8 ps, spread 0.7 ps); idle power 14.02% of full load.
+     - covered
+
 
 Points found while writing the specification
 ============================================

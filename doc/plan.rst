@@ -844,11 +844,18 @@ tree delayed into the same window as the leaves.
    * - skew over all core_clk sinks, always-on included
      - 80 ps
 
-The tap points and the branch latencies measured at the clock tree stage are
-given in *core_clk trunk*, Tap points and Branch latency. Those figures use
-placement parasitics and typical-only SRAM views, so they are estimates, and
-they still miss the trunk, insertion and skew limits. Routed figures are not
-measured yet.
+As built, the trunk is one buffer long. The deferred-merge embedding still gives
+the tap points, but with the clock wire priced near M5 a trunk of one or two
+BUFx24 stages reached the farthest gate at 118 to 167 ps, against the 120 ps
+limit. The four gates therefore stand beside a BUFx24 root next to the mux, at
+about 65 ps from the port at SS, and the regional trees carry the distance.
+The wire to each region is then behind its gate, which also lowers idle power.
+The 48 TX and 32 RX FIFO entry gates get their trees before the regional trees,
+so the tree builder balances each region's directly driven flops against them.
+The measured branch latencies, and the runs that gave them, are in *core_clk
+trunk*, Clock figures. The latest core_clk sinks (TX FIFO entries in the host
+region) still miss the 350 ps insertion limit at SS, by about 13 ps on the clock
+tree database.
 
 pclk enters mid-height on the west edge and has its own tree over the west
 strip, with the same 350 ps insertion and 80 ps skew limits. ring_clk serves
@@ -1014,8 +1021,16 @@ Where each target is measured
    * - static IR drop 3% per rail
      - sign-off IR analysis
 
-The workload run gives cycles_per_flit 17.0 and decoder_latency_cycles 15.
-It passes at commit 5af8529, where all ten testbench runs pass, and again at
-commit 229009d. The clock figures so far come from the clock tree stage (run
-cts_01, see *core_clk trunk*), before routing and on typical-only SRAM views,
-so they are estimates. No other figure in this table has been measured yet.
+The workload run gives cycles_per_flit 17.0 and decoder_latency_cycles 15 at
+every commit since 5af8529. The measured figures for every target, with the run
+that made each, are kept in the table of targets at the top of the repository
+and in the run records.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 19b172d. The depth is 32, the planned size is about
+70,000 cells (69,856 logic cells in the routed layout), and the outline at 52%
+starting utilization is 260.064 x 173.340 um, a die area of 45,079.5 um2. After
+the freeze an RTL change needs a reason from a sign-off or run report, a review
+or a failing test, written in its commit.

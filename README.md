@@ -1,0 +1,104 @@
+# Ingot-RTMR
+
+Ingot-RTMR is the outer Reed-Solomon FEC and interleaving datapath for one x4 PCIe/CXL port of a fabric
+extender. Toward the fiber it takes 256-byte flits from the host PHY over PIPE, adds RS(136,128) parity to two
+codewords per flit, interleaves 32 codewords and sends 128-bit words to the optical SerDes. From the fiber it
+aligns on an in-band block marker, undoes the interleave, corrects up to four symbol errors per codeword and
+returns the flits to PIPE. It is one flat block, `ingot_rtmr`, on ASAP7 at 1.0625 GHz, with about 70,000 cells
+and ten SRAM macros.
+
+<img src="doc/layout.png" alt="Placed layout" width="360">
+
+The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and doc/integration.rst
+gives the port budgets and assumptions for a chip team.
+
+## Targets and results
+
+Figures come from commit 20981ea, rebuilt from a clean clone with `make handoff` and judged by
+`signoff run signoff/ingot_rtmr.toml` (run signoff_02 in runs/), unless the row names another run. The clock and
+idle-power rows come from the project's scripts on the same routed layout with parasitics estimated from
+placement, so they are estimates, as are figures that rest on the typical-only SRAM views.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS with 5% OCV, func | 0 ps or more | +118.9 ps (core_clk) | signoff_02, slack |
+| Hold at SS, TT and FF, func | 0 ps or more | +16.7 / +11.1 / +6.0 ps | signoff_02, slack |
+| Setup and hold, shift | 0 ps or more | setup +4.23 ns; hold -25.3 ps at FF on 5 chain-head endpoints (open) | signoff_02, slack |
+| Throughput | 17 core_clk cycles per flit | 17.0 | bench workload run |
+| Decoder latency | 17 cycles or fewer | 15 | bench workload run (LATENCY_MAX) |
+| core_clk insertion to every flop and macro pin | 350 ps | 402.4 ps at SS (open); 328.7 TT, 291.9 FF | make clock-report, routed |
+| core_clk skew | 80 ps | 62.6 / 69.9 / 78.6 ps (SS / TT / FF) | make clock-report, routed |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 83.8 ps, 0.7 ps (SS) | make clock-report, routed |
+| pclk insertion and skew | 350 ps, 80 ps | 278.8 ps, 14.2 ps (SS) | make clock-report, routed |
+| core_clk flops behind the regional gates | 90% or more | 96.4% | make clock-report, routed |
+| Idle standard-cell power over full load, TT | 15% or less | 14.02% (6.91 of 49.29 mW) | make idle-power, routed (estimate) |
+| SLVT share of cells | 25% or less | 3.32% of 90,555 cells | make vt-mix, routed |
+| Outline and starting utilization | 3:2, 52% | 1.5003, 51.88% | make outline (die 260.064 x 173.340 um) |
+| Signal layers | M1 to M7 | M2 to M7 used | signoff_02, routing |
+| Static IR drop per rail | 3% | VDD 9.10%, VSS 15.42% (open) | signoff_02, ir (estimate) |
+| Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | make equiv on 6_final.v |
+| Shift through all 16 chains; no control output unknown after reset | pass | pass, pass | make scan-sim, make xcheck |
+| Cells | 100,000 | 69,746 logic cells, 90,555 placed | signoff_02, size |
+
+## Status
+
+The RTL is frozen at commit 19b172d. After the freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
+
+The block is not signed off. The open items stand in signoff/pending with their figures, and each has a record in
+runs/. In short:
+
+- Shift-mode hold at the head of scan chain 1 (scan_in[1] to its first SI pin), 23 to 25 ps at every corner.
+  The shift ECO does not yet repair scan input ports.
+- Static IR drop of 9.10% (VDD) and 15.42% (VSS) against 3%, with the bump feed model. The grid above M5 is not
+  yet sized for bumps on a 50 um pitch.
+- core_clk insertion of 402.4 ps at SS against 350 ps. The latest sinks are the TX FIFO entries behind their entry
+  gates in the host region. TT and FF pass.
+- One mutant survives the mutation check (29 of 30 and 20 of 20 caught, above the bars): a stuck-at on the
+  decoder's flit tag, which doc/design_review.rst (row V1) shows the deinterleaver never exposes at the ports.
+
+What is done: the specification and reference model, the RTL of every unit, the self-checking testbench with
+eleven runs, coverage and mutation checks, trial synthesis (depth 32 chosen), constraints for both modes, the
+flow from synthesis through scan, clock tree, routing, ECO and GDS to the hand-off views, the sign-off
+configuration, and the project's own checks. The review of the plan and of its later changes is in
+doc/design_review.rst.
+
+## Using the repository
+
+You need the installed `signoff` command (the project's sign-off; read `signoff help`), the team's synthesis,
+layout, simulation and equivalence tools (versions and steps in tools/README.rst), OpenROAD, KLayout, Verilator
+and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
+
+The test command, which CI runs on every landing, is:
+
+    bash .ci/run
+
+It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, the flow through
+placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and the
+floorplan checks, and ends with a line `N passed, N failed`. It takes about ten minutes on four threads.
+
+Other make targets:
+
+| Target | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement |
+| `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, Liberty, SPEF, SDC and netlist |
+| `make signoff` | everything to GDS, then the sign-off and the project checks |
+| `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |
+| `make scan-sim`, `make xcheck` | shift through every chain; four-state check of the control outputs after reset |
+| `make equiv` | equivalence of the placed netlist with the RTL |
+
+Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds
+every generated file and is not part of the repository.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/, models/ | the RTL, one module per file, and behavioural models of the two kit macros |
+| tb/, tests/ | the top-level testbench and reference model; unit testbenches and test inputs |
+| constraints/ | func.sdc and shift.sdc |
+| flow/, scripts/ | the layout flow by stage, and the project's own checks |
+| tools/ | everything that names the team's tools |
+| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| doc/, runs/ | documents; the table of runs and a record of each run that decided something |

@@ -80,8 +80,9 @@ exercises only part of it, and not covered when no run does.
      - power: L1 entry and exit of each link alone and of both, every flit
        after each exit checked in order, every complete block delivered
        before F2H L1 entry. Always-on share of core_clk flops
-       counted in run cts_01 (see *core_clk trunk*, Branch latency).
-     - covered. The share was counted on the D = 48 placement before routing.
+       counted by the clock script on the routed layout of run signoff_02.
+     - covered. 558 of 15,300 core_clk flops (3.6%) are on the always-on
+       branch.
    * - R5
      - Enable flops clocked at the gates' trunk arrival (120 ps or less)
        against leaves at 250 to 350 ps give 130 to 230 ps of skew against a
@@ -119,7 +120,8 @@ exercises only part of it, and not covered when no run does.
      - Trial synthesis runs trial_synthesis_d48 and trial_synthesis_d32:
        78,063 and 70,013 cells. The outline is recomputed from the
        synthesized area.
-     - closed. Layout runs so far placed the D = 48 netlist.
+     - closed. Every layout run from place_04 on uses the D = 32 netlist
+       (69,746 logic cells in run signoff_02).
    * - R8
      - Partial ORs registered at the end of cycle 1 put the enable flop in
        cycle 2 and the first gated edge at the end of cycle 3, one cycle

@@ -20,3 +20,4 @@ cts_01,d12a5da,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,DME trunk; gates 262 to 26
 cts_02,c85cc4b,clock tree,28.6,0,+7.6 (SS),n/a,n/a,n/a,n/a,gates beside the root; core_clk 315.6 to 375.7 ps at SS,runs/cts_02.rst
 signoff_01,5525088,sign-off,119.2,0,+3.3 (FF func); -264.4 (SS shift),0,0,90791,14685.9,first complete sign-off; shift hold removal and output hold open; crossings 4 unlisted,runs/signoff_01.rst
 signoff_02,20981ea,sign-off,118.9,0,+6.0 (FF func); -25.3 (FF shift),0,0,90555,14658.3,sign-off at RTL freeze; shift hold at one chain head and IR drop open,runs/signoff_02.rst
+signoff_03,1077a80,sign-off (slack and routing),118.9,0,+6.0 (FF func); +6.4 (FF shift),0,0,90559,n/a,40 ps of shift hold at the 16 chain heads; slack 42 of 42,runs/signoff_03.rst

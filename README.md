@@ -15,7 +15,9 @@ gives the port budgets and assumptions for a chip team.
 ## Targets and results
 
 Figures come from commit 20981ea, rebuilt from a clean clone with `make handoff` and judged by
-`signoff run signoff/ingot_rtmr.toml` (run signoff_02 in runs/), unless the row names another run. The clock and
+`signoff run signoff/ingot_rtmr.toml` (run signoff_02 in runs/), unless the row names another run. Run
+signoff_03 repeated slack and routing after the scan chain-head ECO of commit 1077a80, on the same layout from
+routing onward. The clock and
 idle-power rows come from the project's scripts on the same routed layout with parasitics estimated from
 placement, so they are estimates, as are figures that rest on the typical-only SRAM views.
 
@@ -23,7 +25,7 @@ placement, so they are estimates, as are figures that rest on the typical-only S
 |---|---|---|---|
 | Setup at SS with 5% OCV, func | 0 ps or more | +118.9 ps (core_clk) | signoff_02, slack |
 | Hold at SS, TT and FF, func | 0 ps or more | +16.7 / +11.1 / +6.0 ps | signoff_02, slack |
-| Setup and hold, shift | 0 ps or more | setup +4.23 ns; hold -25.3 ps at FF on 5 chain-head endpoints (open) | signoff_02, slack |
+| Setup and hold, shift | 0 ps or more | setup +4.23 ns; hold +20.7 / +13.3 / +6.4 ps | signoff_03, slack |
 | Throughput | 17 core_clk cycles per flit | 17.0 | bench workload run |
 | Decoder latency | 17 cycles or fewer | 15 | bench workload run (LATENCY_MAX) |
 | core_clk insertion to every flop and macro pin | 350 ps | 402.4 ps at SS (open); 328.7 TT, 291.9 FF | make clock-report, routed |
@@ -48,8 +50,6 @@ failing test, written in its commit.
 The block is not signed off. The open items stand in signoff/pending with their figures, and each has a record in
 runs/. In short:
 
-- Shift-mode hold at the head of scan chain 1 (scan_in[1] to its first SI pin), 23 to 25 ps at every corner.
-  The shift ECO does not yet repair scan input ports.
 - Static IR drop of 9.10% (VDD) and 15.42% (VSS) against 3%, with the bump feed model. The grid above M5 is not
   yet sized for bumps on a 50 um pitch.
 - core_clk insertion of 402.4 ps at SS against 350 ps. The latest sinks are the TX FIFO entries behind their entry

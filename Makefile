@@ -87,13 +87,15 @@ flow-clean:
 -include flow/stages/*.mk
 
 # Rebuild every stage to GDS and the views, then run the sign-off and the project's own checks.
-# Every step runs before the target fails, so one pass shows every miss.
+# Every step runs before the target fails, so one pass shows every miss. The clock figures read the extracted
+# parasitics of the final layout. The extraction rules have one corner, so the slow corner's SPEF serves all three.
 .PHONY: signoff
 signoff: handoff
 	status=0; \
 	signoff run signoff/ingot_rtmr.toml || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/6_final.v || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb CLOCK_SPEF=$(abspath $(VIEW_DIR))/6_final_ss.spef \
+	  || status=1; \
 	$(MAKE) scan-sim xcheck || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status

@@ -204,9 +204,67 @@ set ring_mux [[lindex [[[$block findBTerm ring_clk] getNet] getITerms] 0] getIns
 set ring_net [[driver_of_inst $ring_mux] getNet]
 detailed_placement
 
+# Split each TX FIFO entry gate into one gate for each band of its flops
+# The FIFO is placed by bit, so each entry's 129 flops span the whole TX FIFO (about 48 x 140 um), and one gate
+# needed four levels of tree behind it, which made these the latest core_clk sinks. Copies of the gate on the same
+# clock, enable and test enable each take a band of the flops, sorted by height.
+set entry_bands 4
+set split_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_tx_adapter.u_fifo.*u_gate_entry* $name]} {
+    continue
+  }
+  set out_net [[$inst findITerm GCLK] getNet]
+  set band_flops {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend band_flops [list $y $x $iterm]
+    }
+  }
+  set band_flops [lsort -real -index 0 $band_flops]
+  set band_size [expr {int(ceil([llength $band_flops] / double($entry_bands)))}]
+  for {set band 0} {$band < $entry_bands} {incr band} {
+    set members [lrange $band_flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    if {![llength $members]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_y [expr {$sum_y + [lindex $member 0]}]
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+    }
+    set x [expr {$sum_x / [llength $members] / $dbu}]
+    set y [expr {$sum_y / [llength $members] / $dbu}]
+    if {$band == 0} {
+      place_at $inst $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_band$band]
+    set copy_net [odb::dbNet_create $block [$out_net getName]_band$band]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at $copy $x $y
+    incr split_count
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $split_count TX FIFO entry gate copies added"
+
 # Build the FIFO entry trees first
-# The tree builder weighs the delay behind a gate only once the gate's own tree exists, so the 48 TX and 32 RX entry
-# gates get their trees in a call of their own, and the regional and pclk trees then balance against them.
+# The tree builder weighs the delay behind a gate only once the gate's own tree exists, so the TX and RX entry gates
+# get their trees in a call of their own, and the regional and pclk trees then balance against them.
 set entry_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate_entry* [$inst getName]]} {

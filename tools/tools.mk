@@ -49,4 +49,12 @@ equiv-bad: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	fi
 	@echo "equiv-bad: PASS, the netlist with a changed gate was not proved"
 
-.PHONY: synth equiv equiv-bad
+# Show that folding refuses a clock gate copy whose enable differs from its original's
+equiv-fold-bad:
+	@mkdir -p $(EQUIV_DIR)_bad
+	@if python3 tools/equiv/fold_gates.py tests/cases/fold_gates_bad.v $(EQUIV_DIR)_bad/fold.v; then \
+	  echo "equiv-fold-bad: FAIL, a copy with another enable was folded"; exit 1; \
+	fi
+	@echo "equiv-fold-bad: PASS, the copy with another enable was refused"
+
+.PHONY: synth equiv equiv-bad equiv-fold-bad

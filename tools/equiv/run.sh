@@ -73,6 +73,14 @@ then
   verdict FAIL "the netlist could not be copied" 3
 fi
 
+# Fold the clock tree stage's copies of the TX FIFO entry gates back into their originals
+# The checker pairs clock gates with the reference one to one, so the copies would be left without a partner. The
+# script first checks that each copy has its original's cell, clock, enable and test enable.
+if ! python3 "$here/fold_gates.py" "$work/in/net.v" "$work/in/net_folded.v"; then
+  verdict FAIL "the clock gate copies could not be folded" 3
+fi
+mv "$work/in/net_folded.v" "$work/in/net.v"
+
 # Fill in the job
 cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libs[@]}")

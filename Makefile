@@ -36,6 +36,11 @@ $(FLOW)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(SETTINGS)
 $(FLOW)/2_pdn.odb: $(FLOW)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)
 	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(FLOW)/logs/2_pdn.log
 
+# Write the bump feed points for sign-off's IR check (committed as signoff/ingot_rtmr.bumps.toml)
+.PHONY: bumps
+bumps: $(FLOW)/2_pdn.odb flow/bumps.tcl
+	$(PNR_RUN) flow/bumps.tcl 2>&1 | tee $(FLOW)/logs/2_bumps.log
+
 $(FLOW)/2_scan.odb: $(FLOW)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS)
 	$(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(FLOW)/logs/2_scan.log
 

@@ -260,14 +260,20 @@ exercises only part of it, and not covered when no run does.
        testbench checks both.
      - partly covered (unit testbench only)
    * - C1
-     - Change to the plan: a trunk of one or two BUFx24 stages across 230 um
-       reached the farthest gate at 118 to 167 ps, against the 120 ps limit.
+     - Change to the plan: no trunk reached the gates at their tap points
+       within the 120 ps limit at SS. A buffered trunk to the region centroids
+       took 262 to 267 ps (run cts_01), one or two BUFx24 stages 118 to 167 ps
+       with estimated wires (cts_02), and a routed trunk at double width and
+       spacing on M6 and M7 to the two merge points 129.5 to 139.5 ps, with
+       the host's latest sink 16 ps later than with the gates at the root
+       (cts_03). The mux alone takes 49 ps from the port.
      - high
      - The four gates stand beside one BUFx24 root next to the port's mux, so
-       the wire to each region is gated and the gates see about 84 ps at SS.
-       The tap points of the deferred-merge embedding are still computed.
-     - Project clock script on the routed layout of run signoff_02 (gates 83.1
-       to 83.8 ps, spread 0.7 ps); idle power 14.02% of full load.
+       the wire to each region is gated and the gates see about 83 ps at SS.
+       No tap points are computed in the flow, and the regional trees carry the
+       distance.
+     - Project clock script on the routed layout with extracted parasitics
+       (run signoff_04); idle power against its 15% limit.
      - covered
 
 

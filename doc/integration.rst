@@ -159,11 +159,16 @@ Power
 =====
 
 The static IR model feeds the block at VDD and VSS bumps, each on a 50 um
-pitch over the block, with the VSS grid offset by half a pitch in both
-directions. Each bump is taken as an ideal power source on the nearest M9
-strap of its net. Macro power
-is taken as 4 mW per 256x128 macro and 1.5 mW per 64x64 macro (35 mW for the
-ten macros). The standard-cell power comes from the workload run's activity.
+square pitch, with VSS half a pitch off VDD in both directions. In the block's
+coordinates the VDD bumps stand at (17.5 + 50i, 25 + 50j) um and the VSS bumps
+at (42.5 + 50i, 50j) um. Each bump is a 16 um square pad, taken as an ideal
+source along the M9 straps of its net under it, and a bump whose pad reaches
+over the block's edge feeds the straps under the part inside. The block's M8
+and M9 straps are aligned to this map, so your bump array must place the block
+at this offset, or at one that differs from it by a multiple of 50 um in each
+direction. Macro power is taken as 4 mW per 256x128 macro and 1.5 mW per 64x64
+macro (35 mW for the ten macros). The standard-cell power comes from the
+workload run's activity.
 
 Static IR drops of the levels of a hierarchy add, so the 3% per-rail limit is
 shared between them. Under this model the block is fed straight from the bumps

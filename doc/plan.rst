@@ -844,18 +844,21 @@ tree delayed into the same window as the leaves.
    * - skew over all core_clk sinks, always-on included
      - 80 ps
 
-As built, the trunk is one buffer long. The deferred-merge embedding still gives
-the tap points, but with the clock wire priced near M5 a trunk of one or two
-BUFx24 stages reached the farthest gate at 118 to 167 ps, against the 120 ps
-limit. The four gates therefore stand beside a BUFx24 root next to the mux, at
-about 65 ps from the port at SS, and the regional trees carry the distance.
+As built, the trunk is one buffer long. Runs cts_01 to cts_03 built three
+trunks to tap points, and none reached the gates within 120 ps at SS: the mux
+alone takes 49 ps from the port, and the routed trunk at double width and
+spacing on M6 and M7 reached the farther pair of gates, 204 um from the mux, at
+129.5 ps. The four gates therefore stand beside a BUFx24 root next to the mux,
+at about 83 ps from the port at SS, and the regional trees carry the distance.
 The wire to each region is then behind its gate, which also lowers idle power.
-The 48 TX and 32 RX FIFO entry gates get their trees before the regional trees,
-so the tree builder balances each region's directly driven flops against them.
-The measured branch latencies, and the runs that gave them, are in *core_clk
-trunk*, Clock figures. The latest core_clk sinks (TX FIFO entries in the host
-region) still miss the 350 ps insertion limit at SS, by about 13 ps on the clock
-tree database.
+
+The TX FIFO is placed by bit, so the 129 flops of each entry span the whole
+FIFO. The clock tree stage splits each of its 48 entry gates into four copies on
+the same clock, enable and test enable, each driving a quarter of the entry's
+flops, sorted by height. The TX and RX entry gates get their trees before the
+regional trees, so the tree builder balances each region's directly driven
+flops against them. The measured branch latencies, and the runs that gave them,
+are in *core_clk tree*, Clock figures.
 
 pclk enters mid-height on the west edge and has its own tree over the west
 strip, with the same 350 ps insertion and 80 ps skew limits. ring_clk serves
@@ -926,13 +929,55 @@ Pins
 Power grid
 ==========
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps for the
-supply. Signals use M1 to M7. Macro grids cross the macros' M4 supply stripes
-with M5 straps. For static IR drop the block is fed at VDD and VSS bumps, each
-on a 50 um pitch over the block, used as the power sources. Macro power is
-4 mW per 256x128 macro and 1.5 mW per 64x64 macro, 35 mW in all. The block
-uses the whole of the specification's 3% per rail under this model (see
-*Ingot-RTMR integration notes*, Power).
+The grid has M1 and M2 rails and straps on M5 to M9. Signals use M1 to M7, and
+M8 and M9 carry only the supply. Macro grids cross the macros' M4 supply
+stripes with M5 straps at a 2.7 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails of the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 2.0
+     - 7.143
+   * - M9
+     - vertical
+     - 2.0
+     - 7.143
+
+For static IR drop the block is fed at VDD and VSS bumps, each on a 50 um
+square pitch over the block, with VSS half a pitch off VDD in both directions.
+M9 has 0.4 ohm a square, so a bump fed at one point drops several millivolts
+along its strap alone, and each bump is taken as a 16 um square pad that feeds
+the M9 straps of its net under it. The M8 and M9 straps are 2.0 um wide, the
+widest that the layers allow, and their pitch is a seventh of the bump pitch,
+the densest at which the 25 um between a VDD and a VSS bump is an odd number of
+half strap pitches. They are offset so that every bump lands on a crossing of
+its own net's M8 and M9 straps. ``make bumps`` writes the feed points of each
+pad from the grid into signoff/ingot_rtmr.bumps.toml. Macro power is 4 mW per
+256x128 macro and 1.5 mW per 64x64 macro, 35 mW in all. The block uses the
+whole of the specification's 3% per rail under this model (see *Ingot-RTMR
+integration notes*, Power).
 
 Flops and clock buffers are LVT. SLVT is kept for paths that need it, at most
 25% of cells, and RVT may be used off the critical paths to cut leakage.

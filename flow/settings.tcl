@@ -90,9 +90,24 @@ set top_signal_layer M7
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.256 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+
+# Bumps and top straps
+# The chip's VDD and VSS bumps each stand on a 50 um square pitch, VSS half a pitch off VDD in both directions. The
+# M8 and M9 straps run at a seventh of that pitch, the densest at which half a bump pitch is an odd number of half
+# strap pitches, at the widest that M8 and M9 allow. They are offset so that every bump lands on a crossing of its
+# own net's M8 and M9 straps.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origin {VDD {17.5 25.0} VSS {42.5 50.0}}
+set top_strap_width 2.0
+set top_strap_pitch [expr {$bump_pitch / 7.0}]
+set top_strap_spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}]
+lassign [dict get $bump_origin VSS] vss_bump_x vss_bump_y
+set m8_strap [list width $top_strap_width spacing $top_strap_spacing pitch $top_strap_pitch \
+  offset [expr {fmod($vss_bump_y - $core_margin, $top_strap_pitch)}]]
+set m9_strap [list width $top_strap_width spacing $top_strap_spacing pitch $top_strap_pitch \
+  offset [expr {fmod($vss_bump_x - $core_margin, $top_strap_pitch)}]]
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
 set m67_cut_pitch 0.078
 set m89_cut_pitch 0.114

@@ -21,3 +21,10 @@ cts_02,c85cc4b,clock tree,28.6,0,+7.6 (SS),n/a,n/a,n/a,n/a,gates beside the root
 signoff_01,5525088,sign-off,119.2,0,+3.3 (FF func); -264.4 (SS shift),0,0,90791,14685.9,first complete sign-off; shift hold removal and output hold open; crossings 4 unlisted,runs/signoff_01.rst
 signoff_02,20981ea,sign-off,118.9,0,+6.0 (FF func); -25.3 (FF shift),0,0,90555,14658.3,sign-off at RTL freeze; shift hold at one chain head and IR drop open,runs/signoff_02.rst
 signoff_03,1077a80,sign-off (slack and routing),118.9,0,+6.0 (FF func); +6.4 (FF shift),0,0,90559,n/a,40 ps of shift hold at the 16 chain heads; slack 42 of 42,runs/signoff_03.rst
+cts_03_extracted,1077a80,clock report,n/a,n/a,n/a,n/a,n/a,n/a,n/a,layout of signoff_03 on extracted parasitics: core_clk 379.1 ps and skew 97.6 ps at SS,runs/cts_03.rst
+cts_03_trunk_1,efd6ff8,final,n/a,n/a,n/a,0,0,n/a,n/a,DME taps with gates at the two merge points; repair split the trunk; gates 118.9 to 189.7 ps (dropped),runs/cts_03.rst
+cts_03_trunk_2,efd6ff8,final,23.7,0,-4.5 (FF; before ECO),0,0,90687,14650.3,trunk nets dont-touch on M6 and M7 at double width and spacing; gates 129.5 to 139.5 ps; core_clk 395.6 ps (dropped),runs/cts_03.rst
+cts_03_entry_pull,efd6ff8,global route,n/a,n/a,n/a,2660,n/a,n/a,n/a,TX FIFO entry flops pulled 60% toward their centroids after global placement (dropped),runs/cts_03.rst
+cts_03_split_gates,22af7cc,final,120.3,0,+8.1 (FF; before ECO),0,0,89140,14634.5,TX FIFO entry gates split in four; core_clk 334.5 ps and skew 72.0 ps at SS,runs/cts_03.rst
+pdn_01_pads,efd6ff8,final,n/a,n/a,n/a,0,0,n/a,n/a,M8 and M9 2.0 um at 10 um aligned to the bumps; 16 um pads; IR VDD 3.90% VSS 5.08%,runs/pdn_01.rst
+pdn_01_dense,efd6ff8,final,72.7,0,+3.4 (FF; before ECO),0,0,90326,14638.6,M8 and M9 2.0 um at 7.143 um; M7 at 10.8 um; edge bumps; IR VDD 1.97% VSS 1.76%,runs/pdn_01.rst

@@ -1,4 +1,4 @@
-include = "signoff/ingot_rtmr.limits.toml"
+include = ["signoff/ingot_rtmr.limits.toml", "signoff/ingot_rtmr.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -117,12 +117,9 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
 # Power
-# The workload run gives the activity. The bumps of each rail lie on a 50 um grid over the block (260.1 x 173.3 um),
-# VDD from (25, 25) and VSS from (50, 50), each moved across to the centre line of the nearest M9 strap of its net
-# in the placed layout. Move them again if the die or the M9 straps change.
+# The workload run gives the activity. The feed points of each bump (signoff/ingot_rtmr.bumps.toml) are written by
+# make bumps from the power grid.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
-sources.VDD = [["M9", 28.74, 25.0], ["M9", 71.94, 25.0], ["M9", 115.14, 25.0], ["M9", 179.94, 25.0], ["M9", 223.14, 25.0], ["M9", 28.74, 75.0], ["M9", 71.94, 75.0], ["M9", 115.14, 75.0], ["M9", 179.94, 75.0], ["M9", 223.14, 75.0], ["M9", 28.74, 125.0], ["M9", 71.94, 125.0], ["M9", 115.14, 125.0], ["M9", 179.94, 125.0], ["M9", 223.14, 125.0]]
-sources.VSS = [["M9", 47.74, 50.0], ["M9", 90.94, 50.0], ["M9", 155.74, 50.0], ["M9", 198.94, 50.0], ["M9", 242.14, 50.0], ["M9", 47.74, 100.0], ["M9", 90.94, 100.0], ["M9", 155.74, 100.0], ["M9", 198.94, 100.0], ["M9", 242.14, 100.0], ["M9", 47.74, 150.0], ["M9", 90.94, 150.0], ["M9", 155.74, 150.0], ["M9", 198.94, 150.0], ["M9", 242.14, 150.0]]

@@ -3,11 +3,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir corners.tcl]
 
-# The functional round repairs slew, setup and hold. The shift round then repairs hold along the scan chains, which
-# the functional constraints hold still.
+# The functional round repairs slew, setup and hold, and runs twice: a cell that the first round adds is timed on
+# estimated wires, and in run signoff_04 one hold cell then drove 326 ps of slew against 320 ps once routed. The
+# shift round then repairs hold along the scan chains, which the functional constraints hold still.
 set mode [env_or ECO_MODE func]
-set source_db [dict get {func 5_route shift 5_eco_func} $mode]
-set target_db [dict get {func 5_eco_func shift 5_eco} $mode]
+set source_db [dict get {func 5_route func_again 5_eco_func shift 5_eco_func_again} $mode]
+set target_db [dict get {func 5_eco_func func_again 5_eco_func_again shift 5_eco} $mode]
+set functional [expr {$mode ne "shift"}]
 set stage "5_eco_$mode"
 set corners {ss ff}
 read_corner_views $corners
@@ -17,7 +19,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set ::clock_tree_built 1
-read_sdc [dict get [list func $sdc_file shift $repo_dir/constraints/shift.sdc] $mode]
+read_sdc [expr {$functional ? $sdc_file : "$repo_dir/constraints/shift.sdc"}]
 source $platform_dir/setRC.tcl
 set_supply_layer_rc
 set_dont_use $dont_use_cells
@@ -49,7 +51,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 global_route -start_incremental
 # Lift case analysis from the test nets while they are repaired, as in the routing stage
-if {$mode eq "func"} {
+if {$functional} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   report_check_types -max_slew -violators > $report_dir/${stage}_test_net_slew.rpt
   repair_design -slew_margin 20

@@ -28,7 +28,10 @@ $(FLOW)/5_route.odb: $(FLOW)/4_cts.odb flow/route.tcl $(ROUTE_DEPS)
 $(FLOW)/5_eco_func.odb: $(FLOW)/5_route.odb flow/eco.tcl $(ROUTE_DEPS)
 	ECO_MODE=func $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco_func.log
 
-$(FLOW)/5_eco.odb: $(FLOW)/5_eco_func.odb constraints/shift.sdc
+$(FLOW)/5_eco_func_again.odb: $(FLOW)/5_eco_func.odb
+	ECO_MODE=func_again $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco_func_again.log
+
+$(FLOW)/5_eco.odb: $(FLOW)/5_eco_func_again.odb constraints/shift.sdc
 	ECO_MODE=shift $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco_shift.log
 
 $(FLOW)/6_final.odb: $(FLOW)/5_eco.odb flow/finish.tcl $(SETTINGS)

@@ -28,3 +28,5 @@ cts_03_entry_pull,efd6ff8,global route,n/a,n/a,n/a,2660,n/a,n/a,n/a,TX FIFO entr
 cts_03_split_gates,22af7cc,final,120.3,0,+8.1 (FF; before ECO),0,0,89140,14634.5,TX FIFO entry gates split in four; core_clk 334.5 ps and skew 72.0 ps at SS,runs/cts_03.rst
 pdn_01_pads,efd6ff8,final,n/a,n/a,n/a,0,0,n/a,n/a,M8 and M9 2.0 um at 10 um aligned to the bumps; 16 um pads; IR VDD 3.90% VSS 5.08%,runs/pdn_01.rst
 pdn_01_dense,efd6ff8,final,72.7,0,+3.4 (FF; before ECO),0,0,90326,14638.6,M8 and M9 2.0 um at 7.143 um; M7 at 10.8 um; edge bumps; IR VDD 1.97% VSS 1.76%,runs/pdn_01.rst
+signoff_04,83d2daf,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.0,bump grid and split entry gates; one hold cell 326 ps of slew against 320 ps (electrical),runs/signoff_04.rst
+signoff_05,9de0d34,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.1,second functional ECO round; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_05.rst

@@ -14,46 +14,46 @@ gives the port budgets and assumptions for a chip team.
 
 ## Targets and results
 
-Figures come from commit 20981ea, rebuilt from a clean clone with `make handoff` and judged by
-`signoff run signoff/ingot_rtmr.toml` (run signoff_02 in runs/), unless the row names another run. Run
-signoff_03 repeated slack and routing after the scan chain-head ECO of commit 1077a80, on the same layout from
-routing onward. The clock and
-idle-power rows come from the project's scripts on the same routed layout with parasitics estimated from
-placement, so they are estimates, as are figures that rest on the typical-only SRAM views.
+Figures come from commit 9de0d34, rebuilt from a clean clone with `make handoff` and judged by
+`signoff run signoff/ingot_rtmr.toml --record` (run signoff_05 in runs/), which ends in SIGNOFF PASS. The other
+rows come from the project's checks on the same layout, as `make signoff` runs them. The clock figures read the
+final SPEF. Figures that rest on the typical-only SRAM views are estimates, the idle-power figure among them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, func | 0 ps or more | +118.9 ps (core_clk) | signoff_02, slack |
-| Hold at SS, TT and FF, func | 0 ps or more | +16.7 / +11.1 / +6.0 ps | signoff_02, slack |
-| Setup and hold, shift | 0 ps or more | setup +4.23 ns; hold +20.7 / +13.3 / +6.4 ps | signoff_03, slack |
+| Setup at SS with 5% OCV, func | 0 ps or more | +90.0 ps | signoff_05, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +22.8 / +12.5 / +7.7 ps | signoff_05, slack |
+| Setup, shift | 0 ps or more | +4.23 ns | signoff_05, slack |
 | Throughput | 17 core_clk cycles per flit | 17.0 | bench workload run |
-| Decoder latency | 17 cycles or fewer | 15 | bench workload run (LATENCY_MAX) |
-| core_clk insertion to every flop and macro pin | 350 ps | 402.4 ps at SS (open); 328.7 TT, 291.9 FF | make clock-report, routed |
-| core_clk skew | 80 ps | 62.6 / 69.9 / 78.6 ps (SS / TT / FF) | make clock-report, routed |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 83.8 ps, 0.7 ps (SS) | make clock-report, routed |
-| pclk insertion and skew | 350 ps, 80 ps | 278.8 ps, 14.2 ps (SS) | make clock-report, routed |
-| core_clk flops behind the regional gates | 90% or more | 96.4% | make clock-report, routed |
-| Idle standard-cell power over full load, TT | 15% or less | 14.02% (6.91 of 49.29 mW) | make idle-power, routed (estimate) |
-| SLVT share of cells | 25% or less | 3.32% of 90,555 cells | make vt-mix, routed |
+| Decoder latency | 17 cycles or fewer | 15 | bench workload run |
+| core_clk insertion to every flop and macro pin | 350 ps | 343.3 / 267.4 / 227.5 ps (SS / TT / FF) | make clock-report |
+| core_clk skew | 80 ps | 78.4 / 58.4 / 50.1 ps (SS / TT / FF) | make clock-report |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 82.4 to 82.9 ps, 0.5 ps (SS) | make clock-report |
+| pclk insertion and skew | 350 ps, 80 ps | 263.0 ps, 16.7 ps (SS) | make clock-report |
+| core_clk flops behind the regional gates | 90% or more | 96.4% | make clock-report |
+| Idle standard-cell power over full load, TT | 15% or less | 13.89% (6.82 of 49.10 mW) | make idle-power (estimate) |
+| SLVT share of cells | 25% or less | 3.86% of 89,212 cells | make vt-mix |
 | Outline and starting utilization | 3:2, 52% | 1.5003, 51.88% | make outline (die 260.064 x 173.340 um) |
-| Signal layers | M1 to M7 | M2 to M7 used | signoff_02, routing |
-| Static IR drop per rail | 3% | VDD 9.10%, VSS 15.42% (open) | signoff_02, ir (estimate) |
+| Signal layers | M1 to M7 | M2 to M7 used | signoff_05, routing |
+| Static IR drop per rail | 3% | VDD 1.97%, VSS 1.76% | signoff_05, ir (estimate) |
 | Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | make equiv on 6_final.v |
 | Shift through all 16 chains; no control output unknown after reset | pass | pass, pass | make scan-sim, make xcheck |
-| Cells | 100,000 | 69,746 logic cells, 90,555 placed | signoff_02, size |
+| Cells | 100,000 | 69,746 logic cells, 89,212 placed | signoff_05, size |
 
 ## Status
 
 The RTL is frozen at commit 19b172d. After the freeze an RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-The block is not signed off. The open items stand in signoff/pending with their figures, and each has a record in
-runs/. In short:
+Run signoff_05 passes every check of the sign-off, and the project's checks pass on the same layout, so
+signoff/pending is empty. What stays open or thin:
 
-- Static IR drop of 9.10% (VDD) and 15.42% (VSS) against 3%, with the bump feed model. The grid above M5 is not
-  yet sized for bumps on a 50 um pitch.
-- core_clk insertion of 402.4 ps at SS against 350 ps. The latest sinks are the TX FIFO entries behind their entry
-  gates in the host region. TT and FF pass.
+- The clock plan's trunk is not built. Three trunks that carried core_clk to tap points ahead of the regional gates
+  missed the 120 ps gate limit at SS, the last one routed on M6 and M7 at double width and spacing (129.5 to
+  139.5 ps, run cts_03). The gates stand beside one root buffer at the mux instead, and the regional trees carry
+  the distance (doc/design_review.rst, row C1).
+- core_clk skew at SS has 1.6 ps to spare. Its earliest sinks are the interleave SRAMs' clock pins, which the
+  clock tree stage estimates 44 to 48 ps later than the extracted wires give (run signoff_04).
 - One mutant survives the mutation check (29 of 30 and 20 of 20 caught, above the bars): a stuck-at on the
   decoder's flit tag, which doc/design_review.rst (row V1) shows the deinterleaver never exposes at the ports.
 
@@ -73,15 +73,17 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, the flow through
-placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and the
-floorplan checks, and ends with a line `N passed, N failed`. It takes about ten minutes on four threads.
+It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, the failing case of
+the equivalence job's clock gate fold, the flow through placement, the equivalence proof of the placed netlist,
+`signoff run --early` on the placed DEF and the floorplan checks, and ends with a line `N passed, N failed`. It
+takes about ten minutes on four threads.
 
 Other make targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement |
+| `make bumps` | the bump feed points for the IR check, written to signoff/ingot_rtmr.bumps.toml |
 | `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, Liberty, SPEF, SDC and netlist |
 | `make signoff` | everything to GDS, then the sign-off and the project checks |
 | `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |

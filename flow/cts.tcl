@@ -365,7 +365,15 @@ foreach hookup $macro_hookup {
   incr macro_index
 }
 detailed_placement
-estimate_parasitics -placement
+
+# Time the trees on global routes from here on
+# Placement estimates price every clock wire near M5, and put the SRAM clock pins 44 to 48 ps later than their
+# routed wires, which run on M6 and M7 (run signoff_04).
+proc clock_parasitics {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+clock_parasitics
 
 # Feed each macro buffer from higher up until the macro is no later than the latest register
 # The SRAM clock pins (25 fF) stand 86 um from the nearest row, so their wire alone takes about 70 ps.
@@ -393,7 +401,7 @@ for {set index 0} {$index < $macro_index} {incr index} {
     set upper [[$feed_driver findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $upper
-    estimate_parasitics -placement
+    clock_parasitics
     puts [format "cts: clk_macro_%d moved up to %s, %.1f -> %.1f ps" $index [$upper getName] $arrival \
       [clock_arrival $pin core_clk]]
   }
@@ -483,7 +491,7 @@ lassign [span $pclk_net pclk] low pclk_latest
 puts [format "cts: pclk %.1f to %.1f ps before balancing" $low $pclk_latest]
 lift $pclk_net pclk [expr {$pclk_latest - $window}] $pclk_latest
 detailed_placement
-estimate_parasitics -placement
+clock_parasitics
 foreach net $core_roots {
   lassign [span $net core_clk] low high
   puts [format "cts: core_clk branch %-40s %6.1f to %6.1f ps after balancing" [$net getName] $low $high]

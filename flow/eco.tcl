@@ -23,6 +23,12 @@ read_sdc [expr {$functional ? $sdc_file : "$repo_dir/constraints/shift.sdc"}]
 source $platform_dir/setRC.tcl
 set_supply_layer_rc
 set_dont_use $dont_use_cells
+
+# Keep the repairs' slew a fifth under Liberty's 320 ps
+# The cells that a round adds are timed on estimated wires, and a delay cell on a long wire read 326 to 336 ps once
+# routed (run signoff_04, and the trial of run signoff_06).
+set_max_transition 256 [current_design]
+
 # Free the kit's delay cells for hold repair. The platform's *xp* pattern bars them, and with plain buffers alone the
 # fast-corner hold repair took 18,213 cells, which put the block past the specification's ceiling of 100,000.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -76,6 +82,7 @@ if {$mode eq "shift"} {
 }
 # Hold keeps 8 ps in hand because sign-off read a fiber input path 6 ps worse at FF than this session.
 repair_timing -hold -hold_margin 8 -hold_missed_only
+report_check_types -max_slew -violators > $report_dir/${stage}_hold_slew.rpt
 
 # Keep 40 ps in hand at the chain heads, where sign-off read scan_in[1] 33 ps worse than this session
 if {$mode eq "shift"} {

@@ -22,7 +22,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer each port whose net reaches logic other than a buffer or an inverter
 # The test controls, which case analysis holds in both modes, and scan_clk keep their direct loads. The functional
-# clocks get a tree buffer, which delays every register of a clock alike.
+# clocks get a tree buffer, which delays every register of a clock alike. Their nets are marked as clock nets once
+# the clock tree stage has routed globally, so only supply nets are passed over.
 set block [ord::get_db_block]
 set direct_ports {scan_clk scan_mode scan_en}
 set clock_ports {core_clk pclk ring_clk}
@@ -33,7 +34,7 @@ set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {[$net getSigType] ne "SIGNAL" || [$port getName] in $direct_ports} {
+  if {[$net getSigType] in {POWER GROUND} || [$port getName] in $direct_ports} {
     continue
   }
   set bare 0

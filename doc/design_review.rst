@@ -12,7 +12,7 @@ to the clock plan.
 
 The testbench runs are workload, idle, errors, ppm_fast, ppm_slow, power,
 resets, align_preamble, align_hunt, ring and scan, one seed each. All eleven
-pass at commit 9de0d34 (run signoff_05). The status of each row was set by
+pass at commit 4c7d746 (run signoff_06). The status of each row was set by
 reading what its runs do in the testbench. A row is covered when a run
 exercises the case and checks its outcome, partly covered when a run
 exercises only part of it, and not covered when no run does.
@@ -80,7 +80,7 @@ exercises only part of it, and not covered when no run does.
      - power: L1 entry and exit of each link alone and of both, every flit
        after each exit checked in order, every complete block delivered
        before F2H L1 entry. Always-on share of core_clk flops
-       counted by the clock script on the routed layout of run signoff_05.
+       counted by the clock script on the routed layout of run signoff_06.
      - covered. 558 of 15,301 core_clk flops (3.6%) are on the always-on
        branch.
    * - R5
@@ -92,10 +92,10 @@ exercises only part of it, and not covered when no run does.
        leaves' window. The enable-to-gate hop takes the quarter-cycle loss on
        a few microns of wire.
      - Project clock script at SS, TT and FF on the routed layout of run
-       signoff_05, with extracted parasitics. Sign-off's clock gating checks on
+       signoff_06, with extracted parasitics. Sign-off's clock gating checks on
        the four gates passed there.
-     - covered. Skew is 78.4 ps at SS with the always-on flops included, and
-       core_clk insertion 343.3 ps. Every limit holds at TT and FF too.
+     - covered. Skew is 61.2 ps at SS with the always-on flops included, and
+       core_clk insertion 344.7 ps. Every limit holds at TT and FF too.
    * - R6
      - pclk_rst_n alone while the host gate is closed clears the write pointer
        but not the read pointer behind the closed gate (left at 11), so later
@@ -121,7 +121,7 @@ exercises only part of it, and not covered when no run does.
        78,063 and 70,013 cells. The outline is recomputed from the
        synthesized area.
      - closed. Every layout run from place_04 on uses the D = 32 netlist
-       (69,746 logic cells in run signoff_05).
+       (69,746 logic cells in run signoff_06).
    * - R8
      - Partial ORs registered at the end of cycle 1 put the enable flop in
        cycle 2 and the first gated edge at the end of cycle 3, one cycle
@@ -273,7 +273,7 @@ exercises only part of it, and not covered when no run does.
        No tap points are computed in the flow, and the regional trees carry the
        distance.
      - Project clock script on the routed layout with extracted parasitics
-       (run signoff_04); idle power against its 15% limit.
+       (run signoff_06); idle power against its 15% limit.
      - covered
 
 

@@ -30,8 +30,10 @@ The stage works in this order:
 5. The regional, always-on, pclk and ring_clk trees are built in a second call. The builder then balances the
    directly driven flops of each region against the entry gates' trees.
 6. Each macro clock pin gets a ``BUFx8`` of its own, placed straight below its macro, because no rows run beside the
-   SRAM clock pins. The buffer is fed from the parent of the nearest leaf net and moved up one level at a time until
-   the macro is no later than the latest register.
+   SRAM clock pins. The design is then routed globally, and the trees are timed on the global routes from here on,
+   because placement estimates put the SRAM clock pins, whose wires run 86 um on M6 and M7, 44 to 48 ps later than
+   the extracted wires give. The buffer is fed from the parent of the nearest leaf net and moved up one level at a
+   time until the macro is no later than the latest register.
 7. Early subtrees are delayed by ``BUFx12`` stages into a window from 60 ps below the latest arrival of their clock
    up to that arrival. A subtree is delayed at the highest net whose whole subtree fits, so that no branch ends later
    than the latest one already does.
@@ -46,33 +48,32 @@ Clock figures
 -------------
 
 The figures below were measured by scripts/clock_report.tcl (``make clock-report``) on the final layout of run
-signoff_05 (build/flow/6_final.odb) with its extracted parasitics. The SRAM views are typical only, so the macro
+signoff_06 (build/flow/6_final.odb) with its extracted parasitics. The SRAM views are typical only, so the macro
 pins' figures are estimates.
 
 ============================= ========= ========= ========= =========== ==========
 Figure                        SS (ps)   TT (ps)   FF (ps)   Limit (ps)  Result SS
 ============================= ========= ========= ========= =========== ==========
-Mux output                    49.1      36.4      29.4
-Port to each gate             82.4-82.9 62.8-63.2 52.3-52.8 120         pass
-Gate arrival spread           0.5       0.4       0.5       15          pass
-host region                   321-343   250-267   211-228
-interleave region             265-316   210-240   181-199
-deinterleave region           269-304   209-235   177-200
-decoder region                301-307   234-238   197-201
-always-on branch              308-314   239-243   202-206
-core_clk insertion            343.3     267.4     227.5     350         pass
-core_clk skew                 78.4      58.4      50.1      80          pass
-pclk insertion                263.0     202.4     170.7     350         pass
-pclk skew                     16.7      15.1      14.5      80          pass
+Mux output                    49.0      36.4      29.3
+Port to each gate             82.3-82.8 62.7-63.2 52.3-52.8 120         pass
+Gate arrival spread           0.5       0.5       0.5       15          pass
+host region                   322-345   250-269   211-229
+interleave region             288-315   226-243   186-207
+deinterleave region           288-322   222-253   188-218
+decoder region                301-305   234-237   197-201
+always-on branch              284-289   221-225   188-192
+core_clk insertion            344.7     268.8     228.9     350         pass
+core_clk skew                 61.2      47.5      42.9      80          pass
+pclk insertion                262.1     201.4     170.3     350         pass
+pclk skew                     16.7      14.8      15.0      80          pass
 ============================= ========= ========= ========= =========== ==========
 
 Of the 15,301 core_clk flops, 14,743 (96.4%) sit behind the regional gates, against the specification's 90%.
 
 The latest core_clk sinks are still TX FIFO entry flops of the host region. Their path passes the mux, the root
 buffer, the host gate, the regional tree, one of the four copies of their entry gate and its tree. The earliest
-are the interleave SRAMs' clock pins. The tree stage estimated them 44 to 48 ps later than the extracted wires
-give, because it prices their 86 um pin wires like the rest of the tree, so the skew at SS has only 1.6 ps to
-spare. Run records cts_02, cts_03 and signoff_04 give the stage delays and the trials.
+are flops of the always-on branch. Run records cts_02, cts_03, signoff_04 and signoff_06 give the stage delays and
+the trials.
 
 Running the figures
 -------------------

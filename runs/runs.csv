@@ -29,4 +29,5 @@ cts_03_split_gates,22af7cc,final,120.3,0,+8.1 (FF; before ECO),0,0,89140,14634.5
 pdn_01_pads,efd6ff8,final,n/a,n/a,n/a,0,0,n/a,n/a,M8 and M9 2.0 um at 10 um aligned to the bumps; 16 um pads; IR VDD 3.90% VSS 5.08%,runs/pdn_01.rst
 pdn_01_dense,efd6ff8,final,72.7,0,+3.4 (FF; before ECO),0,0,90326,14638.6,M8 and M9 2.0 um at 7.143 um; M7 at 10.8 um; edge bumps; IR VDD 1.97% VSS 1.76%,runs/pdn_01.rst
 signoff_04,83d2daf,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.0,bump grid and split entry gates; one hold cell 326 ps of slew against 320 ps (electrical),runs/signoff_04.rst
-signoff_05,9de0d34,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.1,second functional ECO round; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_05.rst
+signoff_05,9de0d34,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.1,second functional ECO round; SIGNOFF PASS; core_clk skew 78.4 ps at SS,runs/signoff_05.rst
+signoff_06,4c7d746,sign-off,57.3,0,+7.9 (FF func); +7.9 (FF shift),0,0,89322,14641.7,trees balanced on global routes; ECO slews held to 256 ps; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_06.rst

@@ -3,8 +3,9 @@ First sign-off pass
 
 Run signoff_05 rebuilt commit 9de0d34 from a clean clone (``make handoff``, 3.5 minutes on eight threads), ran
 ``signoff run signoff/ingot_rtmr.toml --record`` on it (about 17 minutes), and then the project's checks as
-``make signoff`` runs them. The commit adds the second functional ECO round of run signoff_04, which cleared the
-last slew miss. ``make bumps`` on the clean build wrote the committed signoff/ingot_rtmr.bumps.toml unchanged.
+``make signoff`` runs them. Run signoff_06 replaced its record in runs/signoff.csv. The commit adds the second
+functional ECO round of run signoff_04, which cleared the last slew miss. ``make bumps`` on the clean build wrote
+the committed signoff/ingot_rtmr.bumps.toml unchanged.
 
 ::
 
@@ -15,7 +16,7 @@ last slew miss. ``make bumps`` on the clean build wrote the committed signoff/in
 
 The checks that do not apply are lock (the clone had no locked copies beside it; CI runs it on every landing),
 frozen, rebuilt and faults (the configuration lists none), levels (the block is flat), antenna (the kit has no
-antenna rules) and record (this run wrote runs/signoff.csv).
+antenna rules) and record (the run wrote runs/signoff.csv).
 
 =================================== ============================== ==========================
 Figure                              signoff_05                     Limit

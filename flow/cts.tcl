@@ -137,13 +137,43 @@ foreach region $region_names {
   }
 }
 
-# Move the core_clk mux beside its port
+# Move the clock muxes beside their ports
 set port_box [$core_port getBBox]
 set core_box [$block getCoreArea]
 set mux_x [expr {[$core_box xMax] / double($dbu) - 2.0}]
 set mux_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 place_at $core_mux $mux_x $mux_y
-puts [format "cts: core_clk mux [[$core_mux getMaster] getName] at (%.2f, %.2f)" $mux_x $mux_y]
+set pclk_port [$block findBTerm pclk]
+set pclk_mux [$block findInst u_mux_pclk.u_mux]
+set pclk_net [[driver_of_inst $pclk_mux] getNet]
+set port_box [$pclk_port getBBox]
+place_at $pclk_mux [expr {[$core_box xMin] / double($dbu) + 2.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set ring_mux [$block findInst u_mux_ring.u_mux]
+set ring_net [[driver_of_inst $ring_mux] getNet]
+
+# Take the core_clk mux and its clock gates to SLVT, since the gates' budget counts from the port
+$core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_L $master] && ([string match u_gate_* [$inst getName]] ||
+                                                 [string match *u_tx_adapter.u_fifo.*u_gate_entry* [$inst getName]])} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $master]]
+  }
+}
+
+# Buffer each functional clock port beside its pin
+# Sign-off wants a buffer at every switching port. It goes in here rather than with the other port buffers, so that
+# the trunk is timed with it.
+set clock_port_cell BUFx6f_ASAP7_75t_SL
+foreach name {core_clk pclk ring_clk} {
+  set port [$block findBTerm $name]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_port_cell -buffer_name ${name}_port_buffer \
+    -net_name ${name}_port_net -location [list $x $y]
+}
+set core_net [[driver_of_inst $core_mux] getNet]
 
 # Report the regions
 foreach region $region_names {
@@ -152,29 +182,126 @@ foreach region $region_names {
     [llength $macro_pins($region)] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Put the four gates beside the mux, on its output net
-# The estimate prices every clock wire near M5, where a trunk of one or two BUFx24 stages ahead of the gates reached
-# the far gate at 133 to 167 ps. Behind the gates the same distance costs the regional trees about as much, and the
-# gated wire is idle with its region.
-set hand_cells {}
-set index 0
-foreach region $region_names {
-  [$gate($region) findITerm CLK] disconnect
-  place_at $gate($region) [expr {$mux_x - 5.0}] [expr {$mux_y + ($index - 1.5) * 1.08}]
-  incr index
-}
-set always_on_root [insert_buffer -net [$core_net getName] -buffer_cell $tree_cell -buffer_name clk_always_on_root \
-  -net_name clk_always_on -location [list [expr {$mux_x - 2.0}] $mux_y]]
-set always_on_net [[[$block findInst [get_full_name $always_on_root]] findITerm Y] getNet]
-set core_net [[driver_of_inst $core_mux] getNet]
-foreach region $region_names {
-  [$gate($region) findITerm CLK] connect $core_net
+# Time clock wires on global routes
+# Placement estimates price every clock wire near M5, and put the SRAM clock pins 44 to 48 ps later than their
+# routed wires, which run on M6 and M7 (run signoff_04).
+proc clock_parasitics {} {
+  global_route
+  estimate_parasitics -global_routing
 }
 
-# Drive the gates and the always-on root from one strong buffer, because the AO22 mux took 91 ps driving their pins
-set root [insert_buffer -net [$core_net getName] -buffer_cell $root_cell -buffer_name clk_root -net_name clk_root \
+# Compute the tap points from the region centroids
+# The trunk is M7 at double width and spacing, priced from the platform's RC table.
+set trunk_res [expr {1.25311e-02 / 2.0}]
+set trunk_cap 0.147030
+set gate_pin_cap [get_property [lindex [get_lib_pins */[[$gate(host) getMaster] getName]/CLK] 0] capacitance]
+set leaves {}
+foreach region $region_names {
+  lassign [pin_centroid $sinks($region)] x y
+  lassign [clear_of_macros [expr {$x / $dbu}] [expr {$y / $dbu}]] x y
+  lappend leaves [list $region $x $y $gate_pin_cap]
+}
+lassign [dme_tree $leaves $mux_x $mux_y $trunk_res $trunk_cap] trunk_root trunk_nodes
+dict for {name node} $trunk_nodes {
+  puts [format "cts: merge %-12s (%7.2f, %7.2f) parent %-7s wire %6.2f um, Elmore %5.2f ps" $name [dict get $node x] \
+    [dict get $node y] [dict get $node parent] [dict get $node wire] [dict get $node delay]]
+}
+
+# Take the two merge points below the root as the taps, each with its pair of gates
+proc leaves_below {name} {
+  set children [dict get $::trunk_nodes $name children]
+  if {$children eq {}} {
+    return [list $name]
+  }
+  set below {}
+  foreach child $children {
+    lappend below {*}[leaves_below $child]
+  }
+  return $below
+}
+set taps {}
+foreach child [dict get $trunk_nodes $trunk_root children] {
+  lassign [clear_of_macros [dict get $trunk_nodes $child x] [dict get $trunk_nodes $child y]] x y
+  dict set taps $child [list $x $y [expr {abs($x - $mux_x) + abs($y - $mux_y)}] [leaves_below $child]]
+}
+set far_tap [lindex [lsort -real -decreasing -stride 2 -index {1 2} $taps] 0]
+foreach region $region_names {
+  [$gate($region) findITerm CLK] disconnect
+}
+
+# Split the mux output into the always-on branch and the trunk root buffer
+# insert_buffer gives the new name to the net on the buffer's input, so the root's output is renamed after.
+set hand_cells {}
+set always_on_root [insert_buffer -net [$core_net getName] -buffer_cell $tree_cell -buffer_name clk_always_on_root \
+  -net_name clk_mux -location [list [expr {$mux_x - 2.0}] $mux_y]]
+set always_on_net [[[$block findInst [get_full_name $always_on_root]] findITerm Y] getNet]
+set core_net [[driver_of_inst $core_mux] getNet]
+set root [insert_buffer -net [$core_net getName] -buffer_cell $root_cell -buffer_name clk_root -net_name clk_root_in \
   -location [list [expr {$mux_x - 1.0}] $mux_y]]
-lappend hand_cells [$block findInst [get_full_name $root]]
+set root_inst [$block findInst [get_full_name $root]]
+set trunk_net [[driver_of_inst $root_inst] getNet]
+$trunk_net rename clk_trunk
+lappend hand_cells $root_inst
+
+# Hang every gate pair on the trunk
+proc place_pair {regions x y} {
+  set index 0
+  foreach region $regions {
+    place_at $::gate($region) $x [expr {$y + ($index - 0.5) * 2.16}]
+    incr index
+  }
+}
+dict for {tap info} $taps {
+  lassign $info x y distance regions
+  place_pair $regions $x $y
+  foreach region $regions {
+    [$gate($region) findITerm CLK] connect $trunk_net
+  }
+}
+
+# Route the trunk on M6 and M7 at double width and spacing
+create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+assign_ndr -ndr clk_trunk -net [$trunk_net getName]
+set_propagated_clock [all_clocks]
+proc gate_arrival {region} {
+  return [clock_arrival [$::gate($region) findITerm CLK] core_clk]
+}
+
+# Pull the far pair toward the root until its trunk meets the budget
+# At its merge point, about 200 um of trunk from the mux, the far pair came out at 130 ps (run cts_03). It stands
+# instead at the farthest point on the way there that keeps it within the budget and near the other pair. Global
+# routes price the trunk about 16 ps slower than its extracted wire (run cts_04), so the budget leaves room under
+# the 120 ps limit.
+set trunk_budget 110.0
+set trunk_spread 10.0
+lassign [dict get $taps $far_tap] far_x far_y far_distance far_regions
+set near_tap [lindex [dict keys $taps] [expr {[lsearch [dict keys $taps] $far_tap] == 0 ? 1 : 0}]]
+set near_regions [lindex [dict get $taps $near_tap] 3]
+proc far_fits {} {
+  clock_parasitics
+  set far [gate_arrival [lindex $::far_regions 0]]
+  set near [gate_arrival [lindex $::near_regions 0]]
+  puts [format "cts: far pair %.1f ps, near pair %.1f ps" $far $near]
+  return [expr {$far <= $::trunk_budget && $far - $near <= $::trunk_spread}]
+}
+if {![far_fits]} {
+  set inner 0.0
+  set outer 1.0
+  for {set step 0} {$step < 8} {incr step} {
+    set fraction [expr {($inner + $outer) / 2.0}]
+    place_pair $far_regions [expr {$mux_x + $fraction * ($far_x - $mux_x)}] [expr {$mux_y + $fraction * ($far_y - $mux_y)}]
+    if {[far_fits]} {
+      set inner $fraction
+    } else {
+      set outer $fraction
+    }
+  }
+  lassign [clear_of_macros [expr {$mux_x + $inner * ($far_x - $mux_x)}] [expr {$mux_y + $inner * ($far_y - $mux_y)}]] \
+    far_x far_y
+  place_pair $far_regions $far_x $far_y
+}
+puts [format "cts: far tap %s at (%.2f, %.2f), %.1f um from the mux" $far_tap $far_x $far_y \
+  [expr {abs($far_x - $mux_x) + abs($far_y - $mux_y)}]]
 
 # Keep each enable flop beside its gate
 foreach region $region_names {
@@ -186,23 +313,15 @@ foreach region $region_names {
   }
 }
 detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Keep repair from splitting the trunk, which it had buffered for slew halfway to the far tap
+set_dont_touch [$trunk_net getName]
+clock_parasitics
 set arrivals {}
 foreach region $region_names {
-  dict set arrivals $region [clock_arrival [$gate($region) findITerm CLK] core_clk]
+  dict set arrivals $region [gate_arrival $region]
 }
-puts "cts: gate arrivals: $arrivals"
-
-# Move the pclk mux beside its port
-set pclk_port [$block findBTerm pclk]
-set pclk_mux [[lindex [[$pclk_port getNet] getITerms] 0] getInst]
-set pclk_net [[driver_of_inst $pclk_mux] getNet]
-set port_box [$pclk_port getBBox]
-place_at $pclk_mux [expr {[$core_box xMin] / double($dbu) + 2.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-set ring_mux [[lindex [[[$block findBTerm ring_clk] getNet] getITerms] 0] getInst]
-set ring_net [[driver_of_inst $ring_mux] getNet]
-detailed_placement
+puts "cts: gate arrivals on global routes: $arrivals"
 
 # Split each TX FIFO entry gate into one gate for each band of its flops
 # The FIFO is placed by bit, so each entry's 129 flops span the whole TX FIFO (about 48 x 140 um), and one gate
@@ -367,12 +486,6 @@ foreach hookup $macro_hookup {
 detailed_placement
 
 # Time the trees on global routes from here on
-# Placement estimates price every clock wire near M5, and put the SRAM clock pins 44 to 48 ps later than their
-# routed wires, which run on M6 and M7 (run signoff_04).
-proc clock_parasitics {} {
-  global_route
-  estimate_parasitics -global_routing
-}
 clock_parasitics
 
 # Feed each macro buffer from higher up until the macro is no later than the latest register

@@ -36,6 +36,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # Time the routed design on extracted wires
+# The constraints are read again between two extractions. The port budgets take their reference register from the
+# clock arrivals at the time the constraints are read, and the port loads are timed only once the wires are
+# extracted again.
+extract_parasitics -for_timing -ext_model_file $rc_rules
+read_sdc [expr {$functional ? $sdc_file : "$repo_dir/constraints/shift.sdc"}]
+set_max_transition 256 [current_design]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_corner_slacks "eco $mode: before" $corners $report_dir/${stage}_before_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_before_limits.rpt

@@ -22,13 +22,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer each port whose net reaches logic other than a buffer or an inverter
 # The test controls, which case analysis holds in both modes, and scan_clk keep their direct loads. The functional
-# clocks get a tree buffer, which delays every register of a clock alike. Their nets are marked as clock nets once
-# the clock tree stage has routed globally, so only supply nets are passed over.
+# clocks have their port buffers from the clock tree stage.
 set block [ord::get_db_block]
 set direct_ports {scan_clk scan_mode scan_en}
-set clock_ports {core_clk pclk ring_clk}
 set port_buffer_cell BUFx2_ASAP7_75t_L
-set clock_buffer_cell BUFx12f_ASAP7_75t_SL
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -49,10 +46,7 @@ foreach port [$block getBTerms] {
   set box [$port getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  if {[$port getName] in $clock_ports} {
-    insert_buffer -buffer_cell $clock_buffer_cell -net [$net getName] -buffer_name clock_port_buffer \
-      -location [list $x $y]
-  } elseif {[$port getIoType] eq "INPUT"} {
+  if {[$port getIoType] eq "INPUT"} {
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -location [list $x $y]
   } else {
     insert_buffer -buffer_cell $port_buffer_cell -load_pins [sta::find_pin [$port getName]] -buffer_name port_buffer \
@@ -89,6 +83,12 @@ if {$overflow > 0} {
   write_db $build_dir/5_route_failed.odb
   error "route: global routing left $overflow overflowed edges, see $congestion_report"
 }
+estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes
+# The port budgets take their reference register from the clock arrivals at the time the constraints are read, and
+# the port loads are timed only once the wires are estimated again.
+read_sdc $sdc_file
 estimate_parasitics -global_routing
 report_corner_slacks "route: global" $corners $report_dir/5_route_global_slack.txt
 

@@ -19,12 +19,15 @@ set ::clock_tree_built 1
 switch $view {
   func - shift {
     # Time the mode on the corner's extracted wires
-    read_sdc $repo_dir/constraints/$view.sdc
+    # Read the constraints between two reads of the wires. The port budgets take their reference register from the
+    # clock arrivals when the constraints are read, and the port loads are timed only once the wires are read again.
     if {$view eq "func"} {
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
       write_spef $spef
       puts "views: wrote $spef"
     }
+    read_spef $spef
+    read_sdc $repo_dir/constraints/$view.sdc
     read_spef $spef
     report_corner_slacks "views: $view" [list $corner] $report_dir/6_final_${view}_${corner}_slack.txt
     report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/6_final_${view}_${corner}_setup.rpt

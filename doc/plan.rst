@@ -799,9 +799,9 @@ scan_mode on its test enable. Each enable is registered in
      - none
 
 The always-on branch was planned to hold 3 to 7% of the core_clk flops,
-against the specification's limit of 10% (at least 90% gated). The count at
-the clock tree stage is given in *core_clk trunk*, Branch latency (run
-cts_01), and is within the limit.
+against the specification's limit of 10% (at least 90% gated). The count on
+the routed layout is given in *core_clk tree*, Clock figures, and is within
+the limit.
 
 The deinterleave gate stays open while the decoder is busy because the
 correction stage in its region takes the Chien and Forney outputs, and while
@@ -844,13 +844,16 @@ tree delayed into the same window as the leaves.
    * - skew over all core_clk sinks, always-on included
      - 80 ps
 
-As built, the trunk is one buffer long. Runs cts_01 to cts_03 built three
-trunks to tap points, and none reached the gates within 120 ps at SS: the mux
-alone takes 49 ps from the port, and the routed trunk at double width and
-spacing on M6 and M7 reached the farther pair of gates, 204 um from the mux, at
-129.5 ps. The four gates therefore stand beside a BUFx24 root next to the mux,
-at about 83 ps from the port at SS, and the regional trees carry the distance.
-The wire to each region is then behind its gate, which also lowers idle power.
+As built, the trunk is one net from a BUFx24 root beside the mux, routed on M6
+and M7 at double width and spacing, and its two taps are the merge points below
+the root. The interleave and deinterleave gates stand at theirs, 67 um from the
+mux. The host and decoder merge point lies 204 um from the mux, where a routed
+trunk reached the gates at 129.5 ps at SS (run cts_03), so that pair stands
+short of it on the way from the root, at the farthest point that keeps its
+gates within 110 ps on global routes and within 10 ps of the other pair (85 um
+from the mux in run signoff_07). The mux, the port buffer and the core_clk
+gates are SLVT, and the gates see 92.6 to 95.7 ps at SS on the extracted wires.
+The regional trees carry the rest of the distance.
 
 The TX FIFO is placed by bit, so the 129 flops of each entry span the whole
 FIFO. The clock tree stage splits each of its 48 entry gates into four copies on

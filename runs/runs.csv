@@ -31,3 +31,5 @@ pdn_01_dense,efd6ff8,final,72.7,0,+3.4 (FF; before ECO),0,0,90326,14638.6,M8 and
 signoff_04,83d2daf,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.0,bump grid and split entry gates; one hold cell 326 ps of slew against 320 ps (electrical),runs/signoff_04.rst
 signoff_05,9de0d34,sign-off,90.0,0,+7.7 (FF func); +7.7 (FF shift),0,0,89212,14660.1,second functional ECO round; SIGNOFF PASS; core_clk skew 78.4 ps at SS,runs/signoff_05.rst
 signoff_06,4c7d746,sign-off,57.3,0,+7.9 (FF func); +7.9 (FF shift),0,0,89322,14641.7,trees balanced on global routes; ECO slews held to 256 ps; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_06.rst
+cts_04,d25fff5,final,85.1,0,+7.6 (FF; flow view),0,0,90666,14740.4,trunk on M6 and M7 to the DME taps with the far pair 85 um from the mux; SLVT mux and core_clk gates; constraints read after the wires; gates 92.6 to 95.7 ps,runs/cts_04.rst
+signoff_07,d25fff5,sign-off,95.6,0,+1.0 (FF func); +1.0 (FF shift),0,0,90666,14740.4,trunk built; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_07.rst

@@ -42,6 +42,22 @@ set rc_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rc_rules
 read_sdc [expr {$functional ? $sdc_file : "$repo_dir/constraints/shift.sdc"}]
 set_max_transition 256 [current_design]
+
+# Hold the macro clock pins to 16 ps of hold uncertainty, twice the clocks' own
+# Sign-off's extraction put the interleave SRAM clock pins 5 ps later at FF than this session's, and read their
+# write data 7.4 ps closer to hold (run signoff_07).
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        lappend macro_clock_pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold 16 $macro_clock_pins
+puts "eco $mode: [llength $macro_clock_pins] macro clock pins with 16 ps of hold uncertainty"
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_corner_slacks "eco $mode: before" $corners $report_dir/${stage}_before_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_before_limits.rpt

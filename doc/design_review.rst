@@ -12,7 +12,7 @@ to the clock plan.
 
 The testbench runs are workload, idle, errors, ppm_fast, ppm_slow, power,
 resets, align_preamble, align_hunt, ring and scan, one seed each. All eleven
-pass at commit d25fff5 (run signoff_07). The status of each row was set by
+pass at commit 2067db6 (run signoff_08). The status of each row was set by
 reading what its runs do in the testbench. A row is covered when a run
 exercises the case and checks its outcome, partly covered when a run
 exercises only part of it, and not covered when no run does.
@@ -80,7 +80,7 @@ exercises only part of it, and not covered when no run does.
      - power: L1 entry and exit of each link alone and of both, every flit
        after each exit checked in order, every complete block delivered
        before F2H L1 entry. Always-on share of core_clk flops
-       counted by the clock script on the routed layout of run signoff_07.
+       counted by the clock script on the routed layout of run signoff_08.
      - covered. 558 of 15,301 core_clk flops (3.6%) are on the always-on
        branch.
    * - R5
@@ -92,10 +92,10 @@ exercises only part of it, and not covered when no run does.
        leaves' window. The enable-to-gate hop takes the quarter-cycle loss on
        a few microns of wire.
      - Project clock script at SS, TT and FF on the routed layout of run
-       signoff_07, with extracted parasitics. Sign-off's clock gating checks on
+       signoff_08, with extracted parasitics. Sign-off's clock gating checks on
        the four gates passed there.
-     - covered. Skew is 59.8 ps at SS with the always-on flops included, and
-       core_clk insertion 340.4 ps. Every limit holds at TT and FF too.
+     - covered. Skew is 59.4 ps at SS with the always-on flops included, and
+       core_clk insertion 339.9 ps. Every limit holds at TT and FF too.
    * - R6
      - pclk_rst_n alone while the host gate is closed clears the write pointer
        but not the read pointer behind the closed gate (left at 11), so later
@@ -121,7 +121,7 @@ exercises only part of it, and not covered when no run does.
        78,063 and 70,013 cells. The outline is recomputed from the
        synthesized area.
      - closed. Every layout run from place_04 on uses the D = 32 netlist
-       (69,746 logic cells in run signoff_07).
+       (69,746 logic cells in run signoff_08).
    * - R8
      - Partial ORs registered at the end of cycle 1 put the enable flop in
        cycle 2 and the first gated edge at the end of cycle 3, one cycle
@@ -275,8 +275,8 @@ exercises only part of it, and not covered when no run does.
        of the other pair (85 um from the mux). The mux, the port buffer and
        the core_clk gates are SLVT (run cts_04).
      - Project clock script at SS, TT and FF on the routed layout of run
-       signoff_07, with extracted parasitics: gates at 92.6 to 95.7 ps at SS,
-       spread 3.1 ps, insertion 340.4 ps. Idle power against its 15% limit.
+       signoff_08, with extracted parasitics: gates at 92.6 to 95.7 ps at SS,
+       spread 3.2 ps, insertion 339.9 ps. Idle power against its 15% limit.
      - covered
 
 

@@ -851,7 +851,7 @@ mux. The host and decoder merge point lies 204 um from the mux, where a routed
 trunk reached the gates at 129.5 ps at SS (run cts_03), so that pair stands
 short of it on the way from the root, at the farthest point that keeps its
 gates within 110 ps on global routes and within 10 ps of the other pair (85 um
-from the mux in run signoff_07). The mux, the port buffer and the core_clk
+from the mux in run signoff_08). The mux, the port buffer and the core_clk
 gates are SLVT, and the gates see 92.6 to 95.7 ps at SS on the extracted wires.
 The regional trees carry the rest of the distance.
 

@@ -14,7 +14,7 @@ merge tree is built bottom up on the trunk wire's resistance and capacitance, an
 the mux. The two merge points below the root are the taps. The interleave and deinterleave gates stand at theirs,
 67 um from the mux. The host and decoder merge point lies 204 um from the mux, where a trunk reached the gates at
 129.5 ps (run cts_03), so that pair stands on the way to it, at the farthest point that keeps its gates within
-110 ps on global routes and within 10 ps of the near pair. In run signoff_07 that point was (179.5, 79.5) um, 85 um
+110 ps on global routes and within 10 ps of the near pair. In run signoff_08 that point was (179.5, 79.5) um, 85 um
 from the mux. Global routes price the trunk about 16 ps slower than its extracted wire.
 
 The clock tree stage (``make cts``) runs flow/cts.tcl on the placed database and writes ``4_cts.odb`` and
@@ -60,7 +60,7 @@ Clock figures
 -------------
 
 The figures below were measured by scripts/clock_report.tcl (``make clock-report``) on the final layout of run
-signoff_07 (build/flow/6_final.odb) with its extracted parasitics. The SRAM views are typical only, so the macro
+signoff_08 (build/flow/6_final.odb) with its extracted parasitics. The SRAM views are typical only, so the macro
 pins' figures are estimates.
 
 ============================= ========= ========= ========= =========== ==========
@@ -68,24 +68,24 @@ Figure                        SS (ps)   TT (ps)   FF (ps)   Limit (ps)  Result S
 ============================= ========= ========= ========= =========== ==========
 Mux output                    42.9      32.2      26.2
 Port to each gate             92.6-95.7 76.1-79.4 68.3-71.9 120         pass
-Gate arrival spread           3.1       3.3       3.6       15          pass
-host region                   312-331   247-263   214-230
-interleave region             284-305   221-249   188-220
-deinterleave region           281-340   220-280   189-249
+Gate arrival spread           3.2       3.3       3.6       15          pass
+host region                   312-331   247-263   214-229
+interleave region             284-305   221-249   188-221
+deinterleave region           281-340   220-279   189-248
 decoder region                286-294   226-234   194-203
-always-on branch              294-300   227-232   192-197
-core_clk insertion            340.4     279.5     248.7     350         pass
-core_clk skew                 59.8      59.4      61.1      80          pass
-pclk insertion                261.8     200.9     169.1     350         pass
-pclk skew                     15.6      14.5      14.8      80          pass
+always-on branch              294-300   228-233   193-197
+core_clk insertion            339.9     279.1     248.3     350         pass
+core_clk skew                 59.4      59.1      60.7      80          pass
+pclk insertion                261.8     201.0     169.1     350         pass
+pclk skew                     15.6      14.6      14.9      80          pass
 ============================= ========= ========= ========= =========== ==========
 
 Of the 15,301 core_clk flops, 14,743 (96.4%) sit behind the regional gates, against the specification's 90%.
 
 The latest core_clk sinks are the deinterleave SRAM clock pins. Their macro buffers are fed from a tree buffer about
 137 um away, and the pin wires run 86 um from the row below the macros. The host region's latest sinks, TX FIFO
-entry flops, come at 331 ps. The earliest are deinterleave flops, at 280.6 ps. Run records cts_02 to cts_04,
-signoff_04 and signoff_06 give the stage delays and the trials.
+entry flops, come at 331 ps. The earliest are deinterleave flops, at 280.5 ps. Run records cts_02 to cts_04,
+signoff_04, signoff_06 and signoff_08 give the stage delays and the trials.
 
 Running the figures
 -------------------

@@ -14,47 +14,48 @@ gives the port budgets and assumptions for a chip team.
 
 ## Targets and results
 
-Figures come from commit d25fff5, rebuilt from a clean clone with `make handoff` and judged by
-`signoff run signoff/ingot_rtmr.toml --record` (run signoff_07 in runs/), which ends in SIGNOFF PASS. The other
+Figures come from commit 2067db6, rebuilt from a clean clone with `make handoff` and judged by
+`signoff run signoff/ingot_rtmr.toml --record` (run signoff_08 in runs/), which ends in SIGNOFF PASS. The other
 rows come from the project's checks on the same layout, as `make signoff` runs them. The clock figures read the
 final SPEF. Figures that rest on the typical-only SRAM views are estimates, the idle-power figure among them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, func | 0 ps or more | +95.6 ps | signoff_07, slack |
-| Hold at SS, TT and FF, func and shift | 0 ps or more | +23.0 / +13.6 / +1.0 ps | signoff_07, slack |
-| Setup, shift | 0 ps or more | +4.14 ns | signoff_07, slack |
+| Setup at SS with 5% OCV, func | 0 ps or more | +95.6 ps | signoff_08, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +23.0 / +14.4 / +4.9 ps | signoff_08, slack |
+| Setup, shift | 0 ps or more | +4.14 ns | signoff_08, slack |
 | Throughput | 17 core_clk cycles per flit | 17.0 | bench workload run |
 | Decoder latency | 17 cycles or fewer | 15 | bench workload run |
-| core_clk insertion to every flop and macro pin | 350 ps | 340.4 / 279.5 / 248.7 ps (SS / TT / FF) | make clock-report |
-| core_clk skew | 80 ps | 59.8 / 59.4 / 61.1 ps (SS / TT / FF) | make clock-report |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 92.6 to 95.7 ps, 3.1 ps (SS) | make clock-report |
+| core_clk insertion to every flop and macro pin | 350 ps | 339.9 / 279.1 / 248.3 ps (SS / TT / FF) | make clock-report |
+| core_clk skew | 80 ps | 59.4 / 59.1 / 60.7 ps (SS / TT / FF) | make clock-report |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 92.6 to 95.7 ps, 3.2 ps (SS) | make clock-report |
 | pclk insertion and skew | 350 ps, 80 ps | 261.8 ps, 15.6 ps (SS) | make clock-report |
 | core_clk flops behind the regional gates | 90% or more | 96.4% | make clock-report |
-| Idle standard-cell power over full load, TT | 15% or less | 13.59% (6.75 of 49.64 mW) | make idle-power (estimate) |
-| SLVT share of cells | 25% or less | 5.23% of 90,666 cells | make vt-mix |
+| Idle standard-cell power over full load, TT | 15% or less | 13.60% (6.75 of 49.64 mW) | make idle-power (estimate) |
+| SLVT share of cells | 25% or less | 5.23% of 90,685 cells | make vt-mix |
 | Outline and starting utilization | 3:2, 52% | 1.5003, 51.88% | make outline (die 260.064 x 173.340 um) |
-| Signal layers | M1 to M7 | M2 to M7 used | signoff_07, routing |
-| Static IR drop per rail | 3% | VDD 1.97%, VSS 1.76% | signoff_07, ir (estimate) |
+| Signal layers | M1 to M7 | M2 to M7 used | signoff_08, routing |
+| Static IR drop per rail | 3% | VDD 1.97%, VSS 1.76% | signoff_08, ir (estimate) |
 | Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | make equiv on 6_final.v |
 | Shift through all 16 chains; no control output unknown after reset | pass | pass, pass | make scan-sim, make xcheck |
-| Cells | 100,000 | 69,746 logic cells, 90,666 placed | signoff_07, size |
+| Cells | 100,000 | 69,746 logic cells, 90,685 placed | signoff_08, size |
 
 ## Status
 
 The RTL is frozen at commit 19b172d. After the freeze an RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-The block is signed off: run signoff_07 ends in SIGNOFF PASS, and the project's checks pass on the same layout,
+The block is signed off: run signoff_08 ends in SIGNOFF PASS, and the project's checks pass on the same layout,
 so signoff/pending is empty. The clock plan is built: core_clk reaches the four regional gates over a trunk on M6
 and M7 at double width and spacing, at tap points from deferred-merge embedding (doc/trunk.rst). What stays open or
 thin:
 
 - The host and decoder gates stand 85 um from the mux, short of their merge point (204 um), because no trunk reached
   the gates there within the 120 ps limit at SS (runs cts_01 to cts_04, doc/design_review.rst, row C1).
-- Hold at FF has 1.0 ps to spare, on interleave SRAM write data. Sign-off reads these SRAM inputs about 7 ps worse
-  than the flow's own timing, and the SRAM views are typical only (run signoff_07).
-- core_clk insertion at SS has 9.6 ps to spare. The latest sinks are deinterleave SRAM clock pins.
+- Hold at FF has 4.9 ps to spare, on deinterleave SRAM write data. Sign-off reads the SRAM inputs 7 to 9 ps worse
+  than the flow's own timing, for a cause not yet traced, and the SRAM views are typical only (runs signoff_07 and
+  signoff_08).
+- core_clk insertion at SS has 10.1 ps to spare. The latest sinks are deinterleave SRAM clock pins.
 - One mutant survives the mutation check (29 of 30 and 20 of 20 caught, above the bars): a stuck-at on the
   decoder's flit tag, which doc/design_review.rst (row V1) shows the deinterleaver never exposes at the ports.
 

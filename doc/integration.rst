@@ -148,8 +148,12 @@ pipe_rx_elec_idle
 Physical
 ========
 
-The outline is a 3:2 rectangle, wider east to west, about 260 x 173 um, which
-the floorplan computes from the synthesized area at 52% starting utilization. Pins are on the west (PIPE, pclk, pclk_rst_n), east
+The block's outline is fixed: a die of 260.064 x 173.340 um (45,079.5 um2),
+wider east to west in a 3:2 ratio, with its origin at the lower left corner.
+The core is inset by 0.54 um on every side (258.984 x 172.260 um).
+The outline was set at RTL freeze, where the netlist filled 52% of the core,
+and the floorplan takes it as given, so a later synthesis does not move it.
+Pins are on the west (PIPE, pclk, pclk_rst_n), east
 (fiber, core_clk, core_rst_n) and north (ring, scan, ring_clk, ring_rst_n,
 ring_node_id, scan_clk) edges. Signals use M1 to M7, and M8 and M9 carry the
 block's supply straps. The block contains eight fakeram_256x128 and two

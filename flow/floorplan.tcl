@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells %.1f um2, %d macros %.1f um2" \
   [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area [llength $macros] $macro_area]
 
-# Size a 3:2 die whose core holds the starting utilization
+# Take the outline fixed at RTL freeze
+# The die no longer follows each synthesis, so a later netlist cannot move the outline that the parent plans with.
+# It is the 3:2 die whose core held the frozen netlist at the starting utilization.
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite $site_name]] ne "NULL"} {
@@ -36,14 +38,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 set margin $core_margin
-set die_height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin \
-  - 4.0 * $aspect_ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect_ratio)}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {ceil(($aspect_ratio * ($core_height + 2.0 * $margin) - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width $die_outline_width
+set die_height $die_outline_height
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+set core_sites [expr {$core_width / $site_width}]
+set core_rows [expr {$core_height / $row_height}]
+if {abs($core_sites - round($core_sites)) > 1e-6 || abs($core_rows - round($core_rows)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
 puts [format "floorplan: die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um, utilization %.2f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

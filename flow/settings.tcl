@@ -64,8 +64,10 @@ proc read_views {} {
 }
 
 # Floorplan
+# The outline is fixed at RTL freeze (commit 19b172d), where the netlist filled 52% of its core.
+set die_outline_width 260.064
+set die_outline_height 173.340
 set start_utilization 0.52
-set aspect_ratio 1.5
 set core_margin 0.54
 set west_strip_width 70.0
 set macro_channel 10.0

@@ -82,3 +82,18 @@ proc report_corner_slacks {stage corners file} {
   }
   close $handle
 }
+
+# Extract a routed DEF into a SPEF in a session of the open tools
+# The router's own extractor read the deinterleave SRAM write data 9.1 ps easier on hold at FF than the sign-off
+# extraction, which is this one (run extract_01). Its output is printed only on a failure.
+proc extract_to_spef {def spef} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set log [file rootname $spef]_extract.log
+  file delete -force $spef
+  if {[catch {exec [env_or OPENROAD openroad] -no_splash -no_init -exit -threads 1 $::flow_dir/extract.tcl > $log 2>@1}]
+      || ![file exists $spef]} {
+    error "extraction of $def failed, see $log"
+  }
+  puts "extracted $def into $spef"
+}

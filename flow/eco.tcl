@@ -33,32 +33,16 @@ set_max_transition 256 [current_design]
 # fast-corner hold repair took 18,213 cells, which put the block past the specification's ceiling of 100,000.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set rc_rules $platform_dir/rcx_patterns.rules
 
-# Time the routed design on extracted wires
-# The constraints are read again between two extractions. The port budgets take their reference register from the
-# clock arrivals at the time the constraints are read, and the port loads are timed only once the wires are
-# extracted again.
-extract_parasitics -for_timing -ext_model_file $rc_rules
+# Time the routed design on the previous stage's extracted wires
+# The constraints are read between two reads of the wires. The port budgets take their reference register from the
+# clock arrivals at the time the constraints are read, and the port loads are timed only once the wires are read
+# again.
+set source_spef $build_dir/$source_db.spef
+read_spef $source_spef
 read_sdc [expr {$functional ? $sdc_file : "$repo_dir/constraints/shift.sdc"}]
 set_max_transition 256 [current_design]
-
-# Hold the macro clock pins to 16 ps of hold uncertainty, twice the clocks' own
-# Sign-off's extraction put the interleave SRAM clock pins 5 ps later at FF than this session's, and read their
-# write data 7.4 ps closer to hold (run signoff_07).
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
-        lappend macro_clock_pins [sta::db_to_sta_pin $iterm]
-      }
-    }
-  }
-}
-set_clock_uncertainty -hold 16 $macro_clock_pins
-puts "eco $mode: [llength $macro_clock_pins] macro clock pins with 16 ps of hold uncertainty"
-extract_parasitics -for_timing -ext_model_file $rc_rules
+read_spef $source_spef
 report_corner_slacks "eco $mode: before" $corners $report_dir/${stage}_before_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_before_limits.rpt
 
@@ -102,7 +86,7 @@ if {$mode eq "shift"} {
   set_false_path -hold -to [concat $capture_pins $functional_outputs]
   puts "eco shift: [llength $capture_pins] register pins and [llength $functional_outputs] outputs left out of hold repair"
 }
-# Hold keeps 8 ps in hand because sign-off read a fiber input path 6 ps worse at FF than this session.
+# Hold keeps 8 ps in hand because the cells that the repair adds are timed on estimated wires until the round ends.
 repair_timing -hold -hold_margin 8 -hold_missed_only
 report_check_types -max_slew -violators > $report_dir/${stage}_hold_slew.rpt
 
@@ -185,12 +169,12 @@ if {[file exists $report_dir/${stage}_drc_check.rpt]} {
 puts "eco $mode: $markers router DRC markers"
 check_antennas -report_file $report_dir/${stage}_antenna.rpt
 
-# Save before extraction, which drops the router's patches
+# Save the round and time it on its extracted wires
 write_db $build_dir/$target_db.odb
 write_def $build_dir/$target_db.def
-
-# Time the result on extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+set target_spef $build_dir/$target_db.spef
+extract_to_spef $build_dir/$target_db.def $target_spef
+read_spef $target_spef
 report_corner_slacks "eco $mode: after" $corners $report_dir/${stage}_after_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_after_limits.rpt
 if {$markers > 0} {

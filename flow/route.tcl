@@ -130,12 +130,11 @@ if {[file exists $report_dir/5_route_drc_check.rpt]} {
 }
 puts "route: $markers router DRC markers"
 
-# Save the routed design before extraction, which drops the router's patches
+# Save the routed design and time it on its extracted wires
 write_db $build_dir/5_route.odb
 write_def $build_dir/5_route.def
-
-# Time the routed design on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_to_spef $build_dir/5_route.def $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 report_corner_slacks "route: extracted" $corners $report_dir/5_route_slack.txt
 if {$markers > 0} {
   error "route: $markers router DRC markers left, see $report_dir/5_route_drc_check.rpt"

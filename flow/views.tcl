@@ -22,9 +22,7 @@ switch $view {
     # Read the constraints between two reads of the wires. The port budgets take their reference register from the
     # clock arrivals when the constraints are read, and the port loads are timed only once the wires are read again.
     if {$view eq "func"} {
-      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-      write_spef $spef
-      puts "views: wrote $spef"
+      extract_to_spef $build_dir/6_final.def $spef
     }
     read_spef $spef
     read_sdc $repo_dir/constraints/$view.sdc

@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # The kit has no GDS for the fakeram or fakeregfile macros, so both stay black boxes with their LEF pins.
 GDS_ALLOW_EMPTY ?= fake*
-ROUTE_DEPS := flow/corners.tcl $(SETTINGS) $(SDC_FILE)
+ROUTE_DEPS := flow/corners.tcl flow/extract.tcl $(SETTINGS) $(SDC_FILE)
 VIEW_DIR := $(FLOW)/views
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spef \
@@ -51,7 +51,7 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(FLOW)/logs/6_gds.log
 
 # Write the views one corner a session
-$(VIEW_DIR)/6_final_%.spef: $(FLOW)/6_final.odb flow/views.tcl flow/corners.tcl constraints/func.sdc
+$(VIEW_DIR)/6_final_%.spef: $(FLOW)/6_final.odb flow/views.tcl flow/corners.tcl flow/extract.tcl constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_KIND=func $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_func_$*.log
 

@@ -1,9 +1,9 @@
 # Timing corners after the clock tree
 
-# The slow corner (SS) sets setup and the fast corner (FF) sets hold. The SRAM views are typical only and serve
-# both, widened by the derates in the constraints.
+# The slow corner (SS) sets setup and the fast corner (FF) sets hold, and the typical corner (TT) serves the hand-off
+# views. The SRAM views are typical only and serve every corner, widened by the derates in the constraints.
 proc corner_libs {corner} {
-  set tag [dict get {ss SS ff FF} $corner]
+  set tag [dict get {ss SS tt TT ff FF} $corner]
   set libs {}
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_*_@_nldm_211120.lib.gz INVBUF_*_@_nldm_220122.lib.gz OA_*_@_nldm_211120.lib.gz

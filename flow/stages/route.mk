@@ -6,7 +6,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 GDS_ALLOW_EMPTY ?= fake*
 ROUTE_DEPS := flow/corners.tcl $(SETTINGS) $(SDC_FILE)
 VIEW_DIR := $(FLOW)/views
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spef \
                 $(VIEW_DIR)/ingot_rtmr_$(corner).lib $(FLOW)/reports/6_final_shift_$(corner)_slack.txt) \
               $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/6_final_func.sdc $(VIEW_DIR)/6_final_shift.sdc \

@@ -14,6 +14,15 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Released views, compared with those that each run rebuilds (make views, then make release-views to renew them)
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
 # Modes
 [[mode]]
 name = "func"

@@ -12,7 +12,9 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spe
               $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/6_final_func.sdc $(VIEW_DIR)/6_final_shift.sdc \
               $(FLOW)/6_final.v
 
-.PHONY: route eco finish gds views handoff check-route-bad
+RELEASE_VIEWS := views/ingot_rtmr.lef $(foreach corner,$(VIEW_CORNERS),views/ingot_rtmr_$(corner).lib)
+
+.PHONY: route eco finish gds views handoff release-views check-route-bad
 
 route: $(FLOW)/5_route.odb
 eco: $(FLOW)/5_eco.odb
@@ -64,6 +66,13 @@ $(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/6_final_%.spef
 $(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
 $(VIEW_DIR)/6_final_func.sdc: $(VIEW_DIR)/6_final_ss.spef
 $(VIEW_DIR)/6_final_shift.sdc: $(FLOW)/reports/6_final_shift_ss_slack.txt
+
+# Copy the abstract and the timing models into views/ for release
+release-views: $(RELEASE_VIEWS)
+
+views/ingot_rtmr%: $(VIEW_DIR)/ingot_rtmr%
+	@mkdir -p views
+	cp $< $@
 
 # Show that the final stage stops on a stray bar shorted to the routed wires, and routing on an overflow
 check-route-bad: $(FLOW)/5_eco.odb $(FLOW)/4_cts.odb

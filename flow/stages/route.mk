@@ -14,7 +14,10 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spe
 
 RELEASE_VIEWS := views/ingot_rtmr.lef $(foreach corner,$(VIEW_CORNERS),views/ingot_rtmr_$(corner).lib)
 
-.PHONY: route eco finish gds views handoff release-views check-route-bad
+READBACK_REPORTS := $(FLOW)/reports/views_readback_lef.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(FLOW)/reports/views_readback_lib_$(corner).txt)
+
+.PHONY: route eco finish gds views handoff release-views views-readback check-views-bad check-route-bad
 
 route: $(FLOW)/5_route.odb
 eco: $(FLOW)/5_eco.odb
@@ -73,6 +76,35 @@ release-views: $(RELEASE_VIEWS)
 views/ingot_rtmr%: $(VIEW_DIR)/ingot_rtmr%
 	@mkdir -p views
 	cp $< $@
+
+# Read the abstract back in the layout tool and each timing model in the timer
+views-readback: $(READBACK_REPORTS)
+
+$(FLOW)/reports/views_readback_lef.txt: $(VIEW_DIR)/ingot_rtmr.lef flow/readback.tcl
+	READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(FLOW)/logs/6_readback_lef.log
+
+$(FLOW)/reports/views_readback_lib_%.txt: $(VIEW_DIR)/ingot_rtmr_%.lib $(VIEW_DIR)/ingot_rtmr.lef flow/readback.tcl \
+    flow/corners.tcl constraints/func.sdc
+	READBACK_KIND=lib READBACK_CORNER=$* $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(FLOW)/logs/6_readback_lib_$*.log
+
+# Show that the read-back fails on a broken abstract and on a model without setup arcs
+check-views-bad: $(VIEW_DIR)/ingot_rtmr_ss.lib $(VIEW_DIR)/ingot_rtmr.lef
+	mkdir -p $(BAD)/views_lef $(BAD)/views_lib
+	cp tests/cases/views_bad.lef $(BAD)/views_lef/ingot_rtmr.lef
+	! BUILD_DIR=$(BAD)/views_lef READBACK_DIR=$(BAD)/views_lef READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl \
+	  > $(BAD)/views_lef/readback.log 2>&1
+	grep "FAIL pin pipe_rx_data\[0\] on east M4, expected west M4" $(BAD)/views_lef/readback.log
+	grep "FAIL supply pin VDD has no shape on M8" $(BAD)/views_lef/readback.log
+	grep "FAIL no obstruction on M7" $(BAD)/views_lef/readback.log
+	grep "FAIL 1 obstructions on M9" $(BAD)/views_lef/readback.log
+	cp $(VIEW_DIR)/ingot_rtmr.lef $(BAD)/views_lib/ingot_rtmr.lef
+	sed 's/timing_type : setup_rising;/timing_type : hold_rising;/' $(VIEW_DIR)/ingot_rtmr_ss.lib \
+	  > $(BAD)/views_lib/ingot_rtmr_ss.lib
+	! BUILD_DIR=$(BAD)/views_lib READBACK_DIR=$(BAD)/views_lib READBACK_KIND=lib READBACK_CORNER=ss \
+	  $(PNR_RUN) flow/readback.tcl > $(BAD)/views_lib/readback.log 2>&1
+	grep "FAIL no setup arcs" $(BAD)/views_lib/readback.log
+	grep "FAIL input:core_clk:fiber_rx_data\[\*\]: 129 of 129 ports have no max arc" $(BAD)/views_lib/readback.log
+	@echo "check-views-bad: the read-back failed on the broken abstract and on the model without setup arcs, as it must"
 
 # Show that the final stage stops on a stray bar shorted to the routed wires, and routing on an overflow
 check-route-bad: $(FLOW)/5_eco.odb $(FLOW)/4_cts.odb

@@ -34,3 +34,4 @@ signoff_06,4c7d746,sign-off,57.3,0,+7.9 (FF func); +7.9 (FF shift),0,0,89322,146
 cts_04,d25fff5,final,85.1,0,+7.6 (FF; flow view),0,0,90666,14740.4,trunk on M6 and M7 to the DME taps with the far pair 85 um from the mux; SLVT mux and core_clk gates; constraints read after the wires; gates 92.6 to 95.7 ps,runs/cts_04.rst
 signoff_07,d25fff5,sign-off,95.6,0,+1.0 (FF func); +1.0 (FF shift),0,0,90666,14740.4,trunk built; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_07.rst
 signoff_08,2067db6,sign-off,95.6,0,+4.9 (FF func); +4.9 (FF shift),0,0,90685,14741.6,16 ps of hold uncertainty at the macro clock pins in the ECO rounds; SIGNOFF PASS; recorded in runs/signoff.csv,runs/signoff_08.rst
+views_01,d13c212,views,85.1,0,+8.1 (FF; flow view),n/a,n/a,n/a,n/a,abstract LEF and SS TT and FF models from the routed layout of 2067db6; supply pins on M8 and M9 and neither layer obstructed; read back with no failure,runs/views_01.rst

@@ -191,3 +191,65 @@ mode. Every scan flop inverts, and a chain of odd length returns its input
 inverted. The stitching writes the polarity of each chain with the chain
 list. Synchronizer and reset-synchronizer flops are not scanned. Capture is
 not a timed mode.
+
+Hand-off views
+==============
+
+The block is handed off as an abstract LEF and one Liberty timing model for each corner, committed in views/ and
+written again by every build. ``make views`` writes them under build/flow/views, ``make release-views`` copies them
+into views/, and the sign-off run compares the committed copies with the ones it rebuilt. ``make views-readback``
+reads each one back with the tool that uses it. The copies now in views/ come from the layout of run signoff_08
+(run views_01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 30 26
+
+   * - File
+     - Target
+     - Corner and mode
+     - Holds
+     - Leaves out
+   * - ingot_rtmr.lef
+     - make views
+     - every corner
+     - A CLASS BLOCK macro of 260.064 x 173.340 um. Signal pins on M4 on the west edge (pclk, pipe_*) and the east
+       edge (core_clk, fiber_*), and on M5 on the north edge (ring_*, scan_*, core_rst_n, pclk_rst_n, ring_rst_n).
+       VDD and VSS pins on every M8 and M9 strap. Obstructions on M1 to M7 and on the threshold-voltage implant
+       layers.
+     - Antenna figures. M8 and M9 carry the supply pins and no obstruction.
+   * - ingot_rtmr_ss.lib
+     - make views
+     - SS (0.63 V, 100 C), func
+     - Setup and hold at every PIPE, fiber and ring input, clock to output at every PIPE, fiber and ring output,
+       setup alone at the three resets and pipe_rx_elec_idle, minimum period and pulse width of core_clk, pclk and
+       ring_clk, and the earliest and latest insertion of each clock.
+     - The shift mode, which has no model (the scan ports have no arc). Paths inside the block, power and
+       noise.
+   * - ingot_rtmr_tt.lib
+     - make views
+     - TT, func
+     - As at SS.
+     - As at SS.
+   * - ingot_rtmr_ff.lib
+     - make views
+     - FF, func
+     - As at SS.
+     - As at SS.
+
+Each model was written in a session with its corner alone loaded, from the functional constraints without the port
+driver. The extraction rules have one corner, so all three models time the same extracted wires. The SRAM views are
+typical only, so every figure that reaches an SRAM, the minimum periods and the latest insertion among them, is an
+estimate.
+
+The arcs of the models start at the clock ports, while the port budgets count from the mean arrival of each clock
+at the block's registers. When you check the budgets against the models, add that arrival to each input budget and
+take it off each output budget. The models give the earliest and latest insertion (core_clk 241.6 to 317.4 ps at
+SS, run views_01), and the block's own sign-off counted from 283.3 ps (run signoff_08). Counted from that mean, the
+models read the outputs within 7 ps of the block's sign-off, but hold at the PIPE and fiber inputs up to 26 ps
+better, because sign-off counts the minimum budgets from the early arrival. Count the minimum input budgets from the
+earliest insertion, or keep that margin.
+
+The resets and pipe_rx_elec_idle are asynchronous. Their setup arcs come from the one-period bounds in the block's
+constraints, and they have no hold arc, so bound them in your constraints in the same way. Your drivers see up to
+31 fF at scan_clk and up to 27 fF at a pipe_rx_data pin, against about 2 fF at most inputs.

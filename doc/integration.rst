@@ -245,11 +245,11 @@ estimate.
 The arcs of the models start at the clock ports, while the port budgets count from the mean arrival of each clock
 at the block's registers. When you check the budgets against the models, add that arrival to each input budget and
 take it off each output budget. The models give the earliest and latest insertion (core_clk 241.6 to 317.4 ps at
-SS, run views_01), and the block's own sign-off counted from 283.3 ps (run signoff_08). Counted from that mean, the
+SS, an estimate, run views_01), and the block's own sign-off counted from 283.3 ps (run signoff_08). Counted from that mean, the
 models read the outputs within 7 ps of the block's sign-off, but hold at the PIPE and fiber inputs up to 26 ps
 better, because sign-off counts the minimum budgets from the early arrival. Count the minimum input budgets from the
 earliest insertion, or keep that margin.
 
 The resets and pipe_rx_elec_idle are asynchronous. Their setup arcs come from the one-period bounds in the block's
 constraints, and they have no hold arc, so bound them in your constraints in the same way. Your drivers see up to
-31 fF at scan_clk and up to 27 fF at a pipe_rx_data pin, against about 2 fF at most inputs.
+31 fF at scan_clk and up to 27 fF at a pipe_rx_data pin, against about 2 fF at most inputs (run views_01).

@@ -84,7 +84,8 @@
       "+test=align_preamble +seed=8",
       "+test=align_hunt +seed=9",
       "+test=ring +seed=10",
-      "+test=scan +seed=11"
+      "+test=scan +seed=11",
+      "+test=align_worst +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,6 +16,7 @@ module decoder_tb;
     int           corrected;
     int           uncorrectable;
     int           gap;
+    int           length;
   } flit_t;
 
   // Clocks and the decoder gate
@@ -326,6 +327,7 @@ module decoder_tb;
     flit.corrected = corrected_a + corrected_b;
     flit.uncorrectable = unc_a + unc_b;
     flit.gap = gap;
+    flit.length = 17;
     for (int k = 0; k < 17; k++) begin
       for (int i = 0; i < 8; i++) begin
         flit.words[k][16*i +: 8] = received_a[8*k + i];
@@ -365,6 +367,24 @@ module decoder_tb;
     queue_flit(sent_a, sent_b, received_a, received_b, flit_bypass, gap);
   endtask
 
+  // Queue a flit cut after its first words, which passes uncorrected with no pair result
+  task automatic queue_cut(input int length);
+    codeword_t message;
+    codeword_t received_a;
+    codeword_t received_b;
+    random_message(message);
+    received_a = encode(message);
+    random_message(message);
+    received_b = encode(message);
+    add_random_errors(received_a, 2);
+    add_random_errors(received_b, 1);
+    queue_flit(received_a, received_b, received_a, received_b, 1'b1, 0);
+    pending[pending.size() - 1].length = length;
+    pending[pending.size() - 1].bypass = 1'b0;
+    pending[pending.size() - 1].corrected = 0;
+    pending[pending.size() - 1].uncorrectable = 0;
+  endtask
+
   // Driver, stopped early by a reset in mid-traffic
   logic abort = 1'b0;
 
@@ -373,8 +393,8 @@ module decoder_tb;
       flit_t flit;
       flit = pending.pop_front();
       expected_flits.push_back(flit);
-      expected_counts.push_back(flit);
-      for (int k = 0; k < 17 && !abort; k++) begin
+      if (flit.length == 17) expected_counts.push_back(flit);
+      for (int k = 0; k < flit.length && !abort; k++) begin
         @(negedge clk_dein);
         dei_valid = 1'b1;
         dei_first = (k == 0);
@@ -419,7 +439,7 @@ module decoder_tb;
   always @(negedge clk_dein) begin
     if (rst_n && dec_valid) begin
       if (dec_first) begin
-        if (word_index != 16) begin
+        if (word_index != 16 && word_index != current.length) begin
           $error("word 0 after only %0d words", word_index);
           errors++;
         end
@@ -661,6 +681,17 @@ module decoder_tb;
     for (int n = 0; n < 4; n++) begin
       queue_random(0, 0, 1'b0, 0);
     end
+    drive_all();
+    drain();
+
+    // A flit cut short and a pair right behind it. The pair's own tag keeps the
+    // cut flit's word 0 from stopping the pair's latency count.
+    $display("decoder_tb: cut flits");
+    for (int n = 1; n <= 13; n++) begin
+      queue_cut(n);
+      queue_random($urandom_range(4, 1), $urandom_range(4, 0), 1'b0, 0);
+    end
+    queue_random(0, 0, 1'b0, 0);
     drive_all();
     drain();
 

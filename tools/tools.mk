@@ -58,3 +58,6 @@ equiv-fold-bad:
 	@echo "equiv-fold-bad: PASS, the copy with another enable was refused"
 
 .PHONY: synth equiv equiv-bad equiv-fold-bad
+
+# Random start state
+include tools/random_start.mk

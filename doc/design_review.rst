@@ -12,7 +12,8 @@ to the clock plan.
 
 The testbench runs are workload, idle, errors, ppm_fast, ppm_slow, power,
 resets, align_preamble, align_hunt, ring and scan, one seed each. All eleven
-pass at commit 2067db6 (run signoff_08). The status of each row was set by
+pass at commit 2067db6 (run signoff_08). A twelfth run, align_worst, forces
+the worst-case hunt (row V5). The status of each row was set by
 reading what its runs do in the testbench. A row is covered when a run
 exercises the case and checks its outcome, partly covered when a run
 exercises only part of it, and not covered when no run does.
@@ -36,12 +37,16 @@ exercises only part of it, and not covered when no run does.
        removed before decoding. Preamble at every link start, hunt by pair-0
        decode when the preamble is missed or the marker lost.
      - align_hunt: hunt from a word offset of 1 to 20 with no preamble.
-       align_preamble: preamble lock, a slipped word and the loss in EVENTS
-       bit 0. power: preamble after each L1 exit. Every run checks the marker
-       on every transmitted block against the model.
-     - partly covered. After the slip no hunt locked within 24 blocks, and the
-       run restarted the far end with a preamble, so relock by hunt after a
-       loss is not shown (see V5).
+       align_preamble: preamble lock, a slipped word, the loss in EVENTS bit
+       0 and the relock by hunt, which fails past the hunt bound, then the far
+       end stopped in the first group of a block (the block before it must
+       reach PIPE) and in a preamble countdown (the next preamble must lock
+       with block 0 whole). align_worst:
+       a hunt that needs all 272 attempts (see V5). power: preamble after each
+       L1 exit. Every run checks the marker on every transmitted block against
+       the model.
+     - covered. The hunt after the slip locked 57,638 core cycles after it,
+       and the worst-case hunt 74,606 cycles after the first word.
    * - R2
      - With a 16-entry RX FIFO the core sees too few words at a slot start
        and sends an idle flit. PIPE cannot stall, so 16 more words arrive in
@@ -107,8 +112,17 @@ exercises only part of it, and not covered when no run does.
      - resets: pclk and core reset alone in traffic (twice) and in L1, ring
        reset at each of five ring cycles of a snapshot handshake, all three
        together, each at its minimum length (6, 6 and 30 ns), with the host's
-       restart and a ring probe frame in the first cycle after release.
-     - covered
+       restart and a ring probe frame in the first cycle after release. pclk
+       and core reset each stepped one edge at a time over a word's transfer:
+       the RX FIFO write of a flit's last word and its pointer crossing (6
+       steps), either side of the read of word 0 at an RX slot start (5), the
+       TX FIFO write of word 0 of a data flit and its crossing (6), and a PIPE
+       TX read with the read pointer's way back (4). Each step waits for
+       traffic that entered after the release. The run starts from its three
+       resets at minimum length, and ``make random-start`` runs it from
+       registers drawn at random (seeds 11 and 23).
+     - covered. All 42 steps and both random starts pass. With every reset
+       at 0.5 ns the random start fails at the first link start.
    * - R7
      - The unit budgets ignored that ASAP7 has no enable flop. FIFOs and
        corner turns need hold muxes or gates, which puts the block near 70,000
@@ -213,8 +227,15 @@ exercises only part of it, and not covered when no run does.
        starts, and the deinterleaver always sends a pair as words 0 to 16 on
        consecutive cycles, so the mutant changes nothing at the block's ports.
        A stand-alone decoder run with a cut pair shows it.
-     - none at the top level, by reasoning and by a probe over all eleven runs
-     - not covered (unobservable at the ports)
+     - none at the top level, by reasoning and by a probe over all eleven
+       runs. The decoder's unit testbench cuts flits after 1 to 13 words,
+       each with an errored pair right behind, and fails on the mutant applied
+       by hand (latency 14 where 15 is expected). An assertion on the pair
+       framing bound into ``ingot_rs_decoder`` was refused by sign-off's design
+       check as reaching inside the design, and the mutation check runs the
+       testbench on a flattened netlist, where such a bind has no instance.
+     - covered by the unit testbench only. Still a survivor of the mutation
+       check.
    * - V2
      - The core clock mux with its scan input stuck at 1 survived the mutation
        check, because no run set scan_mode.
@@ -246,19 +267,31 @@ exercises only part of it, and not covered when no run does.
      - A hunt can take 272 attempts of 273 words (about 70 us) after the
        272-word search timeout.
      - low
-     - none. The time follows from marker alignment.
-     - align_hunt locks within 20 attempts. In align_preamble the hunt after
-       the slip did not lock within 24 blocks.
-     - not covered
+     - none. The time follows from marker alignment. A slip of one word costs
+       most of it, because the hunt starts with the word after the loss,
+       partway into the old block, and tests later phases first.
+     - align_worst: block 0 starts 271 words after the first attempt's phase,
+       so the 272nd attempt locks. pipe_tx_elec_idle falls 74,606 core cycles
+       (70.2 us) after the first word, against the run's bound of 74,801 (the
+       272-word timeout and 273 attempts of 273 words, the last for the
+       answer). UNCORRECTABLE reads 540 after 271 wrong phases, because one
+       codeword of each of two wrong phases decoded as correctable.
+       align_preamble: the hunt after a one-word slip locks 57,638 cycles
+       after the slip, against 75,889. align_hunt locks within 20 attempts.
+     - covered
    * - V6
      - The delivery hold after a missing marker costs one block of flits when
        pair 0 alone is uncorrectable, and leaves 3 out-of-step flits per slip.
      - low
      - As specified in *Ingot-RTMR specification*, Marker check.
-     - align_preamble takes the flits after a slip without checking them, and
-       no run makes pair 0 alone uncorrectable. The deinterleaver's unit
-       testbench checks both.
-     - partly covered (unit testbench only)
+     - align_preamble: pair 0 alone uncorrectable in one block. The model
+       holds flits 3 to 15 of that block and 0 to 2 of the next, and every
+       other flit must arrive in order. After the slip, the flits of blocks
+       complete before it must arrive in order, at most 3 may arrive out of
+       step, and the first block after the relock must arrive whole.
+     - covered. 15 data flits were held (one of the 16 slots was idle), with
+       no other flit lost and no loss event, and 3 out-of-step flits reached
+       PIPE after the slip.
    * - C1
      - Change to the plan: the far gates cannot stand at their tap point. The
        host and decoder merge point lies 204 um of trunk from the mux, and no

@@ -403,7 +403,8 @@ the largest decoder latency seen (expected 15).
 Every pair that passes the decoder is counted, whether or not its flit is
 delivered. The pairs of held blocks and pair 0 of each block tried during a
 hunt are therefore counted too, and a wrong alignment adds 2 to UNCORRECTABLE
-for each phase tried. In bypass the
+for each phase tried, or less where a codeword of that phase happens to decode as
+correctable. In bypass the
 decoder still decodes and counts, and only the correction is turned off.
 
 A COUNTER_CONTROL write with bit 0 or bit 1 set sends a request to the core

@@ -561,7 +561,9 @@ answer. After a slip of one word, only the flits that leave before the first
 pair-0 answer are delivered out of step (flits 0 to 2 of the block, because
 the answer comes back 31 cycles after word 16 of pair 0). The deinterleaver's
 unit testbench saw 3 such flits per slip, where 51 reached PIPE without the
-hold.
+hold, and run align_preamble sees 3 at PIPE. With pair 0 alone uncorrectable in
+one block, that run holds 15 data flits (one of the 16 slots was idle) and
+loses no other.
 
 Hunt
 ----
@@ -572,11 +574,19 @@ tests the next word phase. The answer for attempt n comes back while attempt
 n + 1 is being assembled. When pair 0 of attempt n is correctable, attempt
 n + 1 is dropped and shortened by one word, so that the next block starts on
 the phase that was found, and that block is the first one delivered. Every
-attempt's pair 0 passes the decoder and is counted, so a wrong phase adds 2 to
-UNCORRECTABLE.
+attempt's pair 0 passes the decoder and is counted, so a wrong phase normally
+adds 2 to UNCORRECTABLE. Its codewords are arbitrary data, and one of them can
+decode as correctable: after the 271 wrong phases of run align_worst
+UNCORRECTABLE read 540.
 
 A hunt takes at most 272 attempts of 273 words, about 74,000 cycles (70 us),
-after the 272-word search timeout. No testbench run reaches this worst case.
+after the 272-word search timeout. Run align_worst reaches this worst case,
+and lock shows at pipe_tx_elec_idle 74,606 core cycles after the first word.
+The answer for the last attempt comes while the next one is assembled, so the
+run allows 272 + 273 × 273 = 74,801 cycles. A slip of one word costs most of
+the worst case, because the hunt starts partway into the old block and tests
+later phases first. In run align_preamble it relocked 57,638 cycles after the
+slip.
 
 Memories
 ========
@@ -673,7 +683,11 @@ removal times of the synchronizer flops and pclk at -300 ppm.
 At 30 ns the extra snapshot request that the reset of the request toggle may
 cause is answered inside the reset, so the ring copy of the snapshot reads zero
 after release. The testbench applies every reset at exactly its minimum length
-(6 ns, 6 ns and 30 ns), alone and together, in the resets run.
+(6 ns, 6 ns and 30 ns), alone and together, in the resets run. There pclk_rst_n
+and core_rst_n are also stepped one edge at a time over a word's transfer
+through each crossing FIFO (the write, the pointer synchronizer stages, the
+read and the read pointer's return), and the run passes from registers drawn
+at random at time zero (``make random-start``, two seeds).
 
 Reset of one domain alone
 -------------------------

@@ -20,7 +20,7 @@ set root_cell BUFx24_ASAP7_75t_SL
 set tree_cell BUFx12f_ASAP7_75t_SL
 set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set delay_cell BUFx12_ASAP7_75t_L
-set macro_cell BUFx8_ASAP7_75t_SL
+set macro_cell BUFx16f_ASAP7_75t_SL
 
 proc um {value} {
   return [expr {round($value * $::dbu)}]
@@ -488,8 +488,13 @@ detailed_placement
 # Time the trees on global routes from here on
 clock_parasitics
 
-# Feed each macro buffer from higher up until the macro is no later than the latest register
-# The SRAM clock pins (25 fF) stand 86 um from the nearest row, so their wire alone takes about 70 ps.
+# Feed each macro buffer from higher up until the macro is 35 ps earlier than the latest register
+# The SRAM clock pins (25 fF) stand 86 um from the nearest row, so their wire alone takes about 70 ps. Global routes
+# price that wire about 7 ps easier against the registers than the extraction does, and the balancing below can then
+# lift the branch that feeds a macro by a stage. Left within 15 ps, two deinterleave SRAMs set the insertion delay at
+# SS, 2.1 ps under the limit (run extract_01). A macro fed from higher up is lifted back into the window by the
+# balancing.
+set macro_margin 35.0
 set core_roots [list $always_on_net]
 foreach region $region_names {
   lappend core_roots [[$gate($region) findITerm GCLK] getNet]
@@ -506,7 +511,8 @@ puts [format "cts: latest register arrival %.1f ps" $flop_latest]
 for {set index 0} {$index < $macro_index} {incr index} {
   set buffer [$block findInst clk_macro_$index]
   set pin [lindex [direct_sinks [[$buffer findITerm Y] getNet]] 0]
-  while {[set arrival [clock_arrival $pin core_clk]] > $flop_latest} {
+  puts [format "cts: clk_macro_%d reaches its macro at %.1f ps" $index [clock_arrival $pin core_clk]]
+  while {[set arrival [clock_arrival $pin core_clk]] > $flop_latest - $macro_margin} {
     set feed_driver [[driver_of [[$buffer findITerm A] getNet]] getInst]
     if {![string match BUF* [[$feed_driver getMaster] getName]]} {
       break

@@ -49,10 +49,10 @@ $(FLOW)/3_place.odb: $(FLOW)/2_scan.odb flow/place.tcl $(SETTINGS) $(SDC_FILE)
 
 $(FLOW)/3_place.def $(FLOW)/3_place.v: $(FLOW)/3_place.odb
 
-# Draw the placed layout with the open tools
-doc/layout.png: $(FLOW)/3_place.def flow/picture.tcl
+# Draw the routed layout with the open tools
+doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(FLOW)/logs/picture.log
-	$(IMAGE_CONVERT) $(FLOW)/3_place.png -colors 32 -strip PNG8:$@
+	$(IMAGE_CONVERT) $(FLOW)/6_final.png -resize 50% -colors 32 -strip PNG8:$@
 
 check-floorplan: $(FLOW)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/3_place.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS)
@@ -94,10 +94,13 @@ flow-clean:
 # Rebuild every stage to GDS and the views, then run the sign-off and the project's own checks.
 # Every step runs before the target fails, so one pass shows every miss. The clock figures read the extracted
 # parasitics of the final layout. The extraction rules have one corner, so the slow corner's SPEF serves all three.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: handoff
 	status=0; \
-	signoff run signoff/ingot_rtmr.toml || status=1; \
+	signoff run signoff/ingot_rtmr.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb CLOCK_SPEF=$(abspath $(VIEW_DIR))/6_final_ss.spef \
 	  || status=1; \

@@ -108,6 +108,19 @@ foreach region $region_names {
     lappend gate_arrivals $arrival
   }
 }
+set always_on_root ""
+foreach inst [$block getInsts] {
+  if {[string match clk_always_on_root* [$inst getName]]} {
+    set always_on_root $inst
+  }
+}
+if {$always_on_root eq ""} {
+  lappend failures "always-on root buffer not found"
+} elseif {[set root_arrival [clock_arrival [$always_on_root findITerm A] core_clk]] eq ""} {
+  lappend failures "no core_clk arrival at the always-on root"
+} else {
+  puts [format "clock_report: branch %-22s %8.1f" "always-on root [$always_on_root getName]" $root_arrival]
+}
 if {[llength $gate_arrivals] == 4} {
   check "gate arrival spread (ps)" [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}] 15
 } else {

@@ -51,11 +51,50 @@ correct them. pclk may differ from the far host's pclk by up
 to ±300 ppm. All timing is on the rising edge. scan_clk is used only in shift
 mode and need not run in functional mode.
 
+Each clock port feeds a buffer and a clock mux beside the port, and then its
+own tree. The insertion delays below were measured on the final layout of run
+signoff_09 with its extracted parasitics. The port budgets count from the
+mean arrival at the block's registers (the reference register of each clock),
+which sign-off gives as the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Clock
+     - Insertion delay, SS / TT / FF
+     - Skew, SS / TT / FF
+     - Reference arrival, SS / TT / FF
+   * - core_clk
+     - 332.4 / 265.2 / 232.0 ps
+     - 55.8 / 48.8 / 47.3 ps
+     - 286.6 / 226.5 / 195.9 ps
+   * - pclk
+     - 260.9 / 200.5 / 168.9 ps
+     - 15.5 / 14.2 / 14.6 ps
+     - 235.0 / 179.8 / 150.4 ps
+   * - ring_clk
+     - serves the ring node alone
+     -
+     - 208.8 / 163.5 / 139.3 ps
+   * - scan_clk (shift)
+     - not measured
+     -
+     - 412.1 / 316.5 / 266.1 ps
+
+core_clk reaches its four regional gates over a trunk, as *Ingot-RTMR core_clk
+tree* describes. The SRAM figures rest on typical-only views and are
+estimates.
+
 Port budgets
 ============
 
 The budgets are external delays against the clock of each interface, with a
-minimum of 0 ns, so that hold is checked against the same edge.
+minimum of 0 ns, so that hold is checked against the same edge. In functional
+mode (constraints/func.sdc) they count from the reference arrival of the
+interface's clock given above. In shift mode (constraints/shift.sdc) the
+functional ports carry nothing, their registers run on scan_clk, and inputs
+and outputs are timed against scan_clk with the scan budget of 5.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +122,9 @@ minimum of 0 ns, so that hold is checked against the same edge.
 
 Every input, clocks and resets included, is modelled as driven by
 BUFx4_ASAP7_75t_L, and every output is loaded with 5 fF. Every functional
-output is driven straight from a flop. The tightest budget is fiber_tx, where
-about 40 ps of the core_clk period is left once the 350 ps clock insertion,
-the flop and the 420 ps output delay are counted. That margin is a planning
-estimate and will be replaced by the sign-off timing figure.
+output is driven straight from a flop. At SS in run signoff_09 the fiber
+outputs keep 231 ps of setup slack against their 420 ps budget, and the ring
+outputs 88 ps of hold slack.
 
 The block is flat, with no hierarchy of its own, so no budget is split between
 levels inside it and a flat timing check across a hierarchy does not apply.
@@ -153,11 +191,12 @@ wider east to west in a 3:2 ratio, with its origin at the lower left corner.
 The core is inset by 0.54 um on every side (258.984 x 172.260 um).
 The outline was set at RTL freeze, where the netlist filled 52% of the core,
 and the floorplan takes it as given, so a later synthesis does not move it.
-Pins are on the west (PIPE, pclk, pclk_rst_n), east
-(fiber, core_clk, core_rst_n) and north (ring, scan, ring_clk, ring_rst_n,
-ring_node_id, scan_clk) edges. Signals use M1 to M7, and M8 and M9 carry the
-block's supply straps. The block contains eight fakeram_256x128 and two
-fakeregfile_64x64 macros.
+The pins are on three edges: 267 on the west edge on M4 (pclk and pipe_*),
+259 on the east edge on M4 (core_clk and fiber_*), and 108 on the north edge
+on M5 (ring_*, scan_*, ring_clk, scan_clk, ring_node_id and the three
+resets). Signals use M1 to M7, and M8 and M9 carry the block's supply straps,
+which are its VDD and VSS pins. The block contains eight fakeram_256x128 and
+two fakeregfile_64x64 macros.
 
 Power
 =====
@@ -172,7 +211,9 @@ and M9 straps are aligned to this map, so your bump array must place the block
 at this offset, or at one that differs from it by a multiple of 50 um in each
 direction. Macro power is taken as 4 mW per 256x128 macro and 1.5 mW per 64x64
 macro (35 mW for the ten macros). The standard-cell power comes from the
-workload run's activity.
+workload run's activity. Under this model run signoff_09 read a static drop
+of 1.98% (13.8 mV) on VDD and 1.77% on VSS, at a total power of 120.9 mW at
+TT, an estimate because the SRAM views are typical only.
 
 Static IR drops of the levels of a hierarchy add, so the 3% per-rail limit is
 shared between them. Under this model the block is fed straight from the bumps
@@ -186,15 +227,39 @@ Scan
 ====
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], shifted by
-scan_clk with scan_en high and scan_mode high. Chains 0 to 10 hold core_clk
-flops, 11 to 14 pclk flops and 15 the ring_clk flops. Their lengths are given
-in *Ingot-RTMR specification*, Design for test. The chains are stitched after
-global placement, and scan_out is tied low in the RTL netlist. Both ends of
-every chain are gated with scan_mode, which keeps scan_out low in functional
-mode. Every scan flop inverts, and a chain of odd length returns its input
-inverted. The stitching writes the polarity of each chain with the chain
-list. Synchronizer and reset-synchronizer flops are not scanned. Capture is
-not a timed mode.
+scan_clk at up to 100 MHz. The tester drives scan_mode high before it starts
+scan_clk and holds it high for the whole test, and raises scan_en for each
+shift. scan_mode selects scan_clk in the three clock muxes and holds every
+clock gate open. Capture is not a timed mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock domain
+     - Length (flops)
+   * - 0 to 9
+     - core_clk
+     - 1,384 each
+   * - 10
+     - core_clk
+     - 1,385
+   * - 11
+     - pclk
+     - 1,346
+   * - 12 to 14
+     - pclk
+     - 1,347 each
+   * - 15
+     - ring_clk
+     - 144
+
+A full load takes 1,385 shift cycles. Every scan flop inverts, so a chain of
+odd length (10, 12, 13 and 14) returns its input inverted. The stitching writes
+the chains and their polarity to build/flow/scan_chains.txt. Both ends of every
+chain are gated with scan_mode, which keeps scan_out low in functional mode.
+Synchronizer and reset-synchronizer flops are not scanned. The chains were
+shifted end to end in a netlist simulation (``make scan-sim``).
 
 Hand-off views
 ==============
@@ -202,8 +267,9 @@ Hand-off views
 The block is handed off as an abstract LEF and one Liberty timing model for each corner, committed in views/ and
 written again by every build. ``make views`` writes them under build/flow/views, ``make release-views`` copies them
 into views/, and the sign-off run compares the committed copies with the ones it rebuilt. ``make views-readback``
-reads each one back with the tool that uses it. The copies now in views/ come from the layout of run signoff_08
-(run views_01).
+reads each one back with the tool that uses it. The copies now in views/ come from the layout of run signoff_09,
+whose sign-off compared them with its own rebuilt views and found them equal. Their read-back passed on that layout,
+and run views_01 records the read-back and the port comparison on the layout of run signoff_08.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +314,11 @@ estimate.
 
 The arcs of the models start at the clock ports, while the port budgets count from the mean arrival of each clock
 at the block's registers. When you check the budgets against the models, add that arrival to each input budget and
-take it off each output budget. The models give the earliest and latest insertion (core_clk 241.6 to 317.4 ps at
-SS, an estimate, run views_01), and the block's own sign-off counted from 283.3 ps (run signoff_08). Counted from that mean, the
-models read the outputs within 7 ps of the block's sign-off, but hold at the PIPE and fiber inputs up to 26 ps
-better, because sign-off counts the minimum budgets from the early arrival. Count the minimum input budgets from the
+take it off each output budget. The models give the earliest and latest insertion (core_clk 242.5 to 311.4 ps at
+SS, an estimate), and the block's own sign-off counted from 286.6 ps (run signoff_09). On the layout of run
+signoff_08, with the budgets counted from that run's mean (283.3 ps), the models read the outputs within 7 ps of the
+block's sign-off, but hold at the PIPE and fiber inputs up to 26 ps better, because sign-off counts the minimum
+budgets from the early arrival. Count the minimum input budgets from the
 earliest insertion, or keep that margin.
 
 The resets and pipe_rx_elec_idle are asynchronous. Their setup arcs come from the one-period bounds in the block's

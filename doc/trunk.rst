@@ -4,7 +4,7 @@ core_clk tree
 core_clk enters on the east edge, passes a ``BUFx6f`` port buffer and the scan clock mux (``u_mux_core``), and
 reaches one ``BUFx24`` root buffer beside the mux. The mux is built in the RTL from an ``AO22x2`` cell with an
 ``INVx2`` on the select, because synthesis maps a plain mux to an ``OA222x2`` with the clock on two of its inputs.
-The root drives the trunk, one net routed west on M6 and M7 at double width and spacing, which carries the clock to
+The root drives the trunk, one net routed west on M6 and M7, which carries the clock to
 the four regional gates (``u_gate_host``, ``u_gate_interleave``, ``u_gate_deinterleave``, ``u_gate_decoder``) at two
 tap points, and the root of the always-on branch beside the mux. Each gate drives its own regional tree. pclk and
 ring_clk get trees of their own from their muxes, which are placed beside their ports on the west edge.
@@ -12,10 +12,25 @@ ring_clk get trees of their own from their muxes, which are placed beside their 
 The tap points come from deferred-merge embedding under Elmore delay. Each region's sink centroid is a leaf, the
 merge tree is built bottom up on the trunk wire's resistance and capacitance, and its nodes are embedded top down from
 the mux. The two merge points below the root are the taps. The interleave and deinterleave gates stand at theirs,
-67 um from the mux. The host and decoder merge point lies 204 um from the mux, where a trunk reached the gates at
-129.5 ps (run cts_03), so that pair stands on the way to it, at the farthest point that keeps its gates within
-110 ps on global routes and within 10 ps of the near pair. In run signoff_08 that point was (179.5, 79.5) um, 85 um
-from the mux. Global routes price the trunk about 16 ps slower than its extracted wire.
+67 um from the mux. The host and decoder pair stands short of its merge point, as the next section explains.
+
+The trunk net carries a rule of double width and spacing on M6 and M7, but the router cannot keep it: the kit's
+cuts under a wide wire would have to be as wide as the metal, so the router writes the trunk's 76.7 um as taper at
+the least width and spacing, with a warning, and every figure below is of that wire. Global routes price the trunk
+about 16 ps slower than its extracted wire (run cts_04).
+
+Gate position against the 120 ps limit
+--------------------------------------
+
+The host and decoder merge point lies 204 um of trunk from the mux. Gates placed there reached 129.5 ps at SS
+(run cts_03), over the specification's 120 ps from the port to each gate, and the time a long trunk takes is not
+won back behind the gates, whose trees are set by their levels. The pair therefore stands on the embedded path from
+the root toward its merge point, at the farthest point that keeps its gates within 110 ps on global routes and
+within 10 ps of the near pair. In run signoff_09 that point is (179.5, 79.5) um, 85.3 um from the mux, and the
+gates are reached at 94.6 and 94.8 ps at SS, 25 ps inside the limit, with all four within 3.0 ps of each other.
+The trade is in the regional trees: the host and decoder trees start 119 um east of their merge point, so their
+leaves span more wire, and the host region's latest flops (332.4 ps at SS) set the block's insertion delay, 17.6 ps
+under the 350 ps limit. The decision is row C1 of *Ingot-RTMR design review*.
 
 The clock tree stage (``make cts``) runs flow/cts.tcl on the placed database and writes ``4_cts.odb`` and
 ``4_cts.def``. The embedding and the helper procedures that the stage and the figures script share are in
@@ -40,11 +55,13 @@ The stage works in this order:
    exists, so these trees must come first.
 6. The regional, always-on, pclk and ring_clk trees are built in a second call. The builder then balances the
    directly driven flops of each region against the entry gates' trees.
-7. Each macro clock pin gets a ``BUFx8`` of its own, placed straight below its macro, because no rows run beside the
-   SRAM clock pins. The design is then routed globally, and the trees are timed on the global routes from here on,
-   because placement estimates put the SRAM clock pins, whose wires run 86 um on M6 and M7, 44 to 48 ps later than
-   the extracted wires give. The buffer is fed from the parent of the nearest leaf net and moved up one level at a
-   time until the macro is no later than the latest register.
+7. Each macro clock pin gets a ``BUFx16f`` of its own, placed straight below its macro, because no rows run beside
+   the SRAM clock pins. The design is then routed globally, and the trees are timed on the global routes from here
+   on, because placement estimates put the SRAM clock pins, whose wires run 86 um on M6 and M7, 44 to 48 ps later
+   than the extracted wires give. The buffer is fed from the parent of the nearest leaf net and moved up one level at
+   a time until the macro is 35 ps earlier than the latest register. Global routes price the macro wires about 7 ps
+   easier against the registers than the extraction does, and the balancing can still lift a macro's feed, so with
+   a smaller margin two deinterleave SRAMs set the insertion delay (run extract_01).
 8. Early subtrees are delayed by ``BUFx12`` stages into a window from 60 ps below the latest arrival of their clock
    up to that arrival. A subtree is delayed at the highest net whose whole subtree fits, so that no branch ends later
    than the latest one already does.
@@ -60,32 +77,45 @@ Clock figures
 -------------
 
 The figures below were measured by scripts/clock_report.tcl (``make clock-report``) on the final layout of run
-signoff_08 (build/flow/6_final.odb) with its extracted parasitics. The SRAM views are typical only, so the macro
-pins' figures are estimates.
+signoff_09 (build/flow/6_final.odb) with the extracted parasitics that sign-off also uses. Arrivals are from the
+core_clk port. The SRAM views are typical only, so the macro pins' figures are estimates.
 
 ============================= ========= ========= ========= =========== ==========
 Figure                        SS (ps)   TT (ps)   FF (ps)   Limit (ps)  Result SS
 ============================= ========= ========= ========= =========== ==========
-Mux output                    42.9      32.2      26.2
-Port to each gate             92.6-95.7 76.1-79.4 68.3-71.9 120         pass
-Gate arrival spread           3.2       3.3       3.6       15          pass
-host region                   312-331   247-263   214-229
-interleave region             284-305   221-249   188-221
-deinterleave region           281-340   220-279   189-248
-decoder region                286-294   226-234   194-203
-always-on branch              294-300   228-233   193-197
-core_clk insertion            339.9     279.1     248.3     350         pass
-core_clk skew                 59.4      59.1      60.7      80          pass
-pclk insertion                261.8     201.0     169.1     350         pass
-pclk skew                     15.6      14.6      14.9      80          pass
+Mux output                    41.2      31.0      25.4
+Port to the host gate         94.6      78.9      71.8      120         pass
+Port to the interleave gate   91.7      75.8      68.4      120         pass
+Port to the deinterleave gate 92.4      76.5      69.2      120         pass
+Port to the decoder gate      94.8      79.0      71.9      120         pass
+Gate arrival spread           3.0       3.2       3.5       15          pass
+Port to the always-on root    71.0      54.4      45.7
+host region leaves            315-332   250-265   218-232
+interleave region leaves      277-304   216-251   185-226
+deinterleave region leaves    294-329   235-262   202-227
+decoder region leaves         285-295   225-235   194-204
+always-on branch leaves       294-299   229-232   194-197
+core_clk insertion            332.4     265.2     232.0     350         pass
+core_clk skew                 55.8      48.8      47.3      80          pass
+pclk insertion                260.9     200.5     168.9     350         pass
+pclk skew                     15.5      14.2      14.6      80          pass
 ============================= ========= ========= ========= =========== ==========
 
-Of the 15,301 core_clk flops, 14,743 (96.4%) sit behind the regional gates, against the specification's 90%.
+A region's leaves include its SRAM and register file clock pins. The skew within a region at SS is 17.8 ps (host),
+27.3 ps (interleave), 35.6 ps (deinterleave), 9.7 ps (decoder) and 5.2 ps (always-on). Of the 15,301 core_clk flops,
+14,743 (96.4%) sit behind the regional gates, against the specification's 90%. The latest core_clk sinks are TX
+FIFO entry flops in the host region, at 332.4 ps. The earliest are interleave flops, at 276.6 ps.
 
-The latest core_clk sinks are the deinterleave SRAM clock pins. Their macro buffers are fed from a tree buffer about
-137 um away, and the pin wires run 86 um from the row below the macros. The host region's latest sinks, TX FIFO
-entry flops, come at 331 ps. The earliest are deinterleave flops, at 280.5 ps. Run records cts_02 to cts_04,
-signoff_04, signoff_06 and signoff_08 give the stage delays and the trials.
+Idle power
+----------
+
+With both links in L1 and the ring running, the standard cells draw 6.79 mW at TT against 49.24 mW in the sustained
+workload, 13.80% against the specification's 15% (run signoff_09, an estimate because the SRAM views are typical
+only). ``make idle-power`` (scripts/idle_power.py) simulates the final netlist in the testbench's idle run and its
+workload run, takes activity over the idle window (2692 to 7890 ns, after both links have entered L1) and the
+sustained window (2120 to 7496 ns), and times power at TT on the final layout's parasitics. Macro power is left out
+of both figures. The clock network draws 1.56 mW in the idle window and 6.97 mW under load: behind closed gates only
+the trunk, the always-on branch, the pclk tree to the FIFO entry gates and the ring node keep switching.
 
 Running the figures
 -------------------

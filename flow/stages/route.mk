@@ -47,7 +47,7 @@ $(FLOW)/5_eco.def: $(FLOW)/5_eco.odb
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb
 
 # Stream the final DEF with the kit's cell layouts
-$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/6_final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach tag,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \

@@ -105,5 +105,6 @@ signoff: handoff
 	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb CLOCK_SPEF=$(abspath $(VIEW_DIR))/6_final_ss.spef \
 	  || status=1; \
 	$(MAKE) scan-sim xcheck || status=1; \
+	$(MAKE) views-readback || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status

@@ -68,7 +68,6 @@
     "top": "ingot_rtmr_tb",
     "files": [
       "tb/ingot_model_pkg.sv",
-      "tb/ingot_probes.sv",
       "tb/ingot_rtmr_tb.sv"
     ],
     "inc": [],

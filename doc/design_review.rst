@@ -53,8 +53,10 @@ exercises only part of it, and not covered when no run does.
      - ppm_fast and ppm_slow: pclk at +300 and -300 ppm, host SKP every 370
        data blocks, every H2F data flit checked in order, RX overflow (EVENTS
        bit 1) never set. pclk and core_clk differ by 6%, and flit starts drift
-       across the slot.
-     - covered, with ordered sets only between flits (see V3)
+       across the slot. The same runs then place one ordered set, and then
+       two in a row, inside every flit.
+     - covered, with one ordered set inside a flit. Two in a row under-run
+       (see V3)
    * - R3
      - PIPE with 128b/130b carries at most 126.03 Gb/s (125.7 after SKP)
        against 128 Gb/s of fiber slots. Back-to-back data flits would
@@ -191,8 +193,9 @@ exercises only part of it, and not covered when no run does.
        (drop level 0). SKP marks at 40 and 8, the high mark remembered since
        the previous SKP. The PIPE side starts a data flit at 8 visible words.
      - workload, ppm_fast and ppm_slow: TX overflow (EVENTS bit 2) never set,
-       every F2H data flit checked in order.
-     - covered, on testbench peaks (see V4)
+       every F2H data flit checked in order. ppm_fast and ppm_slow step the
+       fiber's idle flits through every slot of the SKP interval.
+     - covered, peak 45 of 48 on testbench idle spacing (see V4)
    * - S4
      - A fixed preamble word gives no count, so a burst that hits the preamble
        end leaves the receiver without the block 0 position, and it falls
@@ -201,10 +204,11 @@ exercises only part of it, and not covered when no run does.
      - Countdown in every preamble word, lock on three agreeing words, minimum
        length 32 so that a burst of 4·D bytes cannot cost alignment.
      - align_preamble: a 12-word burst at one random offset of a 64-word
-       preamble, block 0 delivered whole. A PREAMBLE_LEN of 10 sends 32
-       preamble words.
-     - partly covered. No run sends a 32-word preamble to the receiver or
-       moves the burst over every offset.
+       preamble, block 0 delivered whole. Then a 32-word preamble 32 times,
+       the 12-word burst starting at each of its words in turn (clipped at
+       its end), block 0 delivered whole and in order each time. A
+       PREAMBLE_LEN of 10 sends 32 preamble words.
+     - covered
    * - V1
      - A stuck-at on the decoder's flit tag register (tag_state in
        ``ingot_rs_decoder``) survives the mutation check.
@@ -225,23 +229,38 @@ exercises only part of it, and not covered when no run does.
        draw it again.
      - covered
    * - V3
-     - The RX start threshold of 12 leaves about 1.2 ns against an ordered set
-       inside a flit. An under-run completes the flit with zero words.
-     - medium
-     - none. The margin is derived in the specification, RX FIFO size and
-       thresholds.
-     - none. The host model sends ordered sets only between flits, and its
-       SKPs are always 4 cycles. The RX writer's view reached 31 of 32
-       entries in every run, the derived bound.
-     - not covered
+     - The RX start threshold of 12 covers one ordered set of up to 6 cycles
+       inside a flit, but two in a row before word 12 add up to 12 cycles and
+       the flit under-runs. The late words leave in the cycles after their
+       own, behind zero words, and the last words are dropped, where the
+       specification says the flit is completed with zero words. The fiber
+       parity is computed over the wrong words, so no decoder flags them.
+     - high
+     - none in the frozen RTL. Proposed: start a data flit only when all 16
+       words are visible, with an RX FIFO of 40 entries (the idle slot then
+       peaks at 35). All eleven runs pass with it.
+     - ppm_fast and ppm_slow: one ordered set of 2 to 6 cycles at every block
+       boundary inside about 4,400 and 5,500 flits, smallest start margin
+       read from the ports 3.28 and 3.42 ns (FIGURE rx_start_margin_ns), with
+       a bound of 3.1 ns. Then 300 flits with two sets in a row: 4 and 2
+       under-run, margins down to -1.60 ns.
+     - failing, listed as open (commit ff54ab2)
    * - V4
-     - The TX FIFO margin at ±300 ppm is 4 entries: peaks of 44 of 48
-       (ppm_slow at commit dad122d) and 43 (ppm_fast), over about seven SKP
-       intervals.
+     - The TX FIFO margin at ±300 ppm is 3 entries: the writer's view peaked
+       at 45 of 48 with the fiber's idle flits in every slot of the SKP
+       interval. The peak depends on how evenly the far end spaces its idle
+       flits, which no document bounds.
      - medium
      - none. No closed bound for the TX level exists.
-     - ppm_fast, ppm_slow
-     - partly covered
+     - ppm_fast and ppm_slow: the far end's idle flits, at the full-load rate
+       and moved by up to 3 slots, step through all 95 slots of the SKP
+       interval (101 and 124 steps, 48 to 63 slots apart). The writer's view
+       is read from the ports at every step, peak 45 in both (FIGURE
+       tx_fifo_peak_level, commit ff54ab2), no overflow. In trial runs of
+       ppm_slow, not kept in the testbench, that moved the idle flits by up
+       to 6 slots the peak was 47, and by up to 10 slots the FIFO
+       overflowed.
+     - covered at full load with the testbench's idle spacing
    * - V5
      - A hunt can take 272 attempts of 273 words (about 70 us) after the
        272-word search timeout.

@@ -244,9 +244,13 @@ side waits. The figures below are worst cases at pclk +300 ppm.
   FIFO has 32 entries.
 - With the threshold at 12, words 12 to 15 of the flit are still to come. The
   largest gap between words 11 and 15 is 11 pclk cycles (one 6-cycle ordered
-  set, the one invalid cycle in 65 and four words). Word 15 is needed 15
-  core_clk cycles (14.1 ns) after the slot start, and the visibility lag
-  varies by about 2 core_clk cycles, which leaves about 1.2 ns.
+  set, the one invalid cycle in 65 and four words). Word 15 must be written
+  within 15 core_clk cycles (14.1 ns) of the latest write of word 11 that
+  still lets the slot start, because both words pass the same synchronizer
+  and are taken on the same clock. That leaves 3.1 ns when both synchronizers
+  resolve at their first edge, and about 2.2 ns when the one for word 15
+  resolves an edge late. Two ordered sets in a row before word 12 can add up
+  to 12 cycles, which the threshold does not cover.
 - In sustained traffic the level seen at a host word 0 stays below one flit
   plus the pointer lag (20). The idle-flit drop level of 24 is above that, so
   host idle flits are kept in normal flow and dropped only after an idle slot
@@ -256,9 +260,21 @@ side waits. The figures below are worst cases at pclk +300 ppm.
 The testbench does not report FIFO levels. Read from the RX adapter's
 write-side level with a probe added to the testbench for that reading, the
 writer's view peaked at 31 of 32 entries in each of the ten runs at commit
-229009d. That is the bound derived above, with no entry to spare. No run places
-an ordered set inside a flit, so the 1.2 ns under-run margin rests on the
-derivation alone.
+229009d, and again, with such a probe added to the testbench of commit
+ff54ab2, in runs ppm_fast and ppm_slow with ordered sets inside the flits. That
+is the bound derived above, with no entry
+to spare.
+
+Runs ppm_fast and ppm_slow send one host ordered set of 2 to 6 cycles at a
+block boundary inside every flit, at every boundary and length, and read the
+start margin of each data flit from the ports. The smallest margin was
+3.28 ns at +300 ppm and 3.42 ns at -300 ppm over about 4,400 and 5,500 flits
+(FIGURE rx_start_margin_ns, commit ff54ab2), against the 3.1 ns bound above.
+The same runs then send two ordered sets in a row, and a pair of 5 or 6 cycles
+before word 12 made the flit under-run (4 and 2 flits of 300, margins down to
+-1.60 ns). Such a flit leaves with zero words in the cycles of the late words
+and the late words in the cycles after them, and its last words are dropped.
+This case is open (see *Ingot-RTMR design review*, row V3).
 
 Interleaver
 -----------
@@ -465,11 +481,15 @@ TX FIFO size and thresholds
   372 data blocks (1,488 words, 93 flits) moves 672 ppm, which covers the
   600 ppm between two hosts at ±300 ppm.
 
-In the full-block ppm runs the writer's view peaked at 44 of 48 entries
-(ppm_slow, when the SKP rule above was introduced at commit dad122d) and 43
-(ppm_fast, at commit 229009d, read with the same level probe as the RX FIFO).
-That leaves a margin of 4 entries. The runs last about seven SKP intervals,
-so the 48 entries rest on testbench peaks, not on a closed bound.
+Runs ppm_fast and ppm_slow step the fiber's idle flits through every 16 ns slot
+of the PIPE TX SKP interval (95 slots) at the full-load rate, and read the
+writer's view of the level from the ports at every step. It peaked at 45 of 48
+entries in both runs (FIGURE tx_fifo_peak_level, commit ff54ab2), with the
+true level at 44, which leaves a margin of 3 entries. At -300 ppm every slot
+gave 34 to 45, and at +300 ppm the peak ranged from 27 to 45 by slot. The far
+end's idle flits were 48 to 63 slots apart in these runs. No document bounds
+that spacing, and the peak rises when it is less even, so the 48 entries rest
+on testbench peaks, not on a closed bound.
 
 Rate budget
 ===========

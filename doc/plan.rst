@@ -270,9 +270,9 @@ block boundary inside every flit, at every boundary and length, and read the
 start margin of each data flit from the ports. The smallest margin was
 3.28 ns at +300 ppm and 3.42 ns at -300 ppm over about 4,400 and 5,500 flits
 (FIGURE rx_start_margin_ns, commit ff54ab2), against the 3.1 ns bound above.
-The same runs then send two ordered sets in a row, and a pair of 5 or 6 cycles
-before word 12 made the flit under-run (4 and 2 flits of 300, margins down to
--1.60 ns). Such a flit leaves with zero words in the cycles of the late words
+The same runs then send two ordered sets in a row, and pairs of 11 and 12
+cycles before word 12 made the flit under-run (4 and 2 flits of 300, margins
+down to -1.60 ns). Such a flit leaves with zero words in the cycles of the late words
 and the late words in the cycles after them, and its last words are dropped.
 This case is open (see *Ingot-RTMR design review*, row V3).
 

@@ -1,9 +1,9 @@
 # Timing corners after the clock tree
 
-# The slow corner (SS) sets setup and the fast corner (FF) sets hold. The SRAM views are typical only and serve
-# both, widened by the derates in the constraints.
+# The slow corner (SS) sets setup and the fast corner (FF) sets hold, and the typical corner (TT) serves the hand-off
+# views. The SRAM views are typical only and serve every corner, widened by the derates in the constraints.
 proc corner_libs {corner} {
-  set tag [dict get {ss SS ff FF} $corner]
+  set tag [dict get {ss SS tt TT ff FF} $corner]
   set libs {}
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_*_@_nldm_211120.lib.gz INVBUF_*_@_nldm_220122.lib.gz OA_*_@_nldm_211120.lib.gz
@@ -81,4 +81,19 @@ proc report_corner_slacks {stage corners file} {
     }
   }
   close $handle
+}
+
+# Extract a routed DEF into a SPEF in a session of the open tools
+# The router's own extractor read the deinterleave SRAM write data 9.1 ps easier on hold at FF than the sign-off
+# extraction, which is this one (run extract_01). Its output is printed only on a failure.
+proc extract_to_spef {def spef} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set log [file rootname $spef]_extract.log
+  file delete -force $spef
+  if {[catch {exec [env_or OPENROAD openroad] -no_splash -no_init -exit -threads 1 $::flow_dir/extract.tcl > $log 2>@1}]
+      || ![file exists $spef]} {
+    error "extraction of $def failed, see $log"
+  }
+  puts "extracted $def into $spef"
 }

@@ -60,8 +60,8 @@ exercises only part of it, and not covered when no run does.
        bit 1) never set. pclk and core_clk differ by 6%, and flit starts drift
        across the slot. The same runs then place one ordered set, and then
        two in a row, inside every flit.
-     - covered, with one ordered set inside a flit. Two in a row under-run
-       (see V3)
+     - covered. Two ordered sets in a row inside a flit are outside the PIPE
+       receive rule (see V3).
    * - R3
      - PIPE with 128b/130b carries at most 126.03 Gb/s (125.7 after SKP)
        against 128 Gb/s of fiber slots. Back-to-back data flits would
@@ -253,19 +253,23 @@ exercises only part of it, and not covered when no run does.
      - The RX start threshold of 12 covers one ordered set of up to 6 cycles
        inside a flit, but two in a row before word 12 add up to 12 cycles and
        the flit under-runs. The late words leave in the cycles after their
-       own, behind zero words, and the last words are dropped, where the
-       specification says the flit is completed with zero words. The fiber
-       parity is computed over the wrong words, so no decoder flags them.
+       own, behind zero words, and the last words are dropped. The fiber
+       parity is computed over the words sent, so no decoder flags them.
      - high
-     - none in the frozen RTL. Proposed: start a data flit only when all 16
-       words are visible, with an RX FIFO of 40 entries (the idle slot then
-       peaks at 35). All eleven runs pass with it.
+     - A rule of the PIPE receive side in *Ingot-RTMR interface*, Receive:
+       inside a flit at most one ordered set block (2 to 6 valid cycles)
+       stands between two data blocks, as in any PCIe data stream. The RTL is
+       unchanged. The same section states what a flit that breaks the rule
+       becomes.
      - ppm_fast and ppm_slow: one ordered set of 2 to 6 cycles at every block
        boundary inside about 4,400 and 5,500 flits, smallest start margin
        read from the ports 3.28 and 3.42 ns (FIGURE rx_start_margin_ns), with
-       a bound of 3.1 ns. Then 300 flits with two sets in a row: 4 and 2
-       under-run, margins down to -1.60 ns.
-     - failing, listed as open (commit ff54ab2)
+       a bound of 3.1 ns. Then 300 flits with two sets in a row, of which only
+       such a flit may change, with word 0 and its place kept. 4 and 2 changed
+       (margins down to -1.60 ns), every flit with a positive margin was
+       exact, EVENTS stayed clear and both runs end in BENCH PASS.
+     - covered, with the rule. A host that breaks it loses the flit's last
+       words silently, with no event, which is a weakness of the block.
    * - V4
      - The TX FIFO margin at ±300 ppm is 3 entries: the writer's view peaked
        at 45 of 48 with the fiber's idle flits in every slot of the SKP

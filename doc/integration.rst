@@ -92,6 +92,15 @@ The block is flat, with no hierarchy of its own, so no budget is split between
 levels inside it and a flat timing check across a hierarchy does not apply.
 The port budgets above are the whole interface to the chip.
 
+Host PHY
+========
+
+Inside a flit your PHY must send at most one ordered set block between two
+data blocks, which a PCIe data stream does because it carries only a SKP
+ordered set there. A flit with two ordered set blocks in a row can reach the
+far host with shifted or missing words and no event (*Ingot-RTMR interface*,
+Receive).
+
 Resets
 ======
 

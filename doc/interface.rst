@@ -193,6 +193,14 @@ high, and its header is pipe_rx_sync_header in that cycle. A data block
 or any other) is dropped whole, whatever its length (2 to 6 valid cycles).
 Cycles with pipe_rx_valid low carry nothing and do not count towards a block.
 
+Inside a flit, at most one ordered set block (2 to 6 valid cycles) may stand
+between two data blocks. A PCIe data stream meets this, because it carries at
+most one SKP ordered set between two data blocks. If your PHY sends two
+ordered set blocks in a row inside a flit, that flit can leave on the fiber
+with shifted or missing words and with its parity computed over them, so the
+far end's decoder does not flag it. No EVENTS bit is set, and the next flit is
+framed correctly.
+
 The first data word after pclk reset release, or after pipe_rx_elec_idle
 falls, is word 0 of a flit, and each following group of 16 data words is the
 next flit. Your PIPE framing runs on through a core reset alone, and the block

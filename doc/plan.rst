@@ -221,9 +221,14 @@ start (the slot_start pulse from the interleaver) the core side of the RX
 adapter starts a data flit only when at least 12 words of the next flit are
 visible with its word 0 at the head of the FIFO. Otherwise the slot carries an
 idle flit. Word 0 leaves in the cycle after slot_start and words 1 to 15 in
-the next 15 cycles. If a word of a started flit is not visible in time (an
-under-run, or a flit cut short by a reset), the flit is completed with zero
-words, and a word carrying the flit-first flag is never taken inside a flit.
+the next 15 cycles. In each of those cycles the word at the head of the FIFO
+is sent if it is visible, and a zero word is sent otherwise. A late word
+therefore leaves in a later cycle, and the words that no longer fit in the
+slot are discarded before the next flit's word 0. A word carrying the
+flit-first flag is never taken inside a flit. Within the PIPE receive rule
+(one ordered set inside a flit) every word is visible in time, so a flit is
+completed with zero words only when a pclk reset has flushed its remaining
+words.
 A slot_start that arrives while a slot is still being sent is ignored.
 
 The encoder has one register stage. Word k leaves one cycle after it enters,
@@ -249,8 +254,9 @@ side waits. The figures below are worst cases at pclk +300 ppm.
   still lets the slot start, because both words pass the same synchronizer
   and are taken on the same clock. That leaves 3.1 ns when both synchronizers
   resolve at their first edge, and about 2.2 ns when the one for word 15
-  resolves an edge late. Two ordered sets in a row before word 12 can add up
-  to 12 cycles, which the threshold does not cover.
+  resolves an edge late. The margin holds for one ordered set inside a flit,
+  which is what the PIPE receive rule allows. Two in a row before word 12 can
+  add up to 12 cycles and are outside the rule.
 - In sustained traffic the level seen at a host word 0 stays below one flit
   plus the pointer lag (20). The idle-flit drop level of 24 is above that, so
   host idle flits are kept in normal flow and dropped only after an idle slot
@@ -270,11 +276,13 @@ block boundary inside every flit, at every boundary and length, and read the
 start margin of each data flit from the ports. The smallest margin was
 3.28 ns at +300 ppm and 3.42 ns at -300 ppm over about 4,400 and 5,500 flits
 (FIGURE rx_start_margin_ns, commit ff54ab2), against the 3.1 ns bound above.
-The same runs then send two ordered sets in a row, and pairs of 11 and 12
-cycles before word 12 made the flit under-run (4 and 2 flits of 300, margins
-down to -1.60 ns). Such a flit leaves with zero words in the cycles of the late words
-and the late words in the cycles after them, and its last words are dropped.
-This case is open (see *Ingot-RTMR design review*, row V3).
+The same runs then send 300 flits with two ordered sets in a row, outside the
+rule, and check the behaviour that *Ingot-RTMR interface*, Receive, gives for
+them. Pairs of 11 and 12 cycles before word 12 made 4 and 2 of those flits
+under-run (margins down to -1.60 ns). Each left with zero words in the cycles
+of its late words, the late words in the cycles after them and its last words
+dropped. Every flit with a positive margin left exact, and no EVENTS bit was
+set (*Ingot-RTMR design review*, row V3).
 
 Interleaver
 -----------

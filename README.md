@@ -60,10 +60,10 @@ thin:
   decoder's flit tag, which doc/design_review.rst (row V1) shows the deinterleaver never exposes at the ports.
 
 What is done: the specification and reference model, the RTL of every unit, the self-checking testbench with
-eleven runs, coverage and mutation checks, trial synthesis (depth 32 chosen), constraints for both modes, the
-flow from synthesis through scan, clock tree, routing, ECO and GDS to the hand-off views, the sign-off
-configuration, and the project's own checks. The review of the plan and of its later changes is in
-doc/design_review.rst.
+twelve runs (doc/design_review.rst gives what each checks), coverage and mutation checks, trial synthesis (depth
+32 chosen), constraints for both modes, the flow from synthesis through scan, clock tree, routing, ECO and GDS to
+the hand-off views, the sign-off configuration, and the project's own checks. The review of the plan and of its
+later changes is in doc/design_review.rst.
 
 ## Using the repository
 

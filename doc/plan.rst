@@ -221,9 +221,14 @@ start (the slot_start pulse from the interleaver) the core side of the RX
 adapter starts a data flit only when at least 12 words of the next flit are
 visible with its word 0 at the head of the FIFO. Otherwise the slot carries an
 idle flit. Word 0 leaves in the cycle after slot_start and words 1 to 15 in
-the next 15 cycles. If a word of a started flit is not visible in time (an
-under-run, or a flit cut short by a reset), the flit is completed with zero
-words, and a word carrying the flit-first flag is never taken inside a flit.
+the next 15 cycles. In each of those cycles the word at the head of the FIFO
+is sent if it is visible, and a zero word is sent otherwise. A late word
+therefore leaves in a later cycle, and the words that no longer fit in the
+slot are discarded before the next flit's word 0. A word carrying the
+flit-first flag is never taken inside a flit. Within the PIPE receive rule
+(one ordered set inside a flit) every word is visible in time, so a flit is
+completed with zero words only when a pclk reset has flushed its remaining
+words.
 A slot_start that arrives while a slot is still being sent is ignored.
 
 The encoder has one register stage. Word k leaves one cycle after it enters,
@@ -244,9 +249,14 @@ side waits. The figures below are worst cases at pclk +300 ppm.
   FIFO has 32 entries.
 - With the threshold at 12, words 12 to 15 of the flit are still to come. The
   largest gap between words 11 and 15 is 11 pclk cycles (one 6-cycle ordered
-  set, the one invalid cycle in 65 and four words). Word 15 is needed 15
-  core_clk cycles (14.1 ns) after the slot start, and the visibility lag
-  varies by about 2 core_clk cycles, which leaves about 1.2 ns.
+  set, the one invalid cycle in 65 and four words). Word 15 must be written
+  within 15 core_clk cycles (14.1 ns) of the latest write of word 11 that
+  still lets the slot start, because both words pass the same synchronizer
+  and are taken on the same clock. That leaves 3.1 ns when both synchronizers
+  resolve at their first edge, and about 2.2 ns when the one for word 15
+  resolves an edge late. The margin holds for one ordered set inside a flit,
+  which is what the PIPE receive rule allows. Two in a row before word 12 can
+  add up to 12 cycles and are outside the rule.
 - In sustained traffic the level seen at a host word 0 stays below one flit
   plus the pointer lag (20). The idle-flit drop level of 24 is above that, so
   host idle flits are kept in normal flow and dropped only after an idle slot
@@ -256,9 +266,23 @@ side waits. The figures below are worst cases at pclk +300 ppm.
 The testbench does not report FIFO levels. Read from the RX adapter's
 write-side level with a probe added to the testbench for that reading, the
 writer's view peaked at 31 of 32 entries in each of the ten runs at commit
-229009d. That is the bound derived above, with no entry to spare. No run places
-an ordered set inside a flit, so the 1.2 ns under-run margin rests on the
-derivation alone.
+229009d, and again, with such a probe added to the testbench of commit
+ff54ab2, in runs ppm_fast and ppm_slow with ordered sets inside the flits. That
+is the bound derived above, with no entry
+to spare.
+
+Runs ppm_fast and ppm_slow send one host ordered set of 2 to 6 cycles at a
+block boundary inside every flit, at every boundary and length, and read the
+start margin of each data flit from the ports. The smallest margin was
+3.28 ns at +300 ppm and 3.42 ns at -300 ppm over about 4,400 and 5,500 flits
+(FIGURE rx_start_margin_ns, commit ff54ab2), against the 3.1 ns bound above.
+The same runs then send 300 flits with two ordered sets in a row, outside the
+rule, and check the behaviour that *Ingot-RTMR interface*, Receive, gives for
+them. Pairs of 11 and 12 cycles before word 12 made 4 and 2 of those flits
+under-run (margins down to -1.60 ns). Each left with zero words in the cycles
+of its late words, the late words in the cycles after them and its last words
+dropped. Every flit with a positive margin left exact, and no EVENTS bit was
+set (*Ingot-RTMR design review*, row V3).
 
 Interleaver
 -----------
@@ -465,11 +489,15 @@ TX FIFO size and thresholds
   372 data blocks (1,488 words, 93 flits) moves 672 ppm, which covers the
   600 ppm between two hosts at ±300 ppm.
 
-In the full-block ppm runs the writer's view peaked at 44 of 48 entries
-(ppm_slow, when the SKP rule above was introduced at commit dad122d) and 43
-(ppm_fast, at commit 229009d, read with the same level probe as the RX FIFO).
-That leaves a margin of 4 entries. The runs last about seven SKP intervals,
-so the 48 entries rest on testbench peaks, not on a closed bound.
+Runs ppm_fast and ppm_slow step the fiber's idle flits through every 16 ns slot
+of the PIPE TX SKP interval (95 slots) at the full-load rate, and read the
+writer's view of the level from the ports at every step. It peaked at 45 of 48
+entries in both runs (FIGURE tx_fifo_peak_level, commit ff54ab2), with the
+true level at 44, which leaves a margin of 3 entries. At -300 ppm every slot
+gave 34 to 45, and at +300 ppm the peak ranged from 27 to 45 by slot. The far
+end's idle flits were 48 to 63 slots apart in these runs. No document bounds
+that spacing, and the peak rises when it is less even, so the 48 entries rest
+on testbench peaks, not on a closed bound.
 
 Rate budget
 ===========

@@ -7,13 +7,13 @@ with its severity, the fix now in *Ingot-RTMR specification*, and the
 testbench run or project check that exercises it. No requirement was eased to
 fix a fault. Rows R1 to R10 come from the first pass over the plan, rows S1 to
 S4 from a second pass over the fixed plan, rows V1 to V6 from the
-testbench and the mutation check that followed, and row C1 from a later change
-to the clock plan.
+testbench and the mutation check that followed, rows C1 and C2 from later
+changes to the clock plan and the flow.
 
 The testbench runs are workload, idle, errors, ppm_fast, ppm_slow, power,
-resets, align_preamble, align_hunt, ring and scan, one seed each. All eleven
-pass at commit 2067db6 (run signoff_08). A twelfth run, align_worst, forces
-the worst-case hunt (row V5). The status of each row was set by
+resets, align_preamble, align_hunt, align_worst, ring and scan, one seed each.
+All twelve pass on the RTL and on the synthesized and final netlists in run
+signoff_09 (release 1.0). The status of each row was set by
 reading what its runs do in the testbench. A row is covered when a run
 exercises the case and checks its outcome, partly covered when a run
 exercises only part of it, and not covered when no run does.
@@ -87,7 +87,7 @@ exercises only part of it, and not covered when no run does.
      - power: L1 entry and exit of each link alone and of both, every flit
        after each exit checked in order, every complete block delivered
        before F2H L1 entry. Always-on share of core_clk flops
-       counted by the clock script on the routed layout of run signoff_08.
+       counted by the clock script on the routed layout of run signoff_09.
      - covered. 558 of 15,301 core_clk flops (3.6%) are on the always-on
        branch.
    * - R5
@@ -99,10 +99,10 @@ exercises only part of it, and not covered when no run does.
        leaves' window. The enable-to-gate hop takes the quarter-cycle loss on
        a few microns of wire.
      - Project clock script at SS, TT and FF on the routed layout of run
-       signoff_08, with extracted parasitics. Sign-off's clock gating checks on
-       the four gates passed there.
-     - covered. Skew is 59.4 ps at SS with the always-on flops included, and
-       core_clk insertion 339.9 ps. Every limit holds at TT and FF too.
+       signoff_09, with sign-off's extraction. Sign-off's clock gating checks
+       on the four gates passed there.
+     - covered. Skew is 55.8 ps at SS with the always-on flops included, and
+       core_clk insertion 332.4 ps. Every limit holds at TT and FF too.
    * - R6
      - pclk_rst_n alone while the host gate is closed clears the write pointer
        but not the read pointer behind the closed gate (left at 11), so later
@@ -137,7 +137,7 @@ exercises only part of it, and not covered when no run does.
        78,063 and 70,013 cells. The outline is recomputed from the
        synthesized area.
      - closed. Every layout run from place_04 on uses the D = 32 netlist
-       (69,746 logic cells in run signoff_08).
+       (69,746 logic cells in run signoff_09).
    * - R8
      - Partial ORs registered at the end of cycle 1 put the enable flop in
        cycle 2 and the first gated edge at the end of cycle 3, one cycle
@@ -331,8 +331,29 @@ exercises only part of it, and not covered when no run does.
        of the other pair (85 um from the mux). The mux, the port buffer and
        the core_clk gates are SLVT (run cts_04).
      - Project clock script at SS, TT and FF on the routed layout of run
-       signoff_08, with extracted parasitics: gates at 92.6 to 95.7 ps at SS,
-       spread 3.2 ps, insertion 339.9 ps. Idle power against its 15% limit.
+       signoff_09, with sign-off's extraction: gates at 91.7 to 94.8 ps at SS,
+       25 ps inside the limit, spread 3.0 ps, insertion 332.4 ps. Idle power
+       13.80% against its 15% limit. The trunk's rule of double width and
+       spacing is written by the router as taper at the least width, so these
+       figures are of a trunk at minimum width.
+     - covered
+   * - C2
+     - Change to the flow: the routing, ECO and view sessions timed the routed
+       wires on the router's own extraction, which read hold at the SRAM
+       write data 9.1 ps easier at FF than sign-off's extraction (run
+       signoff_08: +14.0 against +4.9 ps), and 16 ps of hold uncertainty at
+       the macro clock pins stood in for the difference. With sign-off's
+       extraction the deinterleave SRAM clock pins set core_clk insertion at
+       SS at 348.5 ps, 1.5 ps under the limit.
+     - medium
+     - The flow extracts each routed stage with the open extractor and the
+       kit's cut resistances, as sign-off does, and the extra uncertainty is
+       dropped. The SRAM clock pins are driven by BUFx16f buffers and fed
+       from higher up wherever they land within 35 ps of the latest register
+       (run extract_01).
+     - Run extract_01: the 20 worst FF hold endpoints read the same in the
+       flow and in sign-off. Run signoff_09: hold at FF +8.1 ps, insertion
+       332.4 ps at SS.
      - covered
 
 

@@ -887,14 +887,15 @@ tree delayed into the same window as the leaves.
      - 80 ps
 
 As built, the trunk is one net from a BUFx24 root beside the mux, routed on M6
-and M7 at double width and spacing, and its two taps are the merge points below
-the root. The interleave and deinterleave gates stand at theirs, 67 um from the
+and M7 under a rule of double width and spacing, which the router writes as
+taper at the least width and spacing because the kit's cuts cannot follow a
+wider wire. Its two taps are the merge points below the root. The interleave and deinterleave gates stand at theirs, 67 um from the
 mux. The host and decoder merge point lies 204 um from the mux, where a routed
 trunk reached the gates at 129.5 ps at SS (run cts_03), so that pair stands
 short of it on the way from the root, at the farthest point that keeps its
 gates within 110 ps on global routes and within 10 ps of the other pair (85 um
-from the mux in run signoff_08). The mux, the port buffer and the core_clk
-gates are SLVT, and the gates see 92.6 to 95.7 ps at SS on the extracted wires.
+from the mux in run signoff_09). The mux, the port buffer and the core_clk
+gates are SLVT, and the gates see 91.7 to 94.8 ps at SS on the extracted wires.
 The regional trees carry the rest of the distance.
 
 The TX FIFO is placed by bit, so the 129 flops of each entry span the whole

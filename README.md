@@ -46,7 +46,7 @@ idle-power and IR figures among them.
 ## Status
 
 The block is signed off and released as release 1.0 (commit be4ea2b, run signoff_09). The RTL is frozen at
-commit 19b172d and has not changed since. signoff/pending and tb/pending are empty. What stays open or thin:
+commit 19b172d and has not changed since. signoff/pending is empty. What stays open or thin:
 
 - The trunk's rule of double width and spacing on M6 and M7 is not kept: the router writes the trunk as taper at
   the least width and spacing, and every trunk figure is of that wire (doc/trunk.rst).

@@ -22,6 +22,20 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 
 synth: $(SYNTH_NETLIST)
 
+# Synthesis of the functional ECO's patched RTL, with the same script
+FUNC_ECO_SYNTH_DIR := build/func_eco/synth
+FUNC_ECO_SYNTH_NETLIST := $(FUNC_ECO_SYNTH_DIR)/ingot_rtmr.v
+FUNC_ECO_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+
+$(FUNC_ECO_SYNTH_NETLIST): $(FUNC_ECO_RTL) constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(FUNC_ECO_SYNTH_DIR)
+	@echo "synthesis: $(FUNC_ECO_SYNTH_NETLIST) (log $(FUNC_ECO_SYNTH_DIR)/synth.log)"
+	@gatesyn tools/synth.tcl out=$(FUNC_ECO_SYNTH_DIR) threads=$(THREADS) sdc=constraints/func.sdc \
+	  $(addprefix param=,$(SYNTH_PARAMS)) $(FUNC_ECO_RTL) > $(FUNC_ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(FUNC_ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+func-eco-synth: $(FUNC_ECO_SYNTH_NETLIST)
+
 # Layout and simulation
 PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN = poppy sim
@@ -57,7 +71,7 @@ equiv-fold-bad:
 	fi
 	@echo "equiv-fold-bad: PASS, the copy with another enable was refused"
 
-.PHONY: synth equiv equiv-bad equiv-fold-bad
+.PHONY: synth func-eco-synth equiv equiv-bad equiv-fold-bad
 
 # Random start state
 include tools/random_start.mk

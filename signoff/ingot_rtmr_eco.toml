@@ -24,6 +24,23 @@ built = "build/func_eco/flow/views/*.lib"
 committed = "views/release_1.1/*.lef"
 built = "build/func_eco/flow/views/*.lef"
 
+# Release 1.0's final layout, which the ECO starts from and keeps (its DEF, because the sign-off's tools read an older
+# database revision than the router writes)
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the fillers come out so that the new cells can be legalized, and the gaps are filled again by row and site"
+
+# Targets of the ECO, set from its mapped cell list before the layout step: 98 cells of the new registers' cones, 21
+# registers, 29 cells of the patch to the released toggles and read data, and 2 clock leaf buffers (150)
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Modes
 [[mode]]
 name = "func"

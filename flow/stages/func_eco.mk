@@ -25,3 +25,42 @@ $(FUNC_ECO)/tb.stamp: $(wildcard tb/*.sv) $(wildcard eco/tb.patch)
 
 $(FUNC_ECO_RTL_FILES): $(FUNC_ECO)/rtl.stamp
 $(FUNC_ECO_TB_FILES): $(FUNC_ECO)/tb.stamp
+
+# Layout of the ECO, one database a step, from release 1.0's final database
+FUNC_ECO_FLOW := $(FUNC_ECO)/flow
+FUNC_ECO_RUN = BUILD_DIR=$(abspath $(FUNC_ECO_FLOW)) FUNC_ECO_SOURCE=$(abspath $(FLOW))/6_final.odb $(PNR_RUN)
+
+.PHONY: func-eco-cells
+
+func-eco-cells: $(FUNC_ECO_FLOW)/7_cells.odb
+
+$(FUNC_ECO_FLOW)/eco_cones.tcl: $(FUNC_ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/cones.py
+	mkdir -p $(FUNC_ECO_FLOW)/logs
+	$(PYTHON) eco/cones.py --released $(SYNTH_NETLIST) --patched $(FUNC_ECO_SYNTH_NETLIST) --out $@
+
+$(FUNC_ECO_FLOW)/7_cells.odb: $(FLOW)/6_final.odb $(FUNC_ECO_FLOW)/eco_cones.tcl eco/add_cells.tcl $(SETTINGS)
+	$(FUNC_ECO_RUN) eco/add_cells.tcl 2>&1 | tee $(FUNC_ECO_FLOW)/logs/7_cells.log
+
+$(FUNC_ECO_FLOW)/7_repair_func.odb: $(FUNC_ECO_FLOW)/7_cells.odb eco/repair.tcl $(ROUTE_DEPS)
+	FUNC_ECO_ROUND=func $(FUNC_ECO_RUN) eco/repair.tcl 2>&1 | tee $(FUNC_ECO_FLOW)/logs/7_repair_func.log
+
+$(FUNC_ECO_FLOW)/7_repair.odb: $(FUNC_ECO_FLOW)/7_repair_func.odb constraints/shift.sdc
+	FUNC_ECO_ROUND=shift $(FUNC_ECO_RUN) eco/repair.tcl 2>&1 | tee $(FUNC_ECO_FLOW)/logs/7_repair_shift.log
+
+$(FUNC_ECO_FLOW)/8_final.odb: $(FUNC_ECO_FLOW)/7_repair.odb eco/finish.tcl $(SETTINGS)
+	$(FUNC_ECO_RUN) eco/finish.tcl 2>&1 | tee $(FUNC_ECO_FLOW)/logs/8_final.log
+
+$(FUNC_ECO_FLOW)/8_final.def $(FUNC_ECO_FLOW)/8_final.v: $(FUNC_ECO_FLOW)/8_final.odb
+
+# Stream the ECO's final DEF with the kit's cell layouts
+$(FUNC_ECO_FLOW)/8_final.gds: $(FUNC_ECO_FLOW)/8_final.odb $(FUNC_ECO_FLOW)/8_final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FUNC_ECO_FLOW)/8_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach tag,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(foreach tag,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(FUNC_ECO_FLOW)/logs/8_gds.log
+
+.PHONY: func-eco-layout func-eco-gds
+func-eco-layout: $(FUNC_ECO_FLOW)/8_final.odb
+func-eco-gds: $(FUNC_ECO_FLOW)/8_final.gds

@@ -198,8 +198,9 @@ between two data blocks. A PCIe data stream meets this, because it carries at
 most one SKP ordered set between two data blocks. If your PHY sends two
 ordered set blocks in a row inside a flit, that flit can leave on the fiber
 with shifted or missing words and with its parity computed over them, so the
-far end's decoder does not flag it. No EVENTS bit is set, and the next flit is
-framed correctly.
+far end's decoder does not flag it. The next flit is framed correctly. Release
+1.0 sets no EVENTS bit for such a flit. Release 1.1 sends the flit in exactly
+the same way and sets EVENTS bit 3 (see Ordered sets in a row).
 
 The first data word after pclk reset release, or after pipe_rx_elec_idle
 falls, is word 0 of a flit, and each following group of 16 data words is the
@@ -216,6 +217,57 @@ words. The flits behind it in the FIFO are lost.
 
 pipe_rx_elec_idle is asynchronous and is synchronized inside the block. Its
 rise starts H2F L1 entry and its fall starts H2F L1 exit.
+
+Ordered sets in a row (release 1.1)
+-----------------------------------
+
+Release 1.1 reports a break of the receive rule above in EVENTS bit 3. The
+block judges each block start one pclk cycle after your PHY presents it, when
+the PIPE input register holds it. It keeps two things for this:
+
+- the flit count, the number of data words received in the current flit
+  (0 to 15). Every valid cycle of a data block counts, whether the flit is
+  later kept or dropped as an idle flit. A flit is open while the count is 1
+  to 15.
+- the row, set when the last block start was an ordered set block (header
+  2'b01) and cleared by any other block start, data (2'b10) or invalid (2'b00
+  or 2'b11).
+
+An ordered set block start sets EVENTS bit 3 when the row is set and a flit is
+open. The second ordered set block of a pair therefore sets it, and each
+further one in the same row raises the event again. A block's length (2 to 6
+valid cycles) and the cycles with pipe_rx_valid low inside it do not matter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Block starts (D data, O ordered set, X invalid header)
+     - Events for bit 3
+   * - D O O D, inside a flit
+     - one, at the second O
+   * - D O O O D, inside a flit
+     - two, at the second and the third O
+   * - D O D O D or D O X O D, inside a flit
+     - none, because the D or X ends the row
+   * - O O after word 15 of a flit and before word 0 of the next (count 0)
+     - none
+   * - D O, electrical idle, O O D
+     - none, because the count is 0 after the idle
+   * - after pclk reset release or the end of electrical idle, O O
+     - none until a data word has opened a flit
+
+pclk_rst_n clears the flit count and the row. pipe_rx_elec_idle passes a
+two-flop synchronizer on pclk, and at the end of every pclk cycle in which its
+output is high the flit count and the row are cleared. A block start judged in
+the first such cycle is judged on the state before it and is not remembered.
+After pclk reset release, and once the synchronizer output has fallen, no flit
+is open and no ordered set block follows another, so no event can arise until
+data flows again.
+
+The flit itself is handled as in release 1.0, so bit 3 tells you that the rule
+was broken, not that the flit was damaged. The words of a flit with a pair in
+it may still all arrive in time, and that flit then leaves exact.
 
 Transmit
 --------
@@ -366,7 +418,9 @@ Registers
      - EVENTS
      - RW1C
      - 0
-     - [0] alignment lost, [1] RX FIFO overflow, [2] TX FIFO overflow
+     - [0] alignment lost, [1] RX FIFO overflow, [2] TX FIFO overflow,
+       [3] ordered sets in a row inside a flit (release 1.1, reads 0 in
+       release 1.0)
    * - 0x05
      - CORRECTED
      - RO
@@ -391,6 +445,9 @@ Registers
 Unused bits read zero. The reset values of CONTROL, PREAMBLE_LEN, EVENTS and
 the snapshot copies come from ring_rst_n. The counters behind 0x05 to 0x07 are
 reset by core_rst_n.
+
+ID reads the same value in releases 1.0 and 1.1, so it does not tell you
+whether EVENTS bit 3 is implemented.
 
 STATUS is sampled through a two-flop synchronizer on ring_clk, so a read shows
 the state of two to three ring_clk cycles earlier. Bit 0 is a register that
@@ -422,13 +479,131 @@ and returns an acknowledge, after which the ring side copies the snapshot into
 the registers that 0x05 to 0x07 read. The ring side copy is complete three
 ring_clk cycles after the cycle that took the request's data word.
 
+The counts from the decoder are registered once on the always-on clock and
+added in the next cycle.
+
+Events
+------
+
 EVENTS bits are set by the rising edge of the event in the core domain, so an
 event held high for several cycles sets its bit once. The edge crosses to
 ring_clk as a toggle through a two-flop synchronizer and is visible to a read
 3 to 4 ring_clk cycles after it. Writing 1 to a bit clears it.
 
-The counts from the decoder are registered once on the always-on clock and
-added in the next cycle.
+In release 1.0 the edge flips its bit's toggle at the next core_clk edge. Two
+events of one bit less than one ring_clk period (10 ns, about 10.6 core_clk
+cycles) apart can flip the toggle twice between two ring_clk samples, and then
+neither sets the bit. Bits 0 to 2 of release 1.0 can therefore miss such a pair
+of events, and bit 3 reads 0.
+
+Release 1.1 adds an event hold-off that covers all four bits. After any toggle
+flips, none of the four moves for the next 24 core_clk cycles (22.6 ns). An
+event of any bit that arrives during the hold-off is remembered, and when the
+hold-off ends every bit with one or more remembered events flips once, which
+starts a new hold-off. Two flips of one toggle are therefore always more than
+two ring_clk periods apart, and the ring side sees every flip. Every event
+sets its bit, and several events of one bit within one hold-off set it once,
+which loses nothing because the bit is sticky. The hold-off delays an event by
+at most 23 core_clk cycles (21.6 ns), which happens when it arrives in the
+cycle after another flip, and the 3 to 4 ring_clk cycles above then count
+from the flip. The hold-off assumes the ring_clk given in *Ingot-RTMR
+integration notes*, Clocks.
+
+Bit 3 takes the path below from the pclk edge at which the PIPE input register
+takes the start of the second ordered set block. An edge that falls inside a
+synchronizer's capture window may miss the new value, and the next edge then
+takes it. Each crossing therefore has one edge more in its worst case, which
+the figures include. The capture window (setup and hold of the first stage)
+is under 0.1 ns and is left out of the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Step
+     - Clock
+     - Edges
+     - Worst case
+   * - row toggle
+     - pclk
+     - 1
+     - 1.00 ns
+   * - two synchronizer stages, the pulse register and the event toggle (the
+       event edge register loads with the toggle)
+     - core_clk
+     - 4, or 5 with a missed first edge
+     - 3.76 ns
+   * - hold-off, when another toggle flipped one cycle earlier
+     - core_clk
+     - up to 23
+     - 21.65 ns
+   * - two synchronizer stages, then the seen register and EVENTS on the same
+       edge
+     - ring_clk
+     - 3, or 4 with a missed first edge
+     - 30.00 ns
+   * - data word of the read taken
+     - ring_clk
+     - 1
+     - 10.00 ns
+
+EVENTS bit 3 is set between 23.8 ns and 56.4 ns after the start is taken, or
+at most 34.8 ns after it when no hold-off is running. A read returns the value
+that EVENTS held before the edge that takes its data word, so the first read
+that returns the bit is the one whose data word is taken at the ring_clk edge
+after the one that set it. That read's data word is taken at most 66.4 ns
+after the start (44.8 ns with no hold-off running), and its answer leaves on
+ring_out one ring_clk cycle later, as for any read. A read whose data word is
+taken less than 33.8 ns after the start never returns the event.
+
+A write of 1 clears a bit, and an event against a clear in the same ring_clk
+cycle wins (see Concurrent requests). Any event whose flip reaches EVENTS after
+the clear's edge sets the bit again, and this includes an event that happened
+up to 56.4 ns before the clear but was still on its way. To see bit 3 stay
+clear after a clear, take the clear's data word more than 56.4 ns after the
+last pair.
+
+The resets, electrical idle and the RX FIFO flush act on bit 3 as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cause
+     - Effect on bit 3
+     - Effect on an event in flight
+   * - pclk_rst_n alone
+     - Clears the flit count, the row and the row toggle. The clear can move
+       the toggle, but the RX read side flushes from the assertion until two
+       core_clk edges after the release has passed the pclk reset
+       synchronizer, and no pulse leaves the adapter meanwhile, so no event
+       is reported. EVENTS keeps its value. Every pair after the release is
+       reported.
+     - An event whose pulse has not left the adapter when pclk_rst_n falls
+       is lost.
+   * - core_rst_n alone
+     - Holds the pulse low and clears the core side of the crossing, including
+       the hold-off and the remembered events. The ring side ignores the
+       toggles as given in Concurrent requests (event raised by a core
+       reset). EVENTS keeps its value. The pclk side keeps its flit count and
+       row, so a pair is judged through the reset as usual.
+     - An event that has not reached EVENTS when core_rst_n falls is lost. A
+       pair whose second block is taken 30 ns or more after core_rst_n rises
+       is reported, and one taken earlier can be lost.
+   * - ring_rst_n alone
+     - Clears EVENTS, bit 3 included, and holds it at 0 until the ring reset
+       synchronizer releases. The pclk and core sides, and the hold-off, run
+       on.
+     - An event whose flip reaches EVENTS before that release is lost. An
+       event whose toggle flips 10 ns or more after ring_rst_n rises is
+       reported.
+   * - electrical idle
+     - Clears the flit count and the row, as given in Ordered sets in a row.
+       The toggle and EVENTS keep their values.
+     - Reported. Idle does not stop the crossing.
+   * - RX read flush (either side of the RX FIFO in reset)
+     - No pulse leaves the adapter while it lasts, as for bit 1.
+     - Lost when its pulse would leave the adapter during the flush.
 
 Concurrent requests
 ===================
@@ -452,6 +627,15 @@ as below.
      - The clear wins and that increment is lost.
    * - event against an EVENTS write-1-to-clear in the same ring_clk cycle
      - The event wins and the bit stays set.
+   * - second event of one bit during a hold-off (release 1.1)
+     - The events merge into one flip at the end of the hold-off, and the bit
+       is set once.
+   * - event of one bit during a hold-off started by another bit (release
+       1.1)
+     - The event waits for the end of the hold-off, at most 23 core_clk
+       cycles, and its bit flips then with every other waiting bit.
+   * - event before a clear whose flip reaches EVENTS after it (release 1.1)
+     - The bit is set again. See Events for the bound.
    * - second snapshot or clear request while one is pending
      - It is held and sent as one follow-up request in the cycle the pending
        one's acknowledge arrives. Any number of requests made while one is pending merge

@@ -182,7 +182,9 @@ The PIPE receive registers take a block start when pipe_rx_valid and
 pipe_rx_start_block are both high, with its header on pipe_rx_sync_header in
 that cycle. Data blocks (header 2'b10) are four valid cycles. Ordered set
 blocks (header 2'b01) are dropped whole, whatever their length (2 to 6 valid
-cycles). Cycles with pipe_rx_valid low carry nothing.
+cycles). Cycles with pipe_rx_valid low carry nothing. From release 1.1 the
+adapter also reports two ordered set blocks in a row inside a flit (see
+Release 1.1).
 
 Flit framing starts at the first data word after pclk reset release or after
 pipe_rx_elec_idle falls, and every 16 data words after it form the next flit.
@@ -1125,3 +1127,137 @@ The RTL is frozen at commit 19b172d. The depth is 32, the planned size is about
 starting utilization is 260.064 x 173.340 um, a die area of 45,079.5 um2. After
 the freeze an RTL change needs a reason from a sign-off or run report, a review
 or a failing test, written in its commit.
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on release 1.0 (commit be4ea2b). It adds EVENTS
+bit 3, set when the host sends two ordered set blocks in a row inside a flit,
+and an event hold-off that keeps any two events of one bit from cancelling on
+their way to ring_clk. The behaviour at the ports is given in *Ingot-RTMR
+interface*, Ordered sets in a row and Events. The datapath does not change, so
+such a flit is still sent as in release 1.0 (see RX FIFO size and thresholds).
+rtl/ and tb/ stay as released, and the RTL change is a patch in eco/ that make
+applies to a copy.
+
+Logic by clock domain
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Clock
+     - Logic
+     - New flops
+   * - pclk (ungated)
+     - In u_rx_adapter, ordered_set_last records whether the last block start
+       in the PIPE input register was an ordered set block. An ordered set
+       block start with ordered_set_last set and word_index not 0 flips
+       ordered_set_row_toggle. pclk reset clears both, and the synchronized
+       electrical idle clears ordered_set_last with word_index.
+     - 2
+   * - core_clk, always-on branch
+     - In u_rx_adapter, u_sync_ordered_set_row takes the toggle beside
+       u_sync_overflow, and ordered_set_row_seen with the pulse register
+       rx_ordered_set_row turns each change into a one-cycle pulse, held low
+       during core reset and the RX read flush as rx_overflow is. In
+       u_ring_node the pulse is event bit 3. event_last[3] marks its edge,
+       event_hold[4:0] counts the hold-off, event_pending[3:0] remembers
+       events that arrive during it, and event_toggle[3] carries the bit to
+       the ring side.
+     - 13, and 2 synchronizer flops
+   * - ring_clk
+     - Bit 3 of u_ring_node.u_sync_events, event_ring_seen[3] and events[3],
+       set and cleared as bits 0 to 2.
+     - 2, and 2 synchronizer flops
+
+The hold-off counter loads 23 when any toggle flips and counts down to 0. While
+it is not 0 no toggle moves, and each event's edge is ORed into
+event_pending. At 0 every bit with an edge in that cycle or a pending event
+flips, and the pending bits clear.
+
+Crossings
+---------
+
+Release 1.1 adds no clock, port or memory, and two crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Synchronizer
+     - From
+     - To
+     - Carries
+   * - u_rx_adapter.u_sync_ordered_set_row (1 bit)
+     - pclk
+     - always-on core_clk
+     - ordered_set_row_toggle
+   * - u_ring_node.u_sync_events, bit 3 of 4
+     - always-on core_clk
+     - ring_clk
+     - event_toggle[3]
+
+Both are toggles through two flops, built from the same cell as release 1.0's
+synchronizers. Ordered set blocks are at least 2 valid cycles long, so the row
+toggle moves at most once in 2 ns, which is more than a core_clk period and
+the capture window, and the core side takes every flip. The hold-off gives
+the same guarantee to the ring side, as derived below.
+
+Event hold-off
+--------------
+
+A flip is lost only when the toggle moves again before a ring_clk edge has
+sampled it outside the first stage's capture window. The toggle must therefore
+stay still for one ring_clk period plus that window. The hold-off is sized for
+two periods plus the window, which keeps a whole ring_clk period in hand. The
+requirements give ring_clk as 100 MHz with no tolerance, so this specification
+assumes a period of at most 10.1 ns (1% slow), with its 300 ps of setup
+uncertainty taken as jitter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Time
+   * - two ring_clk periods at their longest (2 × 10.1 ns)
+     - 20.2 ns
+   * - ring_clk jitter
+     - 0.3 ns
+   * - capture window, setup and hold of DFFHQNx1 at SS
+     - 0.1 ns
+   * - needed
+     - 20.6 ns, or 21.9 core_clk cycles
+   * - hold-off of 24 core_clk cycles
+     - 22.59 ns
+
+At least 22 cycles are needed, and 24 leave 2.0 ns (about two core_clk cycles)
+of margin. The two-period rule then holds for a ring_clk period of up to
+(22.59 - 0.4) / 2 = 11.09 ns (90.1 MHz), and no event is lost for a period of
+up to 22.59 - 0.4 = 22.19 ns (45.1 MHz). Release 1.0 has no hold-off, and two
+events of one bit that flip its toggle less than a ring_clk period apart can
+cancel. Three ordered set blocks in a row give two events 2 to 7 pclk cycles
+apart, which without the hold-off would be missed at about 80% to 30% of
+ring_clk phases (the share of phases with no ring_clk edge between the two
+flips, 1 minus their spacing over 10 ns). An event waits at most 23 cycles,
+when it comes in the cycle after another flip. The latency that this adds is
+given in *Ingot-RTMR interface*, Events.
+
+Resets and scan
+---------------
+
+pclk reset clears the row toggle, and the RX read flush, which starts with the
+assertion, hides that change from the core side. Core reset clears the core
+side of the crossing, and the ring side's event mask (see Reset of one domain
+alone) covers bit 3 as it covers bits 0 to 2. The minimum reset lengths do not
+change.
+
+The 17 new functional flops (2 on pclk, 13 on core_clk, 2 on ring_clk) are
+scan flops and are stitched at the end of a chain of their own clock domain,
+so every scan port stays. The four new synchronizer flops stay out of scan, as
+in release 1.0, and no chain ends on a synchronizer stage. The 15 new core_clk
+flops are all on the always-on branch, which takes its share from 558 of
+15,301 core_clk flops in run signoff_09 to about 573 of 15,316 (3.7%), against
+the limit of 10%.

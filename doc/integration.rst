@@ -49,7 +49,10 @@ rate matching on the fiber side. The interleave depth is 32, so the fiber
 segment's error bursts must stay within 128 bytes (8 words) for the code to
 correct them. pclk may differ from the far host's pclk by up
 to ±300 ppm. All timing is on the rising edge. scan_clk is used only in shift
-mode and need not run in functional mode.
+mode and need not run in functional mode. From release 1.1 the ring_clk period
+must not exceed 10.1 ns, with jitter within its 300 ps of uncertainty, because
+the event hold-off is sized for it (*Ingot-RTMR specification*, Event
+hold-off).
 
 Each clock port feeds a buffer and a clock mux beside the port, and then its
 own tree. The insertion delays below were measured on the final layout of run
@@ -136,8 +139,23 @@ Host PHY
 Inside a flit your PHY must send at most one ordered set block between two
 data blocks, which a PCIe data stream does because it carries only a SKP
 ordered set there. A flit with two ordered set blocks in a row can reach the
-far host with shifted or missing words and no event (*Ingot-RTMR interface*,
-Receive).
+far host with shifted or missing words (*Ingot-RTMR interface*, Receive).
+Release 1.0 raises no event for it, and release 1.1 sets EVENTS bit 3.
+
+Ring registers
+==============
+
+Release 1.1 adds EVENTS bit 3, ordered sets in a row inside a flit. It is
+written 1 to clear like bits 0 to 2, and it reads 0 in release 1.0. ID reads
+the same in both releases, so your software must learn the release from
+elsewhere before it relies on bit 3.
+
+In release 1.1 an event of any EVENTS bit can wait behind another event before
+it crosses to ring_clk. Events therefore reach EVENTS later than in release
+1.0, and a bit cleared soon after its event can set again. Both bounds are
+given in *Ingot-RTMR interface*, Events. In exchange, release 1.1 reports every
+event, where release 1.0 can lose two events of one bit that come less than a
+ring_clk period apart.
 
 Resets
 ======
@@ -269,6 +287,27 @@ the chains and their polarity to build/flow/scan_chains.txt. Both ends of every
 chain are gated with scan_mode, which keeps scan_out low in functional mode.
 Synchronizer and reset-synchronizer flops are not scanned. The chains were
 shifted end to end in a netlist simulation (``make scan-sim``).
+
+Release 1.1 adds 17 scan flops at the ends of chains of their own clock
+domains; the lengths are given in the table below. Its four new synchronizer
+flops are not scanned, and no chain ends on a synchronizer stage, so every
+scan port and the chain count stay as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock domain
+     - Chains
+     - Scan flops added in release 1.1
+   * - core_clk
+     - 0 to 10
+     - 13
+   * - pclk
+     - 11 to 14
+     - 2
+   * - ring_clk
+     - 15
+     - 2
 
 Hand-off views
 ==============

@@ -37,6 +37,39 @@ def model_files(model_dir, macro_dir):
     return cells + macros
 
 
+PORT_PATTERN = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
+INSTANCE_PATTERN = re.compile(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", re.M)
+
+
+def top_ports(text, top, tag):
+    # Read the ports of the top module as (direction, name, width), in declaration order
+    header = re.search(r"^\s*module\s+" + top + r"\s*\(([^;]*)\)\s*;", text, re.M)
+    if header is None:
+        fail(tag, f"netlist has no module {top}")
+    end = text.find("endmodule", header.end())
+    ports = [(direction, name, abs(int(msb) - int(lsb)) + 1 if msb else 1)
+             for direction, msb, lsb, name in PORT_PATTERN.findall(text, header.end(), end)]
+    listed = {name.strip() for name in header.group(1).split(",")}
+    if not ports or listed != {name for _, name, _ in ports}:
+        fail(tag, f"cannot read the port declarations of {top}")
+    return ports
+
+
+def port_connections(ports, inputs, outputs, tag):
+    # Connect every port, and stop on an input or output that the testbench does not know
+    unknown = [f"{direction} {name}" for direction, name, _ in ports
+               if name not in (inputs if direction == "input" else outputs)]
+    if unknown:
+        fail(tag, f"testbench has no connection for {', '.join(unknown)}")
+    return ",\n    ".join(f".{name}({inputs[name] if direction == 'input' else outputs[name]})"
+                          for direction, name, _ in ports)
+
+
+def instance_names(text):
+    # Drop the escape, since an escaped name and its plain form are one identifier
+    return {name.lstrip("\\") for name in INSTANCE_PATTERN.findall(text)}
+
+
 def verilog_name(odb_name):
     # The chain list keeps the database's escaped names
     plain = odb_name.replace("\\[", "[").replace("\\]", "]")

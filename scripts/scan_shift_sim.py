@@ -2,38 +2,79 @@
 # Scan shift simulation
 
 import argparse
+import collections
 import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from netlist_sim import fail, map_to_rvt, model_files, pin_net, run_simulator, say, set_pin, verilog_name
+from netlist_sim import (fail, instance_names, map_to_rvt, model_files, pin_net, port_connections, run_simulator,
+                         say, set_pin, top_ports, verilog_name)
 
 TAG = "scan_shift_sim"
-CHAINS = 16
 EXTRA_CYCLES = 200
 
+# Shift mode on scan_clk, every functional input held
+INPUTS = {
+    "core_clk": "1'b0", "pclk": "1'b0", "ring_clk": "1'b0", "scan_clk": "scan_clk",
+    "core_rst_n": "1'b0", "pclk_rst_n": "1'b0", "ring_rst_n": "1'b0",
+    "scan_mode": "1'b1", "scan_en": "1'b1", "scan_in": "scan_in",
+    "pipe_rx_data": "'0", "pipe_rx_valid": "1'b0", "pipe_rx_start_block": "1'b0", "pipe_rx_sync_header": "'0",
+    "pipe_rx_elec_idle": "1'b1", "fiber_rx_data": "'0", "fiber_rx_valid": "1'b0",
+    "ring_in_data": "'0", "ring_in_valid": "1'b0", "ring_node_id": "'0",
+}
 
-def read_chains(path):
+
+def chain_count(ports):
+    # Take the number of chains from the scan ports
+    widths = {name: width for _, name, width in ports if name in ("scan_in", "scan_out")}
+    if len(widths) != 2 or widths["scan_in"] != widths["scan_out"]:
+        fail(TAG, f"scan_in and scan_out differ or are missing: {widths}")
+    return widths["scan_in"]
+
+
+def read_chains(path, count):
     chains = {}
     for line in pathlib.Path(path).read_text().splitlines():
-        if not line.strip() or line.startswith("#"):
+        words = line.split()
+        if not words or words[0].startswith("#"):
             continue
-        index, domain, length, parity = line.split()[:4]
-        chains[int(index)] = (domain, int(length), int(parity))
-    missing = [index for index in range(CHAINS) if index not in chains]
-    if missing:
-        fail(TAG, f"chain list {path} has no chain {missing}")
+        if len(words) < 4 or not all(word.isdigit() for word in (words[0], words[2], words[3])):
+            fail(TAG, f"unparsed chain line: {line}")
+        index, length, parity = int(words[0]), int(words[2]), int(words[3])
+        if index in chains or length < 1 or parity > 1:
+            fail(TAG, f"chain line repeats its chain or gives no length or parity: {line}")
+        chains[index] = (words[1], length, parity, words[5:7])
+    if sorted(chains) != list(range(count)):
+        fail(TAG, f"chain list {path} gives chains {sorted(chains)}, the ports have {count}")
     return chains
 
 
 def read_positions(path):
     positions = {}
     for line in pathlib.Path(path).read_text().splitlines():
-        if line.startswith("#"):
+        words = line.split(maxsplit=2)
+        if not words or words[0].startswith("#"):
             continue
-        chain, position, name = line.split(maxsplit=2)
-        positions[(int(chain), int(position))] = name
+        if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+            fail(TAG, f"unparsed flop line: {line}")
+        positions[(int(words[0]), int(words[1]))] = words[2].strip()
     return positions
+
+
+def check_flops(chains, positions, netlist_names, flops_path):
+    # Match the flop list to the chain list and to the netlist
+    listed = collections.Counter(chain for chain, _ in positions)
+    for index in sorted(set(listed) | set(chains)):
+        length = chains[index][1] if index in chains else 0
+        names = [positions.get((index, position)) for position in range(length)]
+        if None in names or listed[index] != length:
+            fail(TAG, f"{flops_path} lists {listed[index]} flops on chain {index}, the chain list gives {length}")
+        ends = chains[index][3]
+        if ends and ends != [names[0], names[-1]][:len(ends)]:
+            fail(TAG, f"chain {index} ends on {names[0]} and {names[-1]} in {flops_path}, not as the chain list says")
+    missing = [name for name in positions.values() if verilog_name(name).strip().lstrip("\\") not in netlist_names]
+    if missing:
+        fail(TAG, f"{len(missing)} listed flops are not in the netlist, the first {missing[0]}")
 
 
 def break_chain(text, case_path, flops_path):
@@ -60,15 +101,16 @@ def break_chain(text, case_path, flops_path):
     return text
 
 
-def testbench(chains, cycles):
-    lengths = ", ".join(str(chains[index][1]) for index in range(CHAINS))
-    parities = "".join(str(chains[index][2]) for index in reversed(range(CHAINS)))
+def testbench(chains, cycles, connections):
+    count = len(chains)
+    lengths = ", ".join(str(chains[index][1]) for index in range(count))
+    parities = "".join(str(chains[index][2]) for index in reversed(range(count)))
     return f"""`timescale 1ns/1ps
 module scan_shift_tb;
-  localparam int CHAINS = {CHAINS};
+  localparam int CHAINS = {count};
   localparam int CYCLES = {cycles};
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
-  localparam logic [CHAINS-1:0] PARITY = {CHAINS}'b{parities};
+  localparam logic [CHAINS-1:0] PARITY = {count}'b{parities};
 
   logic scan_clk = 0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -80,14 +122,7 @@ module scan_shift_tb;
   logic [31:0] lfsr [CHAINS];
 
   ingot_rtmr dut (
-    .core_clk(1'b0), .pclk(1'b0), .ring_clk(1'b0), .scan_clk(scan_clk),
-    .core_rst_n(1'b0), .pclk_rst_n(1'b0), .ring_rst_n(1'b0),
-    .scan_mode(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
-    .pipe_rx_data('0), .pipe_rx_valid(1'b0), .pipe_rx_start_block(1'b0), .pipe_rx_sync_header('0),
-    .pipe_rx_elec_idle(1'b1), .pipe_tx_data(), .pipe_tx_valid(), .pipe_tx_start_block(),
-    .pipe_tx_sync_header(), .pipe_tx_elec_idle(),
-    .fiber_rx_data('0), .fiber_rx_valid(1'b0), .fiber_tx_data(), .fiber_tx_valid(),
-    .ring_in_data('0), .ring_in_valid(1'b0), .ring_out_data(), .ring_out_valid(), .ring_node_id('0)
+    {connections}
   );
 
   always #5 scan_clk = ~scan_clk;
@@ -151,21 +186,29 @@ def main():
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(arguments.chains)
-    cycles = max(length for _, length, _ in chains.values()) + EXTRA_CYCLES
-    for index in range(CHAINS):
-        domain, length, parity = chains[index]
+    say(TAG, f"netlist {arguments.netlist}, chains {arguments.chains}")
+    text = pathlib.Path(arguments.netlist).read_text()
+    ports = top_ports(text, "ingot_rtmr", TAG)
+    outputs = {name: "scan_out" if name == "scan_out" else "" for direction, name, _ in ports if direction == "output"}
+    connections = port_connections(ports, INPUTS, outputs, TAG)
+
+    # Read the chains and check them against the flop list
+    count = chain_count(ports)
+    chains = read_chains(arguments.chains, count)
+    check_flops(chains, read_positions(arguments.flops), instance_names(text), arguments.flops)
+    cycles = max(length for _, length, _, _ in chains.values()) + EXTRA_CYCLES
+    for index in range(count):
+        domain, length, parity, _ = chains[index]
         say(TAG, f"chain {index} on {domain}: {length} flops, {'inverting' if parity else 'not inverting'}")
 
     # Copy the netlist with RVT cells, broken if a case is given
-    text = pathlib.Path(arguments.netlist).read_text()
     text = map_to_rvt(text, arguments.cells, TAG)
     if arguments.case:
         text = break_chain(text, arguments.case, arguments.flops)
     netlist = out / "netlist.v"
     netlist.write_text("`timescale 1ns/1ps\n" + text)
     bench = out / "scan_shift_tb.sv"
-    bench.write_text(testbench(chains, cycles))
+    bench.write_text(testbench(chains, cycles, connections))
 
     # Shift and check every chain
     files = model_files(arguments.cells, arguments.macros) + [str(netlist), str(bench)]
@@ -174,11 +217,11 @@ def main():
     passed = sum(" PASS " in line for line in results)
     if status != 0:
         fail(TAG, f"simulator exited with {status}")
-    if f"{TAG}: done" not in lines or len(results) != CHAINS:
-        fail(TAG, f"{len(results)} of {CHAINS} chains reported")
-    if passed != CHAINS:
-        fail(TAG, f"{CHAINS - passed} of {CHAINS} chains wrong")
-    say(TAG, f"PASS all {CHAINS} chains shift, {cycles} cycles")
+    if f"{TAG}: done" not in lines or len(results) != count:
+        fail(TAG, f"{len(results)} of {count} chains reported")
+    if passed != count:
+        fail(TAG, f"{count - passed} of {count} chains wrong")
+    say(TAG, f"PASS all {count} chains shift, {cycles} cycles")
 
 
 if __name__ == "__main__":

@@ -7,9 +7,22 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from netlist_sim import fail, map_to_rvt, model_files, run_simulator, say
+from netlist_sim import fail, map_to_rvt, model_files, port_connections, run_simulator, say, top_ports
 
 TAG = "xcheck_sim"
+
+# Functional mode from reset, every data input held
+INPUTS = {
+    "core_clk": "core_clk", "pclk": "pclk", "ring_clk": "ring_clk", "scan_clk": "1'b0",
+    "core_rst_n": "core_rst_n", "pclk_rst_n": "pclk_rst_n", "ring_rst_n": "ring_rst_n",
+    "scan_mode": "1'b0", "scan_en": "1'b0", "scan_in": "'0",
+    "pipe_rx_data": "'0", "pipe_rx_valid": "1'b0", "pipe_rx_start_block": "1'b0", "pipe_rx_sync_header": "'0",
+    "pipe_rx_elec_idle": "1'b1", "fiber_rx_data": "'0", "fiber_rx_valid": "1'b0",
+    "ring_in_data": "'0", "ring_in_valid": "1'b0", "ring_node_id": "'0",
+}
+
+# Every output of the netlist must be listed here, as a control output with the clock that samples it or as a data
+# output, so that an output added by a later release stops the check until it is classified.
 CONTROL_OUTPUTS = {
     "fiber_tx_valid": "core_clk",
     "pipe_tx_valid": "pclk",
@@ -19,6 +32,7 @@ CONTROL_OUTPUTS = {
     "ring_out_valid": "ring_clk",
     "scan_out": "ring_clk",
 }
+DATA_OUTPUTS = ("fiber_tx_data", "pipe_tx_data", "ring_out_data")
 RING_CYCLES = 300
 CHECK_FROM_NS = 200
 
@@ -39,7 +53,7 @@ def open_reset(text, case_path):
     return text
 
 
-def testbench():
+def testbench(ports, connections):
     checks = []
     for index, (port, clock) in enumerate(CONTROL_OUTPUTS.items()):
         # scan_out must also read zero, since the scan_mode gates hold it low in functional mode
@@ -56,31 +70,23 @@ def testbench():
     results = "\n".join(
         f'    report("{port}", samples[{index}], unknown[{index}]);'
         for index, port in enumerate(CONTROL_OUTPUTS))
+    data = "\n".join(
+        f'    $display("{TAG}: data output {port} %0s", $isunknown({port}) ? "unknown" : "known");'
+        for port in DATA_OUTPUTS)
+    wires = "\n".join(f"  wire {f'[{width - 1}:0] ' if width > 1 else ''}{name};"
+                      for direction, name, width in ports if direction == "output")
     count = len(CONTROL_OUTPUTS)
     return f"""`timescale 1ns/1ps
 module xcheck_tb;
   logic core_clk = 0, pclk = 0, ring_clk = 0;
   logic core_rst_n = 0, pclk_rst_n = 0, ring_rst_n = 0;
-  wire [127:0] fiber_tx_data, pipe_tx_data;
-  wire [31:0] ring_out_data;
-  wire [15:0] scan_out;
-  wire [1:0] pipe_tx_sync_header;
-  wire fiber_tx_valid, pipe_tx_valid, pipe_tx_start_block, pipe_tx_elec_idle, ring_out_valid;
+{wires}
   int samples [{count}];
   int unknown [{count}];
   int failures = 0;
 
   ingot_rtmr dut (
-    .core_clk(core_clk), .pclk(pclk), .ring_clk(ring_clk), .scan_clk(1'b0),
-    .core_rst_n(core_rst_n), .pclk_rst_n(pclk_rst_n), .ring_rst_n(ring_rst_n),
-    .scan_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0), .scan_out(scan_out),
-    .pipe_rx_data(128'h0), .pipe_rx_valid(1'b0), .pipe_rx_start_block(1'b0), .pipe_rx_sync_header(2'b00),
-    .pipe_rx_elec_idle(1'b1), .pipe_tx_data(pipe_tx_data), .pipe_tx_valid(pipe_tx_valid),
-    .pipe_tx_start_block(pipe_tx_start_block), .pipe_tx_sync_header(pipe_tx_sync_header),
-    .pipe_tx_elec_idle(pipe_tx_elec_idle),
-    .fiber_rx_data(128'h0), .fiber_rx_valid(1'b0), .fiber_tx_data(fiber_tx_data), .fiber_tx_valid(fiber_tx_valid),
-    .ring_in_data(32'h0), .ring_in_valid(1'b0), .ring_out_data(ring_out_data), .ring_out_valid(ring_out_valid),
-    .ring_node_id(3'd0)
+    {connections}
   );
 
   // Clocks
@@ -119,9 +125,7 @@ module xcheck_tb;
     end
     @(negedge ring_clk);
 {results}
-    $display("{TAG}: data outputs fiber %0s, pipe %0s, ring %0s",
-             $isunknown(fiber_tx_data) ? "unknown" : "known", $isunknown(pipe_tx_data) ? "unknown" : "known",
-             $isunknown(ring_out_data) ? "unknown" : "known");
+{data}
     $display("{TAG}: done, %0d control outputs failed", failures);
     $finish;
   end
@@ -143,14 +147,24 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     say(TAG, f"netlist {arguments.netlist}, all flops start unknown")
 
+    # Connect every port, each output as a control or a data output
+    text = pathlib.Path(arguments.netlist).read_text()
+    ports = top_ports(text, "ingot_rtmr", TAG)
+    outputs = {name: name for name in list(CONTROL_OUTPUTS) + list(DATA_OUTPUTS)}
+    connections = port_connections(ports, INPUTS, outputs, TAG)
+    absent = sorted(set(outputs) - {name for direction, name, _ in ports if direction == "output"})
+    if absent:
+        fail(TAG, f"netlist has no output {', '.join(absent)}")
+    say(TAG, f"{len(CONTROL_OUTPUTS)} control and {len(DATA_OUTPUTS)} data outputs, no other output in the netlist")
+
     # Copy the netlist with RVT cells, broken if a case is given
-    text = map_to_rvt(pathlib.Path(arguments.netlist).read_text(), arguments.cells, TAG)
+    text = map_to_rvt(text, arguments.cells, TAG)
     if arguments.case:
         text = open_reset(text, arguments.case)
     netlist = out / "netlist.v"
     netlist.write_text("`timescale 1ns/1ps\n" + text)
     bench = out / "xcheck_tb.sv"
-    bench.write_text(testbench())
+    bench.write_text(testbench(ports, connections))
 
     # Reset, idle and watch the control outputs
     files = model_files(arguments.cells, arguments.macros) + [str(netlist), str(bench)]

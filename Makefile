@@ -104,7 +104,7 @@ signoff: handoff
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb CLOCK_SPEF=$(abspath $(VIEW_DIR))/6_final_ss.spef \
 	  || status=1; \
-	$(MAKE) scan-sim xcheck || status=1; \
+	$(MAKE) scan-sim xcheck SCAN_SIM_NETLIST=$(FLOW)/6_final.v XCHECK_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) views-readback || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status

@@ -40,7 +40,7 @@ idle-power and IR figures among them.
 | Signal layers | M1 to M7 | M2 to M7 used | signoff_09, routing |
 | Static IR drop per rail | 3% | VDD 1.98%, VSS 1.77% | signoff_09, ir (estimate) |
 | Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | signoff_09, make equiv on 6_final.v |
-| Shift through all 16 chains; no control output unknown after reset | pass | pass, pass | signoff_09, make scan-sim, make xcheck |
+| Shift through all 16 chains; no control output unknown after reset | pass | pass, pass | scan_02, make scan-sim and make xcheck on 6_final.v |
 | Cells | 100,000 | 69,746 logic cells, 89,683 placed | signoff_09, size |
 
 ## Status

@@ -133,10 +133,31 @@ Netlist with an extra output                       the X check stops, the shift 
 Netlist without the output ring_out_valid          the X check stops
 ================================================== ===========================================================
 
+Trial on release 1.1
+--------------------
+
+After the run above, the functional ECO of release 1.1 wrote a final netlist (``8_final.v``, 89,841 cells) and
+its chain lists, not yet signed off. The release 1.1 command line above ran all four targets on copies of them.
+Chains 7, 11 and 15 gained 13, 2 and 2 flops at their ends, so chain 7 now inverts.
+
+========= ========== =================== ============ =====================================================
+Chain     Domain     Length, 1.0 to 1.1   Inverts      make scan-sim on 8_final.v
+========= ========== =================== ============ =====================================================
+7         core_clk   1,384 to 1,397       yes          pass, 200 bits checked
+11        pclk       1,346 to 1,348       no           pass, 249 bits checked
+15        ring_clk   144 to 146           no           pass, 1,451 bits checked
+========= ========== =================== ============ =====================================================
+
+All 16 chains shifted in 1,597 cycles, the seven control outputs were known after reset, and both -bad targets
+failed as they must (chain 5 with 101 of 213 bits wrong, the four pipe_tx controls unknown). Each target took
+under 5 s. Because that netlist was not signed off, this shows that the targets serve release 1.1, not that
+release 1.1 passes.
+
 Not checked or open
 -------------------
 
-- Release 1.1 was not run. Its final netlist and chain lists had not been written when this run was made.
+- Release 1.1 ran only as the trial above. Its own sign-off must run the targets again on the netlist it signs
+  off.
 - The simulations run with zero delays, so they show connectivity and polarity through the added buffers, not
   shift timing. Shift-mode hold is the sign-off's slack check.
 - Tying ring_rst_n high still does not make the X check fail on the final netlist, because ring_out_valid

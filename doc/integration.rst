@@ -288,26 +288,38 @@ chain are gated with scan_mode, which keeps scan_out low in functional mode.
 Synchronizer and reset-synchronizer flops are not scanned. The chains were
 shifted end to end in a netlist simulation (``make scan-sim``).
 
-Release 1.1 adds 17 scan flops at the ends of chains of their own clock
-domains; the lengths are given in the table below. Its four new synchronizer
-flops are not scanned, and no chain ends on a synchronizer stage, so every
-scan port and the chain count stay as in release 1.0.
+Release 1.1 adds 17 scan flops at the ends of three chains, each in its own
+clock domain, so every scan port and the chain count stay as in release 1.0.
+The four new synchronizer flops are not scanned, and no chain ends on a
+synchronizer stage. The chains that change are given below, and the others
+keep their 1.0 lengths. A full load takes 1,397 shift cycles, and chain 7 now
+returns its input inverted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock domain
-     - Chains
-     - Scan flops added in release 1.1
-   * - core_clk
-     - 0 to 10
-     - 13
-   * - pclk
-     - 11 to 14
-     - 2
-   * - ring_clk
-     - 15
-     - 2
+   * - Chain
+     - Clock domain
+     - Length in 1.0
+     - Length in 1.1
+     - Flops added
+   * - 7
+     - core_clk
+     - 1,384
+     - 1,397
+     - 13 (ring node and RX adapter, always-on branch)
+   * - 11
+     - pclk
+     - 1,346
+     - 1,348
+     - 2 (RX adapter input stage)
+   * - 15
+     - ring_clk
+     - 144
+     - 146
+     - 2 (ring node)
+
+The ECO writes its chains to build/func_eco/flow/scan_chains.txt.
 
 Hand-off views
 ==============

@@ -107,8 +107,8 @@ def simulate(args, work, plusargs, log, extra=()):
     window end."""
     sources = write_models(args.netlist, work)
     sources += [os.path.join(REPO, "models", f"{name}.sv") for name in MACROS]
-    sources += [args.netlist, os.path.join(REPO, "tb", "ingot_model_pkg.sv"),
-                os.path.join(REPO, "tb", "ingot_rtmr_tb.sv"), os.path.join(REPO, "scripts", "power_trace.sv")]
+    sources += [args.netlist, os.path.join(args.bench, "ingot_model_pkg.sv"),
+                os.path.join(args.bench, "ingot_rtmr_tb.sv"), os.path.join(REPO, "scripts", "power_trace.sv")]
     command = args.sim.split() + sources + ["--top", "power_trace", "--timescale", "1ns/1ps",
                                             "--threads", str(args.threads)] + plusargs.split() + list(extra)
     start = time.time()
@@ -208,6 +208,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/3_place.def",
                         help="layout of the netlist; empty for the netlist alone")
     parser.add_argument("--spef", default="")
+    parser.add_argument("--bench", default=os.path.join(REPO, "tb"), help="folder of the testbench and its model")
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--sim", default="", help="simulator command (SIM_RUN)")
     parser.add_argument("--openroad", default="openroad -exit -no_splash -threads 2")

@@ -71,7 +71,14 @@ equiv-fold-bad:
 	fi
 	@echo "equiv-fold-bad: PASS, the copy with another enable was refused"
 
-.PHONY: synth func-eco-synth equiv equiv-bad equiv-fold-bad
+# Equivalence of the functional ECO's final netlist with the patched RTL
+FUNC_ECO_EQUIV_NETLIST ?= build/func_eco/flow/8_final.v
+
+func-eco-equiv: $(FUNC_ECO_EQUIV_NETLIST) $(FUNC_ECO_SYNTH_NETLIST)
+	@EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(FUNC_ECO_EQUIV_NETLIST) build/func_eco/equiv $(FUNC_ECO_SYNTH_DIR)/stages \
+	  $(FUNC_ECO_RTL)
+
+.PHONY: synth func-eco-synth equiv func-eco-equiv equiv-bad equiv-fold-bad
 
 # Random start state
 include tools/random_start.mk

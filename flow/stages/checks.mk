@@ -1,6 +1,6 @@
 # Project checks: Vt mix, outline and idle power
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS ?= 2
 
 # Check the routed layout once it is newer than the placement
@@ -10,6 +10,8 @@ OUTLINE_DEF ?= $(FLOW)/1_floorplan.def
 POWER_NETLIST ?= $(FLOW)/$(CHECK_STAGE).v
 POWER_DEF ?= $(FLOW)/$(CHECK_STAGE).def
 POWER_SPEF ?=
+POWER_BENCH ?= tb
+OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: project-checks vt-mix vt-mix-bad outline outline-bad idle-power idle-power-bad
 
@@ -31,7 +33,7 @@ vt-mix-bad:
 
 outline:
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/outline.py --def $(OUTLINE_DEF) --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
+	$(PYTHON) scripts/outline.py --def $(OUTLINE_DEF) --netlist $(OUTLINE_NETLIST) --settings $(SETTINGS) \
 	  | tee $(CHECKS)/outline.txt
 
 # Show that the check fails on a square die whose utilization is right
@@ -49,7 +51,7 @@ outline-bad:
 # Simulates the idle and workload runs on the netlist and reads a VCD of about 2 GB, so it takes about 8 minutes
 idle-power:
 	@mkdir -p $(CHECKS)/power
-	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" \
+	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --bench $(POWER_BENCH) \
 	  --work $(CHECKS)/power --threads $(CHECK_THREADS) --sim "$(SIM_RUN)" \
 	  --openroad "$(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)" | tee $(CHECKS)/idle_power.txt
 

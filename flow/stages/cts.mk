@@ -3,6 +3,7 @@
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_DB ?= $(abspath $(FLOW))/4_cts.odb
 CLOCK_SPEF ?=
+CLOCK_REPORTS ?= $(FLOW)/reports
 
 .PHONY: cts clock-report clock-report-bad
 
@@ -16,10 +17,10 @@ $(FLOW)/4_cts.def: $(FLOW)/4_cts.odb
 
 # One session a corner; every corner runs before the target fails
 clock-report: $(FLOW)/4_cts.odb
-	mkdir -p $(FLOW)/reports
+	mkdir -p $(CLOCK_REPORTS)
 	status=0; for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) \
-	    $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/reports/clock_$$corner.txt || status=1; \
+	    $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORTS)/clock_$$corner.txt || status=1; \
 	done; exit $$status
 
 # Show that the figures fail on a tree whose decoder gate stands across the die from the mux

@@ -64,3 +64,42 @@ $(FUNC_ECO_FLOW)/8_final.gds: $(FUNC_ECO_FLOW)/8_final.odb $(FUNC_ECO_FLOW)/8_fi
 .PHONY: func-eco-layout func-eco-gds
 func-eco-layout: $(FUNC_ECO_FLOW)/8_final.odb
 func-eco-gds: $(FUNC_ECO_FLOW)/8_final.gds
+
+# Sign off release 1.1: the ECO's configuration, the equivalence proof and the project's checks on the ECO layout.
+# Every step runs before the target fails. SIGNOFF_FLAGS passes --record or --release to the sign-off.
+FUNC_ECO_CHECKS := $(FUNC_ECO)/checks
+
+.PHONY: func-eco-signoff func-eco-checks
+
+func-eco-signoff: func-eco-gds func-eco-views
+	status=0; \
+	signoff run signoff/ingot_rtmr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) func-eco-equiv || status=1; \
+	$(MAKE) func-eco-checks || status=1; \
+	exit $$status
+
+func-eco-checks: $(FUNC_ECO_FLOW)/8_final.odb
+	status=0; \
+	$(MAKE) clock-report CLOCK_DB=$(abspath $(FUNC_ECO_FLOW))/8_final.odb \
+	  CLOCK_SPEF=$(abspath $(FUNC_ECO_FLOW))/views/8_final_ss.spef CLOCK_REPORTS=$(FUNC_ECO_FLOW)/reports || status=1; \
+	$(MAKE) scan-sim xcheck SCAN_SIM_NETLIST=$(FUNC_ECO_FLOW)/8_final.v SCAN_CHAINS=$(FUNC_ECO_FLOW)/scan_chains.txt \
+	  SCAN_FLOPS=$(FUNC_ECO_FLOW)/scan_chain_flops.txt SCAN_OUT=$(FUNC_ECO)/scan || status=1; \
+	$(MAKE) func-eco-views-readback || status=1; \
+	$(MAKE) project-checks CHECKS=$(FUNC_ECO_CHECKS) VT_MIX_DESIGN=$(FUNC_ECO_FLOW)/8_final.v \
+	  OUTLINE_DEF=$(FUNC_ECO_FLOW)/8_final.def OUTLINE_NETLIST=$(FUNC_ECO_SYNTH_NETLIST) \
+	  POWER_NETLIST=$(FUNC_ECO_FLOW)/8_final.v POWER_DEF=$(FUNC_ECO_FLOW)/8_final.def POWER_BENCH=$(FUNC_ECO)/tb || status=1; \
+	exit $$status
+
+# Views of release 1.1, written by the view rules from the ECO's final database
+FUNC_ECO_VIEWS := VIEW_SOURCE=$(FUNC_ECO_FLOW)/8_final.odb VIEW_DIR=$(FUNC_ECO_FLOW)/views VIEW_RELEASE=views/release_1.1
+
+.PHONY: func-eco-views func-eco-release-views func-eco-views-readback
+
+func-eco-views: $(FUNC_ECO_FLOW)/8_final.odb
+	$(MAKE) views $(FUNC_ECO_VIEWS)
+
+func-eco-release-views: func-eco-views
+	$(MAKE) release-views $(FUNC_ECO_VIEWS)
+
+func-eco-views-readback: func-eco-views
+	$(MAKE) views-readback $(FUNC_ECO_VIEWS)

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir corners.tcl]
 
 set kind [env_or READBACK_KIND lef]
-set view_dir [env_or READBACK_DIR $build_dir/views]
-set report_dir $build_dir/reports
+set view_dir [file join $repo_dir [env_or VIEW_DIR $build_dir/views]]
+set report_dir [file join [file dirname $view_dir] reports]
 file mkdir $report_dir
 set failures {}
 
@@ -147,7 +147,7 @@ proc read_back_lef {} {
   }
 }
 
-# Read the port budgets out of the functional constraints
+# Read the port budgets and the held ports out of a mode's constraints
 # The constraints run in a scratch interpreter whose commands only record, so the budgets are stated once.
 proc port_budgets {sdc} {
   set scratch [interp create]
@@ -165,6 +165,9 @@ proc port_budgets {sdc} {
     proc set_driving_cell {args} {
       lappend ::budgets driver [list [lindex $args [expr {[lsearch $args -lib_cell] + 1}]] \
         [lindex $args [expr {[lsearch $args -pin] + 1}]]]
+    }
+    proc set_case_analysis {value ports} {
+      lappend ::budgets case [list $value $ports]
     }
     proc set_clock_uncertainty {args} {
       lappend ::budgets uncertainty [list [lindex $args end] [lindex $args 0] [lindex $args 1]]
@@ -184,10 +187,17 @@ proc port_budgets {sdc} {
   return $budgets
 }
 
-# Read the timing model of one corner back
-proc read_back_lib {corner} {
-  set lib $::view_dir/${::design_name}_$corner.lib
-  set ::report [open $::report_dir/views_readback_lib_$corner.txt w]
+# Read the timing model of one corner and mode back
+proc read_back_lib {corner mode} {
+  if {$mode eq "func"} {
+    set lib $::view_dir/${::design_name}_$corner.lib
+    set ::report [open $::report_dir/views_readback_lib_$corner.txt w]
+    set wrapper $::report_dir/views_readback_top_$corner.v
+  } else {
+    set lib $::view_dir/${::design_name}_${mode}_$corner.lib
+    set ::report [open $::report_dir/views_readback_${mode}_$corner.txt w]
+    set wrapper $::report_dir/views_readback_top_${mode}_$corner.v
+  }
   read_lef $::tech_lef
   read_lef -library $::view_dir/$::design_name.lef
   foreach cell_lib [corner_libs $corner] {
@@ -254,8 +264,34 @@ proc read_back_lib {corner} {
     }
   }
 
+  # Count the scan arcs from scan_clk, which the shift model must give every scan pin
+  if {$mode eq "shift"} {
+    set scan_arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[get_name [$arc_set from]] eq "scan_clk"} {
+        dict set scan_arcs [get_name [$arc_set to]] [$arc_set role] 1
+      }
+    }
+    foreach {bus kinds} {scan_in {setup hold} scan_out {{Reg Clk to Q}}} {
+      set pins [lsearch -all -inline -glob [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}] $bus\\\[*]
+      foreach kind $kinds {
+        set found 0
+        foreach pin $pins {
+          if {[dict exists $scan_arcs $pin $kind]} {
+            incr found
+          }
+        }
+        say [format "%-28s %d of %d pins" "  $bus\[*\] $kind" $found [llength $pins]]
+        if {![llength $pins]} {
+          fail "no $bus pins"
+        } elseif {$found < [llength $pins]} {
+          fail "$bus\[*\]: [expr {[llength $pins] - $found}] of [llength $pins] pins have no $kind arc from scan_clk"
+        }
+      }
+    }
+  }
+
   # Place the model in a top of its own, as a parent would
-  set wrapper $::report_dir/views_readback_top_$corner.v
   set handle [open $wrapper w]
   puts $handle "module readback_top ([join [dict keys $ports] {, }]);"
   dict for {name direction} $ports {
@@ -270,7 +306,7 @@ proc read_back_lib {corner} {
 
   # Time each port with no outside delay, so that slack gives the arc
   # The clocks are propagated from the ports, where the model's arcs start, and carry no uncertainty here.
-  set budgets [port_budgets $::repo_dir/constraints/func.sdc]
+  set budgets [port_budgets $::repo_dir/constraints/$mode.sdc]
   set periods {}
   foreach {key entry} $budgets {
     if {$key eq "clock"} {
@@ -280,7 +316,12 @@ proc read_back_lib {corner} {
     }
   }
   set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
+  foreach {key entry} $budgets {
+    if {$key eq "case"} {
+      lassign $entry value patterns
+      set_case_analysis $value [get_ports $patterns]
+    }
+  }
   set_load 5 [all_outputs]
   set groups {}
   foreach {key entry} $budgets {
@@ -295,7 +336,8 @@ proc read_back_lib {corner} {
   }
 
   # Find the worst arcs by port group
-  # The scan ports are idle in the functional mode, the only mode with a model, so they may have no arc.
+  # Each mode's model must time its own ports. The scan ports are idle in the functional mode, and the functional
+  # ports carry nothing while shifting, so those may have no arc.
   say "port arcs at zero input slew and 5 fF, ps (worst of the group, its first port in brackets)"
   set arcs {}
   dict for {group entry} $groups {
@@ -316,7 +358,8 @@ proc read_back_lib {corner} {
       }]
       set known [lsearch -all -inline -not $values ""]
       set missing [expr {[llength $values] - [llength $known]}]
-      if {$missing && ![string match "*:scan_*" $group]} {
+      set scan_group [string match "scan_*" [lindex [split $group :] end]]
+      if {$missing && ($mode eq "shift" ? $scan_group : !$scan_group)} {
         fail "$group: $missing of [llength $values] ports have no $side arc"
       }
       set pick [expr {$side eq "min" && $direction eq "output" ? "min" : "max"}]
@@ -443,7 +486,7 @@ switch $kind {
     read_back_lef
   }
   lib {
-    read_back_lib [env_or READBACK_CORNER ss]
+    read_back_lib [env_or READBACK_CORNER ss] [env_or READBACK_MODE func]
   }
   default {
     error "readback: READBACK_KIND must be lef or lib, not $kind"

@@ -5,17 +5,34 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # The kit has no GDS for the fakeram or fakeregfile macros, so both stay black boxes with their LEF pins.
 GDS_ALLOW_EMPTY ?= fake*
 ROUTE_DEPS := flow/corners.tcl flow/extract.tcl $(SETTINGS) $(SDC_FILE)
-VIEW_DIR := $(FLOW)/views
+
+# Views of one layout
+# Release 1.0's by default. Another release gives its layout, view folder and release folder, for example
+# VIEW_SOURCE=build/func_eco/flow/8_final.odb VIEW_DIR=build/func_eco/flow/views VIEW_RELEASE=views/release_1.1.
+# Reports and logs go beside the view folder, and the DEF and netlist beside the layout.
+VIEW_SOURCE ?= $(FLOW)/6_final.odb
+VIEW_DIR ?= $(FLOW)/views
+VIEW_RELEASE ?= views
+VIEW_STAGE := $(basename $(notdir $(VIEW_SOURCE)))
+VIEW_LAYOUT := $(basename $(VIEW_SOURCE))
+VIEW_FLOW := $(patsubst %/,%,$(dir $(VIEW_DIR)))
+export VIEW_SOURCE VIEW_DIR VIEW_RELEASE
+
 VIEW_CORNERS := ss tt ff
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/6_final_$(corner).spef \
-                $(VIEW_DIR)/ingot_rtmr_$(corner).lib $(FLOW)/reports/6_final_shift_$(corner)_slack.txt) \
-              $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/6_final_func.sdc $(VIEW_DIR)/6_final_shift.sdc \
-              $(FLOW)/6_final.v
+SHIFT_VIEW_CORNERS := ss ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_STAGE)_$(corner).spef \
+                $(VIEW_DIR)/ingot_rtmr_$(corner).lib $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_$(corner)_slack.txt) \
+              $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_DIR)/ingot_rtmr_shift_$(corner).lib) \
+              $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/$(VIEW_STAGE)_func.sdc $(VIEW_DIR)/$(VIEW_STAGE)_shift.sdc \
+              $(VIEW_LAYOUT).v
 
-RELEASE_VIEWS := views/ingot_rtmr.lef $(foreach corner,$(VIEW_CORNERS),views/ingot_rtmr_$(corner).lib)
+RELEASE_VIEWS := $(VIEW_RELEASE)/ingot_rtmr.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_RELEASE)/ingot_rtmr_$(corner).lib) \
+  $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_RELEASE)/ingot_rtmr_shift_$(corner).lib)
 
-READBACK_REPORTS := $(FLOW)/reports/views_readback_lef.txt \
-  $(foreach corner,$(VIEW_CORNERS),$(FLOW)/reports/views_readback_lib_$(corner).txt)
+READBACK_REPORTS := $(VIEW_FLOW)/reports/views_readback_lef.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_FLOW)/reports/views_readback_lib_$(corner).txt) \
+  $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_FLOW)/reports/views_readback_shift_$(corner).txt)
 
 .PHONY: route eco finish gds views handoff release-views views-readback check-views-bad check-route-bad
 
@@ -56,42 +73,54 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/6_final.def flow/gds.py
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(FLOW)/logs/6_gds.log
 
 # Write the views one corner a session
-$(VIEW_DIR)/6_final_%.spef: $(FLOW)/6_final.odb flow/views.tcl flow/corners.tcl flow/extract.tcl constraints/func.sdc
-	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_KIND=func $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_func_$*.log
+$(VIEW_DIR)/$(VIEW_STAGE)_%.spef: $(VIEW_SOURCE) $(VIEW_LAYOUT).def flow/views.tcl flow/corners.tcl flow/extract.tcl \
+    constraints/func.sdc
+	mkdir -p $(VIEW_DIR) $(VIEW_FLOW)/logs
+	VIEW_CORNER=$* VIEW_KIND=func $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_func_$*.log
 
-$(FLOW)/reports/6_final_shift_%_slack.txt: $(VIEW_DIR)/6_final_%.spef constraints/shift.sdc
-	VIEW_CORNER=$* VIEW_KIND=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_shift_$*.log
+$(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_%_slack.txt: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc
+	VIEW_CORNER=$* VIEW_KIND=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_$*.log
 
-$(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/6_final_%.spef
-	VIEW_CORNER=$* VIEW_KIND=model $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW)/logs/6_views_model_$*.log
+$(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef
+	VIEW_CORNER=$* VIEW_KIND=model $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_model_$*.log
+
+# The shift models take the functional models' SPEF, and this rule wins over the one above by its shorter stem.
+$(VIEW_DIR)/ingot_rtmr_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc
+	VIEW_CORNER=$* VIEW_KIND=model VIEW_MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 \
+	  | tee $(VIEW_FLOW)/logs/6_views_shift_model_$*.log
 
 $(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
-$(VIEW_DIR)/6_final_func.sdc: $(VIEW_DIR)/6_final_ss.spef
-$(VIEW_DIR)/6_final_shift.sdc: $(FLOW)/reports/6_final_shift_ss_slack.txt
+$(VIEW_DIR)/$(VIEW_STAGE)_func.sdc: $(VIEW_DIR)/$(VIEW_STAGE)_ss.spef
+$(VIEW_DIR)/$(VIEW_STAGE)_shift.sdc: $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_ss_slack.txt
 
-# Copy the abstract and the timing models into views/ for release
+# Copy the abstract and the timing models into the release folder
 release-views: $(RELEASE_VIEWS)
 
-views/ingot_rtmr%: $(VIEW_DIR)/ingot_rtmr%
-	@mkdir -p views
+$(VIEW_RELEASE)/ingot_rtmr%: $(VIEW_DIR)/ingot_rtmr%
+	@mkdir -p $(VIEW_RELEASE)
 	cp $< $@
 
 # Read the abstract back in the layout tool and each timing model in the timer
 views-readback: $(READBACK_REPORTS)
 
-$(FLOW)/reports/views_readback_lef.txt: $(VIEW_DIR)/ingot_rtmr.lef flow/readback.tcl
-	READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(FLOW)/logs/6_readback_lef.log
+$(VIEW_FLOW)/reports/views_readback_lef.txt: $(VIEW_DIR)/ingot_rtmr.lef flow/readback.tcl
+	READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_readback_lef.log
 
-$(FLOW)/reports/views_readback_lib_%.txt: $(VIEW_DIR)/ingot_rtmr_%.lib $(VIEW_DIR)/ingot_rtmr.lef flow/readback.tcl \
-    flow/corners.tcl constraints/func.sdc
-	READBACK_KIND=lib READBACK_CORNER=$* $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(FLOW)/logs/6_readback_lib_$*.log
+$(VIEW_FLOW)/reports/views_readback_lib_%.txt: $(VIEW_DIR)/ingot_rtmr_%.lib $(VIEW_DIR)/ingot_rtmr.lef \
+    flow/readback.tcl flow/corners.tcl constraints/func.sdc
+	READBACK_KIND=lib READBACK_CORNER=$* $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_readback_lib_$*.log
 
-# Show that the read-back fails on a broken abstract and on a model without setup arcs
+$(VIEW_FLOW)/reports/views_readback_shift_%.txt: $(VIEW_DIR)/ingot_rtmr_shift_%.lib $(VIEW_DIR)/ingot_rtmr.lef \
+    flow/readback.tcl flow/corners.tcl constraints/shift.sdc
+	READBACK_KIND=lib READBACK_MODE=shift READBACK_CORNER=$* $(PNR_RUN) flow/readback.tcl 2>&1 \
+	  | tee $(VIEW_FLOW)/logs/6_readback_shift_$*.log
+
+# Show that the read-back fails on a broken abstract, on a model without setup arcs and on a shift model without
+# scan arcs
 check-views-bad: $(VIEW_DIR)/ingot_rtmr_ss.lib $(VIEW_DIR)/ingot_rtmr.lef
-	mkdir -p $(BAD)/views_lef $(BAD)/views_lib
+	mkdir -p $(BAD)/views_lef $(BAD)/views_lib $(BAD)/views_shift
 	cp tests/cases/views_bad.lef $(BAD)/views_lef/ingot_rtmr.lef
-	! BUILD_DIR=$(BAD)/views_lef READBACK_DIR=$(BAD)/views_lef READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl \
+	! BUILD_DIR=$(BAD)/views_lef VIEW_DIR=$(BAD)/views_lef READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl \
 	  > $(BAD)/views_lef/readback.log 2>&1
 	grep "FAIL pin pipe_rx_data\[0\] on east M4, expected west M4" $(BAD)/views_lef/readback.log
 	grep "FAIL supply pin VDD has no shape on M8" $(BAD)/views_lef/readback.log
@@ -100,11 +129,19 @@ check-views-bad: $(VIEW_DIR)/ingot_rtmr_ss.lib $(VIEW_DIR)/ingot_rtmr.lef
 	cp $(VIEW_DIR)/ingot_rtmr.lef $(BAD)/views_lib/ingot_rtmr.lef
 	sed 's/timing_type : setup_rising;/timing_type : hold_rising;/' $(VIEW_DIR)/ingot_rtmr_ss.lib \
 	  > $(BAD)/views_lib/ingot_rtmr_ss.lib
-	! BUILD_DIR=$(BAD)/views_lib READBACK_DIR=$(BAD)/views_lib READBACK_KIND=lib READBACK_CORNER=ss \
+	! BUILD_DIR=$(BAD)/views_lib VIEW_DIR=$(BAD)/views_lib READBACK_KIND=lib READBACK_CORNER=ss \
 	  $(PNR_RUN) flow/readback.tcl > $(BAD)/views_lib/readback.log 2>&1
 	grep "FAIL no setup arcs" $(BAD)/views_lib/readback.log
 	grep "FAIL input:core_clk:fiber_rx_data\[\*\]: 129 of 129 ports have no max arc" $(BAD)/views_lib/readback.log
-	@echo "check-views-bad: the read-back failed on the broken abstract and on the model without setup arcs, as it must"
+	cp $(VIEW_DIR)/ingot_rtmr.lef $(BAD)/views_shift/ingot_rtmr.lef
+	sed 's/^library (ingot_rtmr_ss)/library (ingot_rtmr_shift_ss)/' $(VIEW_DIR)/ingot_rtmr_ss.lib \
+	  > $(BAD)/views_shift/ingot_rtmr_shift_ss.lib
+	! BUILD_DIR=$(BAD)/views_shift VIEW_DIR=$(BAD)/views_shift READBACK_KIND=lib READBACK_MODE=shift \
+	  READBACK_CORNER=ss $(PNR_RUN) flow/readback.tcl > $(BAD)/views_shift/readback.log 2>&1
+	grep "FAIL scan_in\[\*\]: 16 of 16 pins have no setup arc from scan_clk" $(BAD)/views_shift/readback.log
+	grep "FAIL scan_out\[\*\]: 16 of 16 pins have no Reg Clk to Q arc from scan_clk" $(BAD)/views_shift/readback.log
+	@echo "check-views-bad: the read-back failed on the broken abstract, on the model without setup arcs and on the" \
+	  "functional model filed as the shift model, as it must"
 
 # Show that the final stage stops on a stray bar shorted to the routed wires, and routing on an overflow
 check-route-bad: $(FLOW)/5_eco.odb $(FLOW)/4_cts.odb

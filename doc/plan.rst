@@ -888,8 +888,9 @@ tree delayed into the same window as the leaves.
 
 As built, the trunk is one net from a BUFx24 root beside the mux, routed on M6
 and M7 under a rule of double width and spacing, which the router writes as
-taper at the least width and spacing because the kit's cuts cannot follow a
-wider wire. Its two taps are the merge points below the root. The interleave and deinterleave gates stand at theirs, 67 um from the
+taper at the least width and spacing, because the kit's technology LEF allows
+only widths of 32, 160, 288, 416 and 544 nm on M6 and M7 and so has no 64 nm
+wire. Its two taps are the merge points below the root. The interleave and deinterleave gates stand at theirs, 67 um from the
 mux. The host and decoder merge point lies 204 um from the mux, where a routed
 trunk reached the gates at 129.5 ps at SS (run cts_03), so that pair stands
 short of it on the way from the root, at the farthest point that keeps its

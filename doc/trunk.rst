@@ -14,10 +14,13 @@ merge tree is built bottom up on the trunk wire's resistance and capacitance, an
 the mux. The two merge points below the root are the taps. The interleave and deinterleave gates stand at theirs,
 67 um from the mux. The host and decoder pair stands short of its merge point, as the next section explains.
 
-The trunk net carries a rule of double width and spacing on M6 and M7, but the router cannot keep it: the kit's
-cuts under a wide wire would have to be as wide as the metal, so the router writes the trunk's 76.7 um as taper at
-the least width and spacing, with a warning, and every figure below is of that wire. Global routes price the trunk
-about 16 ps slower than its extracted wire (run cts_04).
+The trunk net carries a rule of double width and spacing on M6 and M7, which asks for a 64 nm wire. The kit's
+technology LEF allows only widths of 32, 160, 288, 416 and 544 nm on these two layers, so 64 nm is not a legal width
+at all. The router therefore writes the trunk's 76.7 um at the least width of 32 nm as taper, without the rule's
+spacing, and warns that it did so. The warning also names the cuts under a wide wire as a possible reason, but the
+width table alone already excludes a 64 nm wire. Every figure below is of that wire. A rule with a width from the
+table is a later job and has not been tried. Global routes price the trunk about 16 ps slower than its extracted
+wire (run cts_04).
 
 Gate position against the 120 ps limit
 --------------------------------------

@@ -273,12 +273,14 @@ shifted end to end in a netlist simulation (``make scan-sim``).
 Hand-off views
 ==============
 
-The block is handed off as an abstract LEF and one Liberty timing model for each corner, committed in views/ and
-written again by every build. ``make views`` writes them under build/flow/views, ``make release-views`` copies them
-into views/, and the sign-off run compares the committed copies with the ones it rebuilt. ``make views-readback``
-reads each one back with the tool that uses it. The copies now in views/ come from the layout of run signoff_09,
-whose sign-off compared them with its own rebuilt views and found them equal. Their read-back passed on that layout,
-and run views_01 records the read-back and the port comparison on the layout of run signoff_08.
+The block is handed off as an abstract LEF, a functional Liberty timing model for each corner and a shift-mode
+model at SS and FF, committed in views/ and written again by every build. ``make views`` writes them under
+build/flow/views, ``make release-views`` copies them into views/, and the sign-off run compares the committed copies
+with the ones it rebuilt. ``make views-readback`` reads each one back with the tool that uses it. Every copy now in
+views/ comes from the layout of run signoff_09. That sign-off compared the abstract and the functional models with
+its own rebuilt views and found them equal, and run views_02 rebuilt all six from the same layout, found the first
+four byte for byte equal to the committed ones and read every view back with no failure. Run views_01 records the
+port comparison of the functional models on the layout of run signoff_08, and run views_02 that of the shift models.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +305,8 @@ and run views_01 records the read-back and the port comparison on the layout of 
      - Setup and hold at every PIPE, fiber and ring input, clock to output at every PIPE, fiber and ring output,
        setup alone at the three resets and pipe_rx_elec_idle, minimum period and pulse width of core_clk, pclk and
        ring_clk, and the earliest and latest insertion of each clock.
-     - The shift mode, which has no model (the scan ports have no arc). Paths inside the block, power and
-       noise.
+     - The scan ports, which have no arc here and are timed by the shift models. Paths inside the block, power
+       and noise.
    * - ingot_rtmr_tt.lib
      - make views
      - TT, func
@@ -315,8 +317,22 @@ and run views_01 records the read-back and the port comparison on the layout of 
      - FF, func
      - As at SS.
      - As at SS.
+   * - ingot_rtmr_shift_ss.lib
+     - make views
+     - SS, shift
+     - Setup and hold at every scan_in pin and clock to output at every scan_out pin, all against scan_clk. Clock
+       to output at every PIPE, fiber and ring output against scan_clk, setup alone at the three resets and
+       pipe_rx_elec_idle, minimum period and pulse width of scan_clk, and its earliest and latest insertion.
+     - The functional clocks, scan_mode and scan_en, which the shift constraints hold constant. Setup and hold at
+       the PIPE, fiber and ring inputs are in the model but too tight (see below). Paths inside the block, power
+       and noise.
+   * - ingot_rtmr_shift_ff.lib
+     - make views
+     - FF, shift
+     - As at SS, shift.
+     - As at SS, shift.
 
-Each model was written in a session with its corner alone loaded, from the functional constraints without the port
+Each model was written in a session with its corner alone loaded, from its mode's constraints without the port
 driver. The extraction rules have one corner, so all three models time the same extracted wires. The SRAM views are
 typical only, so every figure that reaches an SRAM, the minimum periods and the latest insertion among them, is an
 estimate.
@@ -333,3 +349,24 @@ earliest insertion, or keep that margin.
 The resets and pipe_rx_elec_idle are asynchronous. Their setup arcs come from the one-period bounds in the block's
 constraints, and they have no hold arc, so bound them in your constraints in the same way. Your drivers see up to
 31 fF at scan_clk and up to 27 fF at a pipe_rx_data pin, against about 2 fF at most inputs (run views_01).
+
+Shift-mode models
+-----------------
+
+Use the shift models in your shift mode, with scan_mode and scan_en held at 1 and the functional clocks stopped,
+as in constraints/shift.sdc. They time the 16 chain inputs and outputs against scan_clk with the scan budget of
+5.0 ns. The functional ports are constrained in shift mode too, against scan_clk, and the models carry arcs for
+them, but only the outputs' arcs can be used as they stand.
+
+At the 297 PIPE, fiber and ring inputs the shift models have setup and hold arcs that the block does not have.
+While shifting, the paths from these inputs end at the D pins of scan flops, which capture their chain inputs
+instead, and the block's constraints cut them, so the block's own timing finds no path to check from any of these
+inputs (run views_02). The model writer leaves out exceptions that name their end points, so the arcs remain.
+Against the input budgets they read a hold slack of +14.1 ps at SS and -8.6 ps at FF. Cut these checks in your
+shift mode with a false path to the block's functional input pins.
+
+The scan_clk tree is wide, with an insertion of 189.5 to 443.4 ps at SS in the model (an estimate, because it
+reaches the SRAM clock pins), and the shift budgets count from the reference arrival (412.1 ps at SS and 266.1 ps at
+FF in run signoff_09). Counted from that arrival, the models read the scan ports up to 53 ps better on setup and up
+to 69 ps better on hold than the block's own timing of the same layout (run views_02). Keep that margin at the
+scan ports, or count the minimum budgets from the earliest insertion.

@@ -37,3 +37,4 @@ signoff_08,2067db6,sign-off,95.6,0,+4.9 (FF func); +4.9 (FF shift),0,0,90685,147
 views_01,d13c212,views,85.1,0,+8.1 (FF; flow view),n/a,n/a,n/a,n/a,abstract LEF and SS TT and FF models from the routed layout of 2067db6; supply pins on M8 and M9 and neither layer obstructed; read back with no failure,runs/views_01.rst
 extract_01,af31cc8,final,134.2,0,+8.1 (FF; flow view on sign-off extraction),0,0,89683,14687.9,routed stages extracted as sign-off extracts; no macro pin hold uncertainty; SRAM clocks from BUFx16f fed from higher up within 35 ps of the latest register,runs/extract_01.rst
 signoff_09,be4ea2b,sign-off,135.0,0,+8.1 (FF func); +8.1 (FF shift),0,0,89683,14687.9,release 1.0 on the fixed outline with the lock in place; SIGNOFF PASS with --record and then with --release,runs/signoff_09.rst
+views_02,561855a,views,134.2,0,+8.1 (FF; flow view),n/a,n/a,n/a,n/a,shift-mode models at SS and FF from the routed layout of be4ea2b; 48 scan arc sets at each corner; release 1.0 abstract and functional models rebuilt equal to views/; read back with no failure,runs/views_02.rst

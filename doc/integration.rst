@@ -292,7 +292,7 @@ Release 1.1 adds 17 scan flops at the ends of three chains, each in its own
 clock domain, so every scan port and the chain count stay as in release 1.0.
 The four new synchronizer flops are not scanned, and no chain ends on a
 synchronizer stage. The chains that change are given below, and the others
-keep their 1.0 lengths. A full load takes 1,397 shift cycles, and chain 7 now
+keep their 1.0 lengths. A full load takes 1,397 shift cycles, and chain 2 now
 returns its input inverted.
 
 .. list-table::
@@ -303,15 +303,15 @@ returns its input inverted.
      - Length in 1.0
      - Length in 1.1
      - Flops added
-   * - 7
+   * - 2
      - core_clk
      - 1,384
      - 1,397
      - 13 (ring node and RX adapter, always-on branch)
-   * - 11
+   * - 12
      - pclk
-     - 1,346
-     - 1,348
+     - 1,347
+     - 1,349
      - 2 (RX adapter input stage)
    * - 15
      - ring_clk

@@ -159,7 +159,26 @@ proc anchor_of {reference} {
   return {}
 }
 
-# Place each new cell at the mean of what it joins, new cells included, until the places settle
+# Place each new register midway between the released registers whose names are most alike (a synchronizer stage
+# beside its 1.0 twin) and the released registers that it reads, and each other new cell at the mean of what it
+# joins, until the places settle. Without the registers held, cells that join mostly new cells drifted to the middle of
+# the die, and one synchronizer's two stages stood 67 um apart.
+set register_home [dict create]
+proc centre_of {registers} {
+  set points [lmap register $registers {location_of [dict get $::register_of $register]}]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+
+foreach entry $eco_registers {
+  lassign $entry name kind d_reference qn_reference peers siblings inputs
+  set home [centre_of $siblings]
+  if {[llength $inputs]} {
+    set reads [centre_of $inputs]
+    set home [list [expr {([lindex $home 0] + [lindex $reads 0]) / 2}] [expr {([lindex $home 1] + [lindex $reads 1]) / 2}]]
+  }
+  dict set register_home [layout_name $name] $home
+}
 set position [dict create]
 set neighbours [dict create]
 set net_cells [dict create]
@@ -198,13 +217,18 @@ dict for {name points} $neighbours {
 set start_x [expr {[tcl::mathop::+ {*}[lmap point $fixed_points {lindex $point 0}]] / [llength $fixed_points]}]
 set start_y [expr {[tcl::mathop::+ {*}[lmap point $fixed_points {lindex $point 1}]] / [llength $fixed_points]}]
 foreach cell $cells {
-  dict set position [lindex $cell 0] [list $start_x $start_y]
+  set name [lindex $cell 0]
+  if {[dict exists $register_home $name]} {
+    dict set position $name [dict get $register_home $name]
+  } else {
+    dict set position $name [list $start_x $start_y]
+  }
 }
 for {set round 0} {$round < 60} {incr round} {
   set next [dict create]
   foreach cell $cells {
     set name [lindex $cell 0]
-    if {![dict exists $neighbours $name]} {
+    if {![dict exists $neighbours $name] || [dict exists $register_home $name]} {
       dict set next $name [dict get $position $name]
       continue
     }
@@ -224,7 +248,8 @@ for {set round 0} {$round < 60} {incr round} {
 }
 
 # Choose, among a signal's net and the nets that buffers repeat it on, the one driven nearest a point
-# A net that feeds only buffers is left alone where a copy exists: one more load on the core reset synchronizer's
+# Hold delay cells are not followed, since a copy behind them is late: the TX overflow taken behind four of them
+# cost the hold-off counter 220 ps of setup. A net that feeds only buffers is left alone where a copy exists: one more load on the core reset synchronizer's
 # own output, which fed a single buffer, cost the TX FIFO pointer 48 ps of setup.
 proc nearest_copy {net point} {
   lassign $point px py
@@ -239,7 +264,7 @@ proc nearest_copy {net point} {
     foreach iterm [$current getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
         set driver_point [location_of [$iterm getInst]]
-      } elseif {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -333,8 +358,8 @@ puts "add_cells: [llength $added] cells added, [llength $patch_pins] released re
 
 # Join the new registers to the clock tree of their released neighbours
 # The tree is found from a released register on the same clock net in synthesis, so each new register lands behind
-# the same gate, or on the always-on branch, as its neighbours. Where a tree gets more than two new registers, they
-# get a leaf buffer of their own, a copy of the released leaf buffer nearest them on the same parent net: thirteen
+# the same gate, or on the always-on branch, as its neighbours. Where a unit gets more than two new registers on one
+# tree, they get a leaf buffer of their own, a copy of the released leaf buffer nearest them on the same parent net: thirteen
 # registers hung on one always-on leaf had delayed its 1.0 registers by 15 ps. One or two join the leaf whose
 # nearest register is nearest.
 proc tree_leaves {net} {
@@ -421,13 +446,15 @@ foreach entry $eco_registers {
     error "add_cells: no released register shares the clock of $name"
   }
   lassign [tree_leaves [[$peer findITerm CLK] getNet]] root leaves
-  dict lappend by_root [$root getName] $inst
-  dict set leaves_of_root [$root getName] $leaves
+  set group "[$root getName] [lindex [split $name .] 0]"
+  dict lappend by_root $group $inst
+  dict set leaves_of_root $group $leaves
 }
 
 set clock_buffers {}
-dict for {root_name flops} $by_root {
-  set leaves [dict get $leaves_of_root $root_name]
+dict for {group flops} $by_root {
+  lassign $group root_name unit
+  set leaves [dict get $leaves_of_root $group]
   set points [lmap flop $flops {dict get $position [$flop getName]}]
   if {[llength $flops] > 2} {
     set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
@@ -494,7 +521,7 @@ foreach inst $added {
   lassign [dict get $position [$inst getName]] px py
   set largest_move [expr {max($largest_move, abs($x - $px) + abs($y - $py))}]
 }
-puts [format "add_cells: new cells legalized at most %.1f um from the mean of what they join" \
+puts [format "add_cells: new cells legalized at most %.1f um from their first places" \
   [expr {double($largest_move) / $dbu}]]
 
 # Stitch the new scan registers at the end of the nearest chain of their own clock

@@ -268,8 +268,9 @@ exercises only part of it, and not covered when no run does.
        such a flit may change, with word 0 and its place kept. 4 and 2 changed
        (margins down to -1.60 ns), every flit with a positive margin was
        exact, EVENTS stayed clear and both runs end in BENCH PASS.
-     - covered, with the rule. A host that breaks it loses the flit's last
-       words silently, with no event, which is a weakness of the block.
+     - covered, with the rule. In release 1.0 a host that breaks it loses the
+       flit's last words silently, with no event. Release 1.1 sets EVENTS
+       bit 3 for it (rows E1 and F1), and the flit is sent as in 1.0.
    * - V4
      - The TX FIFO margin at ±300 ppm is 3 entries: the writer's view peaked
        at 45 of 48 with the fiber's idle flits in every slot of the SKP
@@ -355,6 +356,121 @@ exercises only part of it, and not covered when no run does.
        flow and in sign-off. Run signoff_09: hold at FF +8.1 ps, insertion
        332.4 ps at SS.
      - covered
+
+
+Release 1.1 change
+==================
+
+Release 1.1 adds EVENTS bit 3 for ordered sets in a row inside a flit, with an
+event hold-off that covers bits 0 to 2 as well. The change was read twice
+against the requirements and the released design, once as a plan (rows E1 and
+E2) and once as specified and implemented, by a reader who had no part in it
+(rows F1 to F4). Cases were worked by hand and, for F1 to F4, in a short
+simulation of the patched RX adapter and ring node. The testbench runs named
+below are the release 1.1 testbench (the patch in eco/) on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 23 27 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Runs
+     - Status
+   * - E1
+     - Three ordered set blocks in a row inside a flit give two events 2 to
+       7 ns apart. Each flips the bit's event toggle, and two flips with no
+       ring_clk edge between them leave the synchronized toggle unchanged, so
+       bit 3 stays clear at about 30 to 80% of ring_clk phases. Release 1.0
+       loses two events of bits 0 to 2 within one ring_clk period the same way.
+     - high
+     - After each flip the core side holds every event toggle still for 24
+       core_clk cycles and flips once for each bit that had an event
+       meanwhile (*Ingot-RTMR specification*, Release 1.1).
+     - ring: three and five sets in a row and two pairs in one flit, each at
+       ten ring_clk phases 1 ns apart, bit 3 read 0x8 every time. With the
+       hold-off taken out of a scratch copy of the RTL, 6, 4 and 3 of the
+       10 phases were missed. No run makes two overflow events of bit 1 or
+       2 within one ring_clk period, because an overflow needs a FIFO level
+       outside the specification's sizing.
+     - covered for bit 3. Bits 1 and 2 not covered; on 1.0 the loss stands
+       as a weakness of 1.0.
+   * - E2
+     - Making every new flop a scan flop would put the four new synchronizer
+       stages in the chains, which 1.0 keeps out, and a chain could end on a
+       synchronizer's first stage.
+     - low
+     - Only the 17 new functional flops are scan flops, stitched at the end of
+       a chain of their own domain. The synchronizers use 1.0's DFFHQNx1 and
+       the new toggle is listed among the sign-off crossings.
+     - Scan shift simulation on the ECO's final netlist (16 chains, 1,597
+       cycles) and the sign-off crossings check on the ECO layout.
+     - covered
+   * - F1
+     - The ECO had no testbench change, so the two ppm runs, which send flits
+       with two ordered sets in a row, read EVENTS 0x8 against an expected 0
+       and failed, and nothing tested bit 3 or the hold-off.
+     - high
+     - The testbench patch in eco/: a model of the PIPE receive side predicts
+       bit 3 and every EVENTS check compares with it.
+     - ppm_fast and ppm_slow (one set at every block boundary clear, two and
+       three in a row at every boundary and length set), idle, resets, ring.
+       All twelve runs pass on the patched RTL.
+     - covered
+   * - F2
+     - The integration notes still gave 1.0's chain lengths and full load of
+       1,385 cycles, while the ECO lengthened one core_clk chain by 13 flops
+       and changed its polarity. A tester using them shifts that chain 12
+       cycles short.
+     - medium
+     - *Ingot-RTMR integration notes*, Scan, gives the three chains that
+       change with their lengths and polarity.
+     - Scan shift simulation on the ECO's final netlist with its own chain
+       file.
+     - covered
+   * - F3
+     - New cells stood far from the logic that they join. The new RX
+       synchronizer's two stages were 67 um apart (4.8 fF on the stage net
+       against 0.01 fF in 1.0's), and the ring_clk flops 60 um from the ring
+       node.
+     - low
+     - Each new register is placed between its 1.0 twin and the registers it
+       reads, and each unit's new registers get their own clock leaf.
+     - Placement in run eco_01: the stages stand beside 1.0's overflow
+       synchronizer.
+     - covered by inspection of the layout. No check measures synchronizer
+       stage distance.
+   * - F4
+     - The ECO's sign-off compared release 1.1 views that no rule wrote.
+     - low
+     - make func-eco-views and func-eco-release-views write and release them.
+     - The sign-off's rebuilt check on the ECO layout.
+     - covered
+
+Weaknesses of release 1.1 found by reasoning or by probes and left in the
+design:
+
+- A row of ordered set blocks one valid cycle long flips the pclk toggle 1 ns
+  apart, less than a core_clk period and the capture window, so two flips can
+  cancel at the core synchronizer. Blocks are 2 to 6 cycles long on PIPE, and
+  the specification states that the core side relies on it.
+- An ordered set block that starts in the first pclk cycle in which the
+  synchronized electrical idle is high is judged on the state before idle,
+  so it can still raise bit 3. The interface states this. No run sends
+  blocks after RxElecIdle rises.
+- An ordered set row within about 40 to 50 ns after a core reset release, or
+  while ring_rst_n is held, is not reported.
+- Under the hold-off one row can set bit 3 up to three times, 22.6 ns apart.
+  Software that clears the bit in between sees the same row again.
+- Forgetting the row after a pclk reset or electrical idle cannot be seen at
+  the ports, because the flit count is zero then too, so a mutant that keeps
+  the row would survive any testbench.
+- The mutant of row V1 still survives on the patched RTL (29 of 30 and 20 of
+  20 caught). No mutant was drawn in the new logic; the hand-made faults named
+  in row E1 and a clear that wins over the event, a ring-side register reset
+  by ring_rst_n and a core-reset mask taken out were each caught.
 
 
 Points found while writing the specification

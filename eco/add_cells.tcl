@@ -249,11 +249,13 @@ for {set round 0} {$round < 60} {incr round} {
 
 # Choose, among a signal's net and the nets that buffers repeat it on, the one driven nearest a point
 # Hold delay cells are not followed, since a copy behind them is late: the TX overflow taken behind four of them
-# cost the hold-off counter 220 ps of setup. A net that feeds only buffers is left alone where a copy exists: one more load on the core reset synchronizer's
+# cost the hold-off counter 220 ps of setup. A functional input's own net is never taken, because sign-off wants a
+# buffer or a delay cell between the port and any logic, and behind such a port they are followed. A net that feeds only buffers is left alone where a copy
+# exists: one more load on the core reset synchronizer's
 # own output, which fed a single buffer, cost the TX FIFO pointer 48 ps of setup.
-proc nearest_copy {net point} {
+proc nearest_copy {net point {follow {^BUF}} {port_net_allowed 1}} {
   lassign $point px py
-  set best $net
+  set best ""
   set best_distance ""
   set pending [list $net]
   while {[llength $pending]} {
@@ -264,7 +266,7 @@ proc nearest_copy {net point} {
     foreach iterm [$current getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
         set driver_point [location_of [$iterm getInst]]
-      } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[regexp $follow [[[$iterm getInst] getMaster] getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -273,7 +275,7 @@ proc nearest_copy {net point} {
         incr logic_loads
       }
     }
-    if {$logic_loads == 0 && [llength $pending] > 0} {
+    if {($logic_loads == 0 && [llength $pending] > 0) || (!$port_net_allowed && [llength [$current getBTerms]] > 0)} {
       continue
     }
     if {$driver_point eq ""} {
@@ -289,6 +291,9 @@ proc nearest_copy {net point} {
       set best $current
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "add_cells: no copy of [$net getName] to join"
   }
   return $best
 }
@@ -310,7 +315,7 @@ proc net_for {reference point} {
       return [nearest_copy [output_net [dict get $::register_of $name] QN] $point]
     }
     port {
-      return [nearest_copy [[$::block findBTerm $name] getNet] $point]
+      return [nearest_copy [[$::block findBTerm $name] getNet] $point {^(BUF|HB)} 0]
     }
     released {
       return [[[dict get $::register_of $name] findITerm D] getNet]

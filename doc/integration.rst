@@ -333,6 +333,11 @@ its own rebuilt views and found them equal, and run views_02 rebuilt all six fro
 four byte for byte equal to the committed ones and read every view back with no failure. Run views_01 records the
 port comparison of the functional models on the layout of run signoff_08, and run views_02 that of the shift models.
 
+Release 1.1 has the same six views, written from the ECO's final database by ``make func-eco-views`` and committed
+in views/release_1.1 by ``make func-eco-release-views``. Its sign-off compares them with the ones it rebuilt, and
+``make func-eco-views-readback`` reads them back. The ports, pins and outline are those of release 1.0, so a chip
+that placed release 1.0 takes release 1.1 in the same place. Only the timing arcs differ.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 14 30 26

@@ -449,6 +449,15 @@ below are the release 1.1 testbench (the patch in eco/) on the patched RTL.
      - The sign-off's rebuilt check on the ECO layout.
      - covered
 
+The release 1.1 testbench was also run on release 1.0's RTL, outside
+sign-off. It fails exactly the checks that expect bit 3 set (the 160 cases of
+the ppm runs, the pairs of the idle and resets runs, and every case of the
+ring run), because bit 3 reads 0 in 1.0, and passes every other check. That is
+the weakness of 1.0 that row V3 states. The loss of two events of bit 1 or 2
+within one ring_clk period in 1.0 (row E1) could not be made there, because it
+needs FIFO overflows outside the specification's sizing, and bit 0 cannot
+raise two events within 10 ns.
+
 Weaknesses of release 1.1 found by reasoning or by probes and left in the
 design:
 

@@ -71,7 +71,7 @@ FUNC_ECO_CHECKS := $(FUNC_ECO)/checks
 
 .PHONY: func-eco-signoff func-eco-checks
 
-func-eco-signoff: func-eco-gds func-eco-views
+func-eco-signoff: func-eco-sources func-eco-gds func-eco-views
 	status=0; \
 	signoff run signoff/ingot_rtmr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) func-eco-equiv || status=1; \

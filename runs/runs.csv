@@ -40,3 +40,4 @@ signoff_09,be4ea2b,sign-off,135.0,0,+8.1 (FF func); +8.1 (FF shift),0,0,89683,14
 scan_02,0dde872,final,n/a,n/a,n/a,n/a,n/a,89683,n/a,scan shift and X check on the final netlist of release 1.0 (be4ea2b); 16 chains of 144 to 1385 flops shifted in 1585 cycles; both pass and both -bad targets fail; a trial on a release 1.1 netlist not yet signed off (chains up to 1397 flops) also passes,runs/scan_02.rst
 views_02,561855a,views,134.2,0,+8.1 (FF; flow view),n/a,n/a,n/a,n/a,shift-mode models at SS and FF from the routed layout of be4ea2b; 48 scan arc sets at each corner; release 1.0 abstract and functional models rebuilt equal to views/; read back with no failure,runs/views_02.rst
 eco_01,999f84d,eco,134.2,0,+6.4 (FF; flow view on sign-off extraction),0,0,89842,n/a,functional ECO of release 1.1 on release 1.0's final database; 159 cells added and none moved; six trials on clock leaves taps and placement,runs/eco_01.rst
+signoff_10,67da7ec,sign-off,135.0,0,+6.4 (FF func); +6.4 (FF shift),0,0,89842,14706.8,release 1.1: functional ECO on release 1.0's layout with SIGNOFF PASS and --record; frozen 159 added 0 moved 287 nets rerouted; release 1.0 passed again in the same run,runs/signoff_10.rst

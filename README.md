@@ -9,60 +9,87 @@ and ten SRAM macros.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="360">
 
+The picture is release 1.0's routed layout. Release 1.1 adds 159 cells to it and moves none.
+
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, doc/integration.rst tells a
 chip team how to place and close the block, and doc/trunk.rst is the core_clk trunk plan.
 
+## Releases
+
+| Release | Commit | Sign-off | What it is |
+|---|---|---|---|
+| 1.0 | be4ea2b | signoff_09 (runs/release_1.0.rst) | the block from RTL to GDS |
+| 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
+
+Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
+flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
+(doc/interface.rst, Ordered sets in a row). Nothing else changes in the datapath: such a flit is sent as in 1.0. The
+RTL and testbench changes are patches in eco/, which make applies to copies, so rtl/ and tb/ stay as released in
+1.0 and make still rebuilds release 1.0. The ECO adds 159 cells to release 1.0's final database and moves, removes
+and resizes none. Ports, pins and outline are unchanged, and three scan chains gain flops at their ends
+(doc/integration.rst, Scan).
+
 ## Targets and results
 
-Release 1.0 is commit be4ea2b. Its figures come from run signoff_09, which rebuilt that commit from a clean clone
-beside the locked limits: `make signoff` built the flow to GDS and the views and ran the project's checks on that
-layout, and `signoff run signoff/ingot_rtmr.toml --record`, then `--release`, each ended in SIGNOFF PASS with the
-lock and the die-area goal judged (runs/signoff_09.rst, runs/release_1.0.rst). The clock figures read the final
-SPEF, which is sign-off's own extraction. Figures that rest on the typical-only SRAM views are estimates, the
-idle-power and IR figures among them.
+The table gives release 1.1, commit 67da7ec, from run signoff_10, made on a clean clone beside the locked limits.
+`make signoff` built release 1.0 to GDS and ran its sign-off and checks at commit ecefc10 (SIGNOFF PASS, record
+compared), then, at 67da7ec, `make func-eco-signoff SIGNOFF_FLAGS=--record` built the ECO and its views and ran its
+sign-off (SIGNOFF PASS) and the project's checks on the ECO layout, and `signoff run signoff/ingot_rtmr_eco.toml
+--release` followed (SIGNOFF PASS, 31 passed, record 25 of 25). The two commits differ only in documents and in a prerequisite of that make target. Release
+1.0's own figures are in runs/release_1.0.rst, and this run gave them again. The clock figures read the final SPEF,
+which is sign-off's own extraction. Figures that rest on the typical-only SRAM views are estimates, the idle-power
+and IR figures among them.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, func | 0 ps or more | +135.0 ps | signoff_09, slack |
-| Hold at SS, TT and FF, func and shift | 0 ps or more | +24.0 / +14.4 / +8.1 ps | signoff_09, slack |
-| Setup, shift | 0 ps or more | +4.24 ns | signoff_09, slack |
-| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_09, bench workload run |
-| Decoder latency | 17 cycles or fewer | 15 | signoff_09, bench workload run |
-| core_clk insertion to every flop and macro pin | 350 ps | 332.4 / 265.2 / 232.0 ps (SS / TT / FF) | signoff_09, make clock-report |
-| core_clk skew | 80 ps | 55.8 / 48.8 / 47.3 ps (SS / TT / FF) | signoff_09, make clock-report |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.7 to 94.8 ps, 3.0 ps (SS) | signoff_09, make clock-report |
-| pclk insertion and skew | 350 ps, 80 ps | 260.9 ps, 15.5 ps (SS) | signoff_09, make clock-report |
-| core_clk flops behind the regional gates | 90% or more | 96.4% | signoff_09, make clock-report |
-| Idle standard-cell power over full load, TT | 15% or less | 13.80% (6.79 of 49.24 mW) | signoff_09, make idle-power (estimate) |
-| SLVT share of cells | 25% or less | 6.29% of 89,683 cells | signoff_09, make vt-mix |
-| Outline and starting utilization | 3:2, 52% | 1.5003, 51.88% | signoff_09, make outline |
-| Die area (fixed at RTL freeze) | 45,079 to 45,080 um2 | 45,079.5 um2 (260.064 x 173.340 um) | signoff_09, goals |
-| Signal layers | M1 to M7 | M2 to M7 used | signoff_09, routing |
-| Static IR drop per rail | 3% | VDD 1.98%, VSS 1.77% | signoff_09, ir (estimate) |
-| Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | signoff_09, make equiv on 6_final.v |
-| Shift through all 16 chains; no control output unknown after reset | pass | pass, pass | scan_02, make scan-sim and make xcheck on 6_final.v |
-| Cells | 100,000 | 69,746 logic cells, 89,683 placed | signoff_09, size |
-
+| Setup at SS with 5% OCV, func | 0 ps or more | +135.0 ps (1.0: +135.0) | signoff_10, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +13.7 / +8.9 / +6.4 ps (1.0: +24.0 / +14.4 / +8.1) | signoff_10, slack |
+| Setup, shift | 0 ps or more | +4.24 ns | signoff_10, slack |
+| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_10, bench workload run |
+| Decoder latency | 17 cycles or fewer | 15 | signoff_10, bench workload run |
+| core_clk insertion to every flop and macro pin | 350 ps | 332.4 / 265.2 / 232.0 ps (SS / TT / FF) | signoff_10, make func-eco-checks |
+| core_clk skew | 80 ps | 55.8 / 48.8 / 47.3 ps (SS / TT / FF) | signoff_10, make func-eco-checks |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.7 to 94.8 ps, 3.0 ps (SS) | signoff_10, make func-eco-checks |
+| pclk insertion and skew | 350 ps, 80 ps | 261.1 ps, 15.5 ps (SS) | signoff_10, make func-eco-checks |
+| core_clk flops behind the regional gates | 90% or more | 96.3% | signoff_10, make func-eco-checks |
+| Idle standard-cell power over full load, TT | 15% or less | 13.88% (6.84 of 49.29 mW) | signoff_10, idle power (estimate) |
+| SLVT share of cells | 25% or less | 6.29% of 89,842 cells | signoff_10, vt-mix |
+| Outline and starting utilization | 3:2, 52% | 1.5003, 51.89% | signoff_10, outline |
+| Die area (fixed at RTL freeze) | 45,079 to 45,080 um2 | 45,079.5 um2 (260.064 x 173.340 um) | signoff_10, goals |
+| Signal layers | M1 to M7 | M2 to M7 used | signoff_10, routing |
+| Static IR drop per rail | 3% | VDD 1.98%, VSS 1.77% | signoff_10, ir (estimate) |
+| Equivalence of the final netlist with the patched RTL | full proof | EQUIVALENT | signoff_10, equiv and make func-eco-equiv |
+| Shift through all 16 chains; no control output unknown after reset | pass | pass (1,597 cycles), pass | signoff_10, scan-sim and xcheck on 8_final.v |
+| ECO: cells added, cells moved (goals set before the ECO) | 300 or fewer, none | 159 added; 0 moved, removed or resized; 287 nets rerouted | signoff_10, frozen |
+| ECO: ports, pins, pin order, outline, placement of 1.0's cells | unchanged | unchanged | signoff_10, frozen |
+| Cells | 100,000 | 89,842 placed | signoff_10, size |
 ## Status
 
-The block is signed off and released as release 1.0 (commit be4ea2b, run signoff_09). The RTL is frozen at
-commit 19b172d and has not changed since. signoff/pending is empty. What stays open or thin:
+Both releases are signed off. Release 1.0 is commit be4ea2b (run signoff_09). Release 1.1 is commit 67da7ec (run
+signoff_10). Its ECO layout was built at commit ecefc10 and signed off at 67da7ec, which adds only documents and a
+prerequisite of make func-eco-signoff (runs/release_1.1.rst). In the same run release 1.0's configuration passed again, with its
+record compared. rtl/ and tb/ are locked as released in 1.0. signoff/pending is empty. What stays open or thin:
 
-- The trunk's rule of double width and spacing on M6 and M7 is not kept: the router writes the trunk as taper at
-  the least width and spacing, and every trunk figure is of that wire (doc/trunk.rst).
+- The trunk's rule of double width and spacing on M6 and M7 is not kept. The rule asks for a 64 nm wire, which is
+  not a width that the kit's technology LEF allows on those layers, so the router writes the trunk at the least
+  width and spacing, and every trunk figure is of that wire (doc/trunk.rst).
 - The host and decoder gates stand 85 um from the mux, short of their merge point (204 um), because no trunk
   reached the gates there within the 120 ps limit at SS (doc/design_review.rst, row C1).
-- One mutant survives the mutation check (29 of 30 and 20 of 20 caught, above the bars): a stuck-at on the
-  decoder's pair tag, which the ports never expose. A bound assertion on the decoder's pair framing was refused by
-  the sign-off's design check, which bars a bench from reaching inside the design, and the mutation check runs a
-  flattened design where such an assertion has no instance. The decoder's unit testbench catches the mutant
-  (row V1).
-- Inside a flit the host may send at most one ordered set between two data blocks. Two in a row are outside the
-  PIPE receive rule, and the flit in which they come can leave with shifted or missing words and no event (row V3).
+- One mutant survives the mutation check of both releases (29 of 30 and 20 of 20 caught, above the bars): a
+  stuck-at on the decoder's pair tag, which the ports never expose. The decoder's unit testbench catches it (row V1).
+  No mutant was drawn in the logic of release 1.1; hand-made faults in it were each caught (row E1).
+- A host that sends two ordered sets in a row inside a flit breaks the PIPE receive rule, and that flit can leave
+  with shifted or missing words. Release 1.0 raises nothing; release 1.1 sets EVENTS bit 3 (rows V3, E1, F1).
 - The TX FIFO peaks at 45 of 48 entries at both ppm extremes, and the margin depends on how evenly the far end
   spaces its idle flits, which no document bounds (row V4).
-- Hold at FF has 8.1 ps to spare, the ECO's repair margin, and the figures that touch the SRAMs rest on
-  typical-only views.
+- Hold at FF has 6.4 ps to spare in release 1.1 (8.1 ps in 1.0). The always-on parent clock net that feeds the
+  ECO's new leaf buffer was routed again, and the repair does not touch 1.0's nets (runs/eco_01.rst). The figures
+  that touch the SRAMs rest on typical-only views.
+- Release 1.1 weaknesses left in the design: one-cycle ordered set blocks could cancel at the core synchronizer,
+  a row in the 40 to 50 ns after a core reset release or during a ring reset is not reported, and one row can set
+  bit 3 again if software clears it within the hold-off (doc/design_review.rst, Release 1.1 change).
+- The shift-mode models keep arcs at the functional inputs that the shift constraints cut, and read the scan ports
+  up to 53 ps better on setup than the flow (runs/views_02.rst).
 - From a random start the reset synchronizers' simulation models see no falling reset edge, so the resets run
   raises its resets for 1 ps at time zero (row R6).
 
@@ -83,7 +110,8 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, the failing case of
+It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, then makes the release
+1.1 sources and runs `signoff run signoff/ingot_rtmr_eco.toml --only lock,design,bench`, the failing case of
 the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the
 flow through placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and
 the floorplan checks, and ends with a line `N passed, N failed`.
@@ -102,6 +130,10 @@ Other make targets:
 | `make random-start` | the resets run with every register drawn at random, at two seeds |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make picture` | the routed layout picture in doc/layout.png |
+| `make func-eco-sources` | the release 1.1 RTL and testbench: eco/rtl.patch and eco/tb.patch applied to copies in build/func_eco |
+| `make func-eco-layout`, `make func-eco-gds` | the functional ECO on release 1.0's final database (eco/*.tcl), to build/func_eco/flow/8_final |
+| `make func-eco-views`, `make func-eco-release-views`, `make func-eco-views-readback` | release 1.1's LEF and Liberty models, released to views/release_1.1 |
+| `make func-eco-signoff` | the ECO, then `signoff run signoff/ingot_rtmr_eco.toml`, `make func-eco-equiv` and `make func-eco-checks` (clock figures, scan shift and X check on the ECO's chains, read-back, Vt mix, outline, idle power) |
 
 Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds
 every generated file and is not part of the repository.
@@ -110,11 +142,12 @@ every generated file and is not part of the repository.
 
 | Folder | Contents |
 |---|---|
-| rtl/, models/ | the RTL, one module per file, and behavioural models of the two kit macros |
+| rtl/, models/ | the RTL of release 1.0, one module per file, and behavioural models of the two kit macros |
+| eco/ | release 1.1: the RTL and testbench patches, its design file, and the ECO's layout scripts |
 | tb/, tests/ | the top-level testbench and reference model; unit testbenches, cell models and test inputs |
 | constraints/ | func.sdc and shift.sdc |
 | flow/, scripts/ | the layout flow by stage, and the project's own checks |
-| views/ | the released abstract LEF and Liberty models, written by `make release-views` |
+| views/ | the released abstract LEF and Liberty models of release 1.0, and of release 1.1 in views/release_1.1 |
 | tools/ | everything that names the team's tools |
-| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| signoff/ | the sign-off configuration of each release, the specification's limits and the open items |
 | doc/, runs/ | documents; the table of runs and a record of each run that decided something |

@@ -23,7 +23,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
-(doc/interface.rst, Ordered sets in a row). Nothing else changes in the datapath: such a flit is sent as in 1.0. The
+(doc/interface.rst, Ordered sets in a row, release 1.1). Nothing else changes in the datapath: such a flit is sent as in 1.0. The
 RTL and testbench changes are patches in eco/, which make applies to copies, so rtl/ and tb/ stay as released in
 1.0 and make still rebuilds release 1.0. The ECO adds 159 cells to release 1.0's final database and moves, removes
 and resizes none. Ports, pins and outline are unchanged, and three scan chains gain flops at their ends
@@ -35,10 +35,10 @@ The table gives release 1.1, commit 67da7ec, from run signoff_10, made on a clea
 `make signoff` built release 1.0 to GDS and ran its sign-off and checks at commit ecefc10 (SIGNOFF PASS, record
 compared), then, at 67da7ec, `make func-eco-signoff SIGNOFF_FLAGS=--record` built the ECO and its views and ran its
 sign-off (SIGNOFF PASS) and the project's checks on the ECO layout, and `signoff run signoff/ingot_rtmr_eco.toml
---release` followed (SIGNOFF PASS, 31 passed, record 25 of 25). The two commits differ only in documents and in a prerequisite of that make target. Release
-1.0's own figures are in runs/release_1.0.rst, and this run gave them again. The clock figures read the final SPEF,
-which is sign-off's own extraction. Figures that rest on the typical-only SRAM views are estimates, the idle-power
-and IR figures among them.
+--release` followed (SIGNOFF PASS, 31 passed, record 25 of 25). The two commits differ only in documents and in a
+prerequisite of that make target. Release 1.0's own figures are in runs/release_1.0.rst, and this run gave them
+again. The clock figures read the final SPEF, which is sign-off's own extraction. Figures that rest on the
+typical-only SRAM views are estimates, the idle-power and IR figures among them.
 
 | Target | Limit | Release 1.1 | Source |
 |---|---|---|---|

@@ -134,6 +134,7 @@ Other make targets:
 | `make func-eco-layout`, `make func-eco-gds` | the functional ECO on release 1.0's final database (eco/*.tcl), to build/func_eco/flow/8_final |
 | `make func-eco-views`, `make func-eco-release-views`, `make func-eco-views-readback` | release 1.1's LEF and Liberty models, released to views/release_1.1 |
 | `make func-eco-signoff` | the ECO, then `signoff run signoff/ingot_rtmr_eco.toml`, `make func-eco-equiv` and `make func-eco-checks` (clock figures, scan shift and X check on the ECO's chains, read-back, Vt mix, outline, idle power) |
+| `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
 Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds
 every generated file and is not part of the repository.

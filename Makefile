@@ -91,16 +91,32 @@ flow-clean:
 # Later stages and project checks, one include each
 -include flow/stages/*.mk
 
-# Rebuild every stage to GDS and the views, then run the sign-off and the project's own checks.
-# Every step runs before the target fails, so one pass shows every miss. The clock figures read the extracted
-# parasitics of the final layout. The extraction rules have one corner, so the slow corner's SPEF serves all three.
-# SIGNOFF_FLAGS passes --record or --release to the sign-off.
+# Rebuild every release from the checkout to GDS and the views, and sign each one off: release 1.0, then the
+# functional ECO of release 1.1 on its database, then the trunk rule ECO of release 1.2 on 1.1's. Each release runs
+# its sign-off configuration and the project's checks on its own layout. Every step runs before the target fails,
+# so one pass shows every miss. SIGNOFF_FLAGS, FUNC_ECO_SIGNOFF_FLAGS and TRUNK_ECO_SIGNOFF_FLAGS pass --record or
+# --release to the sign-off of releases 1.0, 1.1 and 1.2.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: handoff
+.PHONY: signoff release-signoff release-checks
+
+signoff:
+	status=0; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) func-eco-signoff || status=1; \
+	$(MAKE) trunk-eco-signoff || status=1; \
+	exit $$status
+
+release-signoff: handoff
 	status=0; \
 	signoff run signoff/ingot_rtmr.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) release-checks || status=1; \
+	exit $$status
+
+# The project's checks on release 1.0's layout. The clock figures read the extracted parasitics of the final layout.
+# The extraction rules have one corner, so the slow corner's SPEF serves all three.
+release-checks: handoff
+	status=0; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(abspath $(FLOW))/6_final.odb CLOCK_SPEF=$(abspath $(VIEW_DIR))/6_final_ss.spef \
 	  || status=1; \

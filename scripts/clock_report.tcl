@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 if {$spef ne ""} {
-  read_spef $spef
+  read_spef -keep_capacitive_coupling $spef
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
@@ -108,6 +108,18 @@ foreach region $region_names {
     lappend gate_arrivals $arrival
   }
 }
+# Wire and coupling capacitance of the trunk, the net on the gates' clock pins, from the extracted wires
+if {$spef ne ""} {
+  set trunk [[[$gate(host) findITerm CLK] getNet] getName]
+  with_output_to_variable text [list report_net_couplings $trunk]
+  if {[regexp {Net \S+: ([0-9.]+) fF, coupled ([0-9.]+)} $text -> total coupled]} {
+    puts [format "clock_report: trunk %s wire %.2f fF, of it coupling %.2f fF" $trunk $total $coupled]
+  } else {
+    lappend failures "trunk capacitance could not be read"
+    puts "clock_report: FAIL no capacitance of the trunk $trunk in the extracted wires"
+  }
+}
+
 set always_on_root ""
 foreach inst [$block getInsts] {
   if {[string match clk_always_on_root* [$inst getName]]} {

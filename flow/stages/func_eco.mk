@@ -66,14 +66,15 @@ func-eco-layout: $(FUNC_ECO_FLOW)/8_final.odb
 func-eco-gds: $(FUNC_ECO_FLOW)/8_final.gds
 
 # Sign off release 1.1: the ECO's configuration, the equivalence proof and the project's checks on the ECO layout.
-# Every step runs before the target fails. SIGNOFF_FLAGS passes --record or --release to the sign-off.
+# Every step runs before the target fails. FUNC_ECO_SIGNOFF_FLAGS passes --record or --release to the sign-off.
+FUNC_ECO_SIGNOFF_FLAGS ?=
 FUNC_ECO_CHECKS := $(FUNC_ECO)/checks
 
 .PHONY: func-eco-signoff func-eco-checks
 
 func-eco-signoff: func-eco-sources func-eco-gds func-eco-views
 	status=0; \
-	signoff run signoff/ingot_rtmr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ingot_rtmr_eco.toml $(FUNC_ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) func-eco-equiv || status=1; \
 	$(MAKE) func-eco-checks || status=1; \
 	exit $$status

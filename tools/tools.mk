@@ -82,3 +82,26 @@ func-eco-equiv: $(FUNC_ECO_EQUIV_NETLIST) $(FUNC_ECO_SYNTH_NETLIST)
 
 # Random start state
 include tools/random_start.mk
+
+# Router log of the trunk rule ECO: no wire of a rule dropped or written as taper
+# The router reports tapered rule wire as DRT-9919 and DRT-9973 warnings, and the length written as taper as
+# DRT-9922, which must read 0 um.
+TRUNK_ROUTE_LOG ?= build/trunk_eco/flow/logs/9_trunk_route.log
+
+trunk-eco-route-log:
+	@test -s $(TRUNK_ROUTE_LOG) || { echo "trunk-eco-route-log: FAIL no router log $(TRUNK_ROUTE_LOG)"; exit 1; }
+	@if grep -E "DRT-99(19|73)" $(TRUNK_ROUTE_LOG); then \
+	  echo "trunk-eco-route-log: FAIL the router tapered or dropped a rule in $(TRUNK_ROUTE_LOG)"; exit 1; \
+	fi
+	@grep "DRT-9922\] 0 um of the wire of nets with a non-default rule are written as TAPER" $(TRUNK_ROUTE_LOG) \
+	  || { echo "trunk-eco-route-log: FAIL no 0 um taper line in $(TRUNK_ROUTE_LOG)"; exit 1; }
+	@echo "trunk-eco-route-log: pass, no rule tapered or dropped in $(TRUNK_ROUTE_LOG)"
+
+# Show that the log check fails on the route of release 1.0's rule, whose 64 nm wire the router tapers
+trunk-eco-route-log-bad:
+	@if $(MAKE) --no-print-directory trunk-eco-route-log TRUNK_ROUTE_LOG=tools/logs/trunk_route_released_rule.txt; then \
+	  echo "trunk-eco-route-log-bad: FAIL the check passed a tapered trunk"; exit 1; \
+	fi
+	@echo "trunk-eco-route-log-bad: the check failed on the tapered trunk, as it must"
+
+.PHONY: trunk-eco-route-log trunk-eco-route-log-bad

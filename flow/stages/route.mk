@@ -143,6 +143,53 @@ check-views-bad: $(VIEW_DIR)/ingot_rtmr_ss.lib $(VIEW_DIR)/ingot_rtmr.lef
 	@echo "check-views-bad: the read-back failed on the broken abstract, on the model without setup arcs and on the" \
 	  "functional model filed as the shift model, as it must"
 
+# Time every scan port and output in the flow and in the shift models at SS and FF
+# The check fails where a model slack is better than the flow's by more than 0.5 ps, or where a figure is missing.
+# The layout, its SPEF folder and the model folder can be those of any release, and SHIFT_CHECK_ARRIVAL (corner and ps
+# pairs, for example "ss 412.1 ff 266.1") gives the arrival the budgets count from, by default the flow's mean.
+SHIFT_CHECK_SOURCE ?= $(VIEW_SOURCE)
+SHIFT_CHECK_SPEF ?= $(VIEW_DIR)
+SHIFT_CHECK_MODELS ?= $(VIEW_DIR)
+SHIFT_CHECK_ARRIVAL ?=
+SHIFT_CHECK_DIR ?= $(VIEW_FLOW)/shift_check
+
+.PHONY: shift-model-check shift-model-check-bad
+
+shift-model-check:
+	@mkdir -p $(SHIFT_CHECK_DIR)
+	@for corner in $(SHIFT_VIEW_CORNERS); do \
+	  for side in flow model; do \
+	    log=$(SHIFT_CHECK_DIR)/$${side}_$$corner.log; \
+	    echo "shift-model-check: $$side timing at $$corner (log $$log)"; \
+	    SHIFT_PORTS_SIDE=$$side SHIFT_PORTS_CORNER=$$corner SHIFT_PORTS_SOURCE=$(SHIFT_CHECK_SOURCE) \
+	      SHIFT_PORTS_SPEF_DIR=$(SHIFT_CHECK_SPEF) SHIFT_PORTS_MODELS=$(SHIFT_CHECK_MODELS) \
+	      SHIFT_PORTS_ARRIVAL='$(SHIFT_CHECK_ARRIVAL)' SHIFT_PORTS_FLOW_TABLE=$(SHIFT_CHECK_DIR)/flow_$$corner.txt \
+	      SHIFT_PORTS_TABLE=$(SHIFT_CHECK_DIR)/$${side}_$$corner.txt $(PNR_RUN) flow/shift_ports.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; echo "shift-model-check: FAIL, the $$side timing at $$corner did not finish"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/shift_model_check.py \
+	  $(foreach corner,$(SHIFT_VIEW_CORNERS),--corner $(corner) $(SHIFT_CHECK_DIR)/flow_$(corner).txt \
+	    $(SHIFT_CHECK_DIR)/model_$(corner).txt) | tee $(SHIFT_CHECK_DIR)/check.txt
+
+# Show that the check fails on release 1.0's shift models, as committed, and on a flow table that lacks a figure
+SHIFT_CHECK_BAD := $(abspath $(VIEW_FLOW))/bad/shift_check
+
+shift-model-check-bad: $(FLOW)/6_final.odb
+	mkdir -p $(SHIFT_CHECK_BAD)
+	! $(MAKE) --no-print-directory shift-model-check SHIFT_CHECK_SOURCE=$(FLOW)/6_final.odb \
+	  SHIFT_CHECK_SPEF=$(FLOW)/views SHIFT_CHECK_MODELS=views SHIFT_CHECK_DIR=$(SHIFT_CHECK_BAD) \
+	  > $(SHIFT_CHECK_BAD)/make.log 2>&1
+	grep "^FAIL ss scan_in setup: scan_in\[[0-9]*\] input setup .* better by" $(SHIFT_CHECK_BAD)/check.txt
+	grep "^FAIL ff scan_out hold: scan_out\[[0-9]*\] output hold .* better by" $(SHIFT_CHECK_BAD)/check.txt
+	grep "^shift-model-check: FAIL" $(SHIFT_CHECK_BAD)/check.txt
+	sed '/^scan_out\[3\] output hold rise/d' $(SHIFT_CHECK_BAD)/flow_ss.txt > $(SHIFT_CHECK_BAD)/flow_ss_short.txt
+	! $(PYTHON) scripts/shift_model_check.py --corner ss $(SHIFT_CHECK_BAD)/flow_ss_short.txt \
+	  $(SHIFT_CHECK_BAD)/model_ss.txt > $(SHIFT_CHECK_BAD)/short.txt
+	grep "^FAIL ss scan_out: scan_out\[3\] output hold rise: only in the model table" $(SHIFT_CHECK_BAD)/short.txt
+	@echo "shift-model-check-bad: the check failed on release 1.0's shift models and on the table without a figure," \
+	  "as it must"
+
 # Show that the final stage stops on a stray bar shorted to the routed wires, and routing on an overflow
 check-route-bad: $(FLOW)/5_eco.odb $(FLOW)/4_cts.odb
 	mkdir -p $(BAD)/route

@@ -84,10 +84,28 @@ $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_%_slack.txt: $(VIEW_DIR)/$(VIEW_STAGE)_
 $(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef
 	VIEW_CORNER=$* VIEW_KIND=model $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_model_$*.log
 
+# Shift models whose ports read no better than the flow
+# VIEW_SHIFT_PORTS=flow folds the flow's own timing of every scan port and output into the shift models, against
+# budgets counted from VIEW_SHIFT_ARRIVAL (corner and ps pairs, for example "ss 412.1 ff 266.1") or else from the
+# flow's own mean scan_clk arrival. Without it the models are written as in releases 1.0 and 1.1.
+VIEW_SHIFT_PORTS ?=
+VIEW_SHIFT_ARRIVAL ?=
+SHIFT_PORTS_DEPS := $(if $(filter flow,$(VIEW_SHIFT_PORTS)),$(VIEW_DIR)/ingot_rtmr.lef flow/shift_ports.tcl flow/budgets.tcl)
+SHIFT_PORTS_TABLE = $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_ports_$(1)_$(2).txt
+
 # The shift models take the functional models' SPEF, and this rule wins over the one above by its shorter stem.
-$(VIEW_DIR)/ingot_rtmr_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc
+$(VIEW_DIR)/ingot_rtmr_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc $(SHIFT_PORTS_DEPS)
 	VIEW_CORNER=$* VIEW_KIND=model VIEW_MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 \
 	  | tee $(VIEW_FLOW)/logs/6_views_shift_model_$*.log
+ifeq ($(VIEW_SHIFT_PORTS),flow)
+	SHIFT_PORTS_SIDE=flow SHIFT_PORTS_CORNER=$* SHIFT_PORTS_SOURCE=$(VIEW_SOURCE) SHIFT_PORTS_SPEF_DIR=$(VIEW_DIR) \
+	  SHIFT_PORTS_TABLE=$(call SHIFT_PORTS_TABLE,flow,$*) $(PNR_RUN) flow/shift_ports.tcl 2>&1 \
+	  | tee $(VIEW_FLOW)/logs/6_views_shift_ports_flow_$*.log
+	SHIFT_PORTS_SIDE=model SHIFT_PORTS_CORNER=$* SHIFT_PORTS_MODELS=$(VIEW_DIR) SHIFT_PORTS_ARRIVAL='$(VIEW_SHIFT_ARRIVAL)' \
+	  SHIFT_PORTS_FLOW_TABLE=$(call SHIFT_PORTS_TABLE,flow,$*) SHIFT_PORTS_TABLE=$(call SHIFT_PORTS_TABLE,model,$*) \
+	  $(PNR_RUN) flow/shift_ports.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_ports_model_$*.log
+	VIEW_CORNER=$* VIEW_KIND=ports $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_ports_$*.log
+endif
 
 $(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
 $(VIEW_DIR)/$(VIEW_STAGE)_func.sdc: $(VIEW_DIR)/$(VIEW_STAGE)_ss.spef
@@ -145,12 +163,12 @@ check-views-bad: $(VIEW_DIR)/ingot_rtmr_ss.lib $(VIEW_DIR)/ingot_rtmr.lef
 
 # Time every scan port and output in the flow and in the shift models at SS and FF
 # The check fails where a model slack is better than the flow's by more than 0.5 ps, or where a figure is missing.
-# The layout, its SPEF folder and the model folder can be those of any release, and SHIFT_CHECK_ARRIVAL (corner and ps
-# pairs, for example "ss 412.1 ff 266.1") gives the arrival the budgets count from, by default the flow's mean.
+# The layout, its SPEF folder and the model folder can be those of any release, and SHIFT_CHECK_ARRIVAL works as
+# VIEW_SHIFT_ARRIVAL does.
 SHIFT_CHECK_SOURCE ?= $(VIEW_SOURCE)
 SHIFT_CHECK_SPEF ?= $(VIEW_DIR)
 SHIFT_CHECK_MODELS ?= $(VIEW_DIR)
-SHIFT_CHECK_ARRIVAL ?=
+SHIFT_CHECK_ARRIVAL ?= $(VIEW_SHIFT_ARRIVAL)
 SHIFT_CHECK_DIR ?= $(VIEW_FLOW)/shift_check
 
 .PHONY: shift-model-check shift-model-check-bad

@@ -423,6 +423,39 @@ shift mode with a false path to the block's functional input pins.
 
 The scan_clk tree is wide, with an insertion of 189.5 to 443.4 ps at SS in the model (an estimate, because it
 reaches the SRAM clock pins), and the shift budgets count from the reference arrival (412.1 ps at SS and 266.1 ps at
-FF in run signoff_09). Counted from that arrival, the models read the scan ports up to 53 ps better on setup and up
-to 69 ps better on hold than the block's own timing of the same layout (run views_02). Keep that margin at the
-scan ports, or count the minimum budgets from the earliest insertion.
+FF in run signoff_09). Counted from that arrival, the models of releases 1.0 and 1.1 read the scan ports and the
+functional outputs better than the block's own timing of the same layout (run views_03). The block's timing counts
+the long input budgets from the late arrival at its reference register and the short ones from the early arrival,
+where you count both from one figure. Your driver of scan_clk sees the model's lumped pin load, where the block's
+driver sees the wire behind the pin. The clock-to-output arcs also carry no derates. Keep the following margins on
+the slacks that you read from these models, all in ps and rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.0, SS
+     - Release 1.0, FF
+     - Release 1.1, SS
+     - Release 1.1, FF
+   * - scan_in, setup / hold
+     - 62.2 / 16.8
+     - 37.3 / 14.1
+     - 64.1 / 15.4
+     - 38.5 / 13.2
+   * - scan_out, setup / hold
+     - 34.9 / 95.1
+     - 25.0 / 54.6
+     - 37.9 / 98.5
+     - 26.0 / 56.5
+   * - Functional outputs, setup / hold
+     - 27.3 / 80.9
+     - 21.2 / 46.8
+     - 25.8 / 82.6
+     - 20.2 / 48.0
+
+The margins hold for the drivers, loads and budgets of constraints/shift.sdc. Release 1.2's shift models are
+written so that no scan port or functional output reads better than the block's own timing (``make views
+VIEW_SHIFT_PORTS=flow``, checked by ``make shift-model-check``). Their budgets count from scan_clk at ___ ps at SS
+and ___ ps at FF, the figure that the header of each model names, and in run ___ the largest gain of any port over
+the block's timing was ___ ps, so you need no margin beyond that.

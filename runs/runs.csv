@@ -41,3 +41,4 @@ scan_02,0dde872,final,n/a,n/a,n/a,n/a,n/a,89683,n/a,scan shift and X check on th
 views_02,561855a,views,134.2,0,+8.1 (FF; flow view),n/a,n/a,n/a,n/a,shift-mode models at SS and FF from the routed layout of be4ea2b; 48 scan arc sets at each corner; release 1.0 abstract and functional models rebuilt equal to views/; read back with no failure,runs/views_02.rst
 eco_01,999f84d,eco,134.2,0,+6.4 (FF; flow view on sign-off extraction),0,0,89842,n/a,functional ECO of release 1.1 on release 1.0's final database; 159 cells added and none moved; six trials on clock leaves taps and placement,runs/eco_01.rst
 signoff_10,67da7ec,sign-off,135.0,0,+6.4 (FF func); +6.4 (FF shift),0,0,89842,14706.8,release 1.1: functional ECO on release 1.0's layout with SIGNOFF PASS and --record; frozen 159 added 0 moved 287 nets rerouted; release 1.0 passed again in the same run,runs/signoff_10.rst
+views_03,42b5c50,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,shift models against the flow on release 1.0's layout; committed 1.0 and 1.1 models fail make shift-model-check (2090 and 2088 of 2616 figures better by over 0.5 ps); VIEW_SHIFT_PORTS=flow trial passes (largest gain 0.01 ps); defaults rebuild the 1.0 and 1.1 views equal,runs/views_03.rst

@@ -116,7 +116,7 @@ switch $side {
     }
 
     # Constrain the ports with the budgets of the shift constraints
-    # The model's arcs carry the block's derates, so the top sets none of its own.
+    # The top sets no derates of its own, as the read-back does, because the block's derates are in its check arcs.
     set budgets [port_budgets $repo_dir/constraints/shift.sdc]
     foreach {key entry} $budgets {
       if {$key eq "clock"} {

@@ -84,10 +84,28 @@ $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_%_slack.txt: $(VIEW_DIR)/$(VIEW_STAGE)_
 $(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef
 	VIEW_CORNER=$* VIEW_KIND=model $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_model_$*.log
 
+# Shift models whose ports read no better than the flow
+# VIEW_SHIFT_PORTS=flow folds the flow's own timing of every scan port and output into the shift models, against
+# budgets counted from VIEW_SHIFT_ARRIVAL (corner and ps pairs, for example "ss 412.1 ff 266.1") or else from the
+# flow's own mean scan_clk arrival. Without it the models are written as in releases 1.0 and 1.1.
+VIEW_SHIFT_PORTS ?=
+VIEW_SHIFT_ARRIVAL ?=
+SHIFT_PORTS_DEPS := $(if $(filter flow,$(VIEW_SHIFT_PORTS)),$(VIEW_DIR)/ingot_rtmr.lef flow/shift_ports.tcl flow/budgets.tcl)
+SHIFT_PORTS_TABLE = $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_ports_$(1)_$(2).txt
+
 # The shift models take the functional models' SPEF, and this rule wins over the one above by its shorter stem.
-$(VIEW_DIR)/ingot_rtmr_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc
+$(VIEW_DIR)/ingot_rtmr_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc $(SHIFT_PORTS_DEPS)
 	VIEW_CORNER=$* VIEW_KIND=model VIEW_MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 \
 	  | tee $(VIEW_FLOW)/logs/6_views_shift_model_$*.log
+ifeq ($(VIEW_SHIFT_PORTS),flow)
+	SHIFT_PORTS_SIDE=flow SHIFT_PORTS_CORNER=$* SHIFT_PORTS_SOURCE=$(VIEW_SOURCE) SHIFT_PORTS_SPEF_DIR=$(VIEW_DIR) \
+	  SHIFT_PORTS_TABLE=$(call SHIFT_PORTS_TABLE,flow,$*) $(PNR_RUN) flow/shift_ports.tcl 2>&1 \
+	  | tee $(VIEW_FLOW)/logs/6_views_shift_ports_flow_$*.log
+	SHIFT_PORTS_SIDE=model SHIFT_PORTS_CORNER=$* SHIFT_PORTS_MODELS=$(VIEW_DIR) SHIFT_PORTS_ARRIVAL='$(VIEW_SHIFT_ARRIVAL)' \
+	  SHIFT_PORTS_FLOW_TABLE=$(call SHIFT_PORTS_TABLE,flow,$*) SHIFT_PORTS_TABLE=$(call SHIFT_PORTS_TABLE,model,$*) \
+	  $(PNR_RUN) flow/shift_ports.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_ports_model_$*.log
+	VIEW_CORNER=$* VIEW_KIND=ports $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_ports_$*.log
+endif
 
 $(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
 $(VIEW_DIR)/$(VIEW_STAGE)_func.sdc: $(VIEW_DIR)/$(VIEW_STAGE)_ss.spef
@@ -142,6 +160,53 @@ check-views-bad: $(VIEW_DIR)/ingot_rtmr_ss.lib $(VIEW_DIR)/ingot_rtmr.lef
 	grep "FAIL scan_out\[\*\]: 16 of 16 pins have no Reg Clk to Q arc from scan_clk" $(BAD)/views_shift/readback.log
 	@echo "check-views-bad: the read-back failed on the broken abstract, on the model without setup arcs and on the" \
 	  "functional model filed as the shift model, as it must"
+
+# Time every scan port and output in the flow and in the shift models at SS and FF
+# The check fails where a model slack is better than the flow's by more than 0.5 ps, or where a figure is missing.
+# The layout, its SPEF folder and the model folder can be those of any release, and SHIFT_CHECK_ARRIVAL works as
+# VIEW_SHIFT_ARRIVAL does.
+SHIFT_CHECK_SOURCE ?= $(VIEW_SOURCE)
+SHIFT_CHECK_SPEF ?= $(VIEW_DIR)
+SHIFT_CHECK_MODELS ?= $(VIEW_DIR)
+SHIFT_CHECK_ARRIVAL ?= $(VIEW_SHIFT_ARRIVAL)
+SHIFT_CHECK_DIR ?= $(VIEW_FLOW)/shift_check
+
+.PHONY: shift-model-check shift-model-check-bad
+
+shift-model-check:
+	@mkdir -p $(SHIFT_CHECK_DIR)
+	@for corner in $(SHIFT_VIEW_CORNERS); do \
+	  for side in flow model; do \
+	    log=$(SHIFT_CHECK_DIR)/$${side}_$$corner.log; \
+	    echo "shift-model-check: $$side timing at $$corner (log $$log)"; \
+	    SHIFT_PORTS_SIDE=$$side SHIFT_PORTS_CORNER=$$corner SHIFT_PORTS_SOURCE=$(SHIFT_CHECK_SOURCE) \
+	      SHIFT_PORTS_SPEF_DIR=$(SHIFT_CHECK_SPEF) SHIFT_PORTS_MODELS=$(SHIFT_CHECK_MODELS) \
+	      SHIFT_PORTS_ARRIVAL='$(SHIFT_CHECK_ARRIVAL)' SHIFT_PORTS_FLOW_TABLE=$(SHIFT_CHECK_DIR)/flow_$$corner.txt \
+	      SHIFT_PORTS_TABLE=$(SHIFT_CHECK_DIR)/$${side}_$$corner.txt $(PNR_RUN) flow/shift_ports.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; echo "shift-model-check: FAIL, the $$side timing at $$corner did not finish"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/shift_model_check.py \
+	  $(foreach corner,$(SHIFT_VIEW_CORNERS),--corner $(corner) $(SHIFT_CHECK_DIR)/flow_$(corner).txt \
+	    $(SHIFT_CHECK_DIR)/model_$(corner).txt) | tee $(SHIFT_CHECK_DIR)/check.txt
+
+# Show that the check fails on release 1.0's shift models, as committed, and on a flow table that lacks a figure
+SHIFT_CHECK_BAD := $(abspath $(VIEW_FLOW))/bad/shift_check
+
+shift-model-check-bad: $(FLOW)/6_final.odb
+	mkdir -p $(SHIFT_CHECK_BAD)
+	! $(MAKE) --no-print-directory shift-model-check SHIFT_CHECK_SOURCE=$(FLOW)/6_final.odb \
+	  SHIFT_CHECK_SPEF=$(FLOW)/views SHIFT_CHECK_MODELS=views SHIFT_CHECK_DIR=$(SHIFT_CHECK_BAD) \
+	  > $(SHIFT_CHECK_BAD)/make.log 2>&1
+	grep "^FAIL ss scan_in setup: scan_in\[[0-9]*\] input setup .* better by" $(SHIFT_CHECK_BAD)/check.txt
+	grep "^FAIL ff scan_out hold: scan_out\[[0-9]*\] output hold .* better by" $(SHIFT_CHECK_BAD)/check.txt
+	grep "^shift-model-check: FAIL" $(SHIFT_CHECK_BAD)/check.txt
+	sed '/^scan_out\[3\] output hold rise/d' $(SHIFT_CHECK_BAD)/flow_ss.txt > $(SHIFT_CHECK_BAD)/flow_ss_short.txt
+	! $(PYTHON) scripts/shift_model_check.py --corner ss $(SHIFT_CHECK_BAD)/flow_ss_short.txt \
+	  $(SHIFT_CHECK_BAD)/model_ss.txt > $(SHIFT_CHECK_BAD)/short.txt
+	grep "^FAIL ss scan_out: scan_out\[3\] output hold rise: only in the model table" $(SHIFT_CHECK_BAD)/short.txt
+	@echo "shift-model-check-bad: the check failed on release 1.0's shift models and on the table without a figure," \
+	  "as it must"
 
 # Show that the final stage stops on a stray bar shorted to the routed wires, and routing on an overflow
 check-route-bad: $(FLOW)/5_eco.odb $(FLOW)/4_cts.odb

@@ -66,7 +66,7 @@ proc wire_shapes {net layers} {
   return $shapes
 }
 
-# Length in um of other nets' wire that runs beside each of the given nets closer than the gap, in dbu
+# Length in um of other nets' wire that runs beside each of the given nets closer than the gap (given in dbu)
 proc crowded_lengths {block nets layers gap} {
   set own [dict create]
   foreach net $nets {
@@ -77,12 +77,15 @@ proc crowded_lengths {block nets layers gap} {
     dict set totals [$net getName] 0
   }
   foreach other [$block getNets] {
-    if {[$other isSpecial] || [dict exists $own [$other getName]]} {
+    if {[$other isSpecial]} {
       continue
     }
     foreach shape [wire_shapes $other $layers] {
       lassign $shape layer bx0 by0 bx1 by1
       dict for {name shapes} $own {
+        if {$name eq [$other getName]} {
+          continue
+        }
         foreach mine $shapes {
           lassign $mine own_layer ax0 ay0 ax1 ay1
           if {$own_layer ne $layer} {
@@ -122,6 +125,57 @@ proc wire_prints {block} {
     dict set prints [$net getName] [lsort $print]
   }
   return $prints
+}
+
+# Routing statements of one net as the DEF writer gives them, one path each
+proc net_routing {def name} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  set at [string first "\n    - $name (" $text]
+  if {$at < 0} {
+    error "trunk_rule: net $name not found in $def"
+  }
+  set net_text [string range $text $at [string first ";\n" $text $at]]
+  set routed [string range $net_text [string first "+ ROUTED" $net_text] end]
+  set items [regexp -all -inline {(?:\+ ROUTED|NEW) [^\n]*} $routed]
+  return [lmap item $items {string trim [regsub {^(\+ ROUTED|NEW) } $item {}] " ;"}]
+}
+
+# Write a net's wire again from routing statements; wire outside TAPER takes the net's rule
+proc encode_routing {net items} {
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach item $items {
+    set words [regsub -all {[()]} $item { }]
+    set layer [$tech findLayer [lindex $words 0]]
+    set words [lrange $words 1 end]
+    if {[lindex $words 0] eq "TAPER"} {
+      set words [lrange $words 1 end]
+      $encoder newPath $layer ROUTED
+    } elseif {$rule eq "NULL"} {
+      $encoder newPath $layer ROUTED
+    } else {
+      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+    }
+    lassign $words x y
+    $encoder addPoint $x $y
+    set rest [lrange $words 2 end]
+    if {[lindex $rest 0] eq "RECT"} {
+      $encoder addRect {*}[lrange $rest 1 4]
+    } elseif {[llength $rest] == 2} {
+      lassign $rest next_x next_y
+      $encoder addPoint [expr {$next_x eq "*" ? $x : $next_x}] [expr {$next_y eq "*" ? $y : $next_y}]
+    } elseif {[llength $rest] == 1} {
+      $encoder addTechVia [$tech findVia [lindex $rest 0]]
+    } else {
+      error "trunk_rule: cannot write the path $item"
+    }
+  }
+  $encoder end
 }
 
 proc hold_clock_nets {block ruled} {
@@ -212,6 +266,24 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $report_dir/9_trunk_global_congestion.rpt
   write_db $build_dir/9_trunk_global.odb
   puts "trunk_rule: wrote $build_dir/9_trunk_global.odb"
+} elseif {$step eq "plain"} {
+  # Route the same nets globally as plain 32 nm wire, the baseline that isolates the rule in the judgement
+  read_db [env_or TRUNK_ECO_SOURCE $repo_dir/build/func_eco/flow/8_final.odb]
+  set block [ord::get_db_block]
+  routing_settings
+  set handle [open $build_dir/trunk_ruled_nets.txt]
+  set ruled [split [string trim [read $handle]] \n]
+  close $handle
+  hold_clock_nets $block $ruled
+  global_route -start_incremental
+  foreach name $ruled {
+    set net [$block findNet $name]
+    $net setNonDefaultRule NULL
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/9_trunk_plain_congestion.rpt
+  write_db $build_dir/9_trunk_plain.odb
+  puts "trunk_rule: wrote $build_dir/9_trunk_plain.odb, [llength $ruled] nets without a rule"
 } elseif {$step eq "route"} {
   read_db $build_dir/9_trunk_global.odb
   set block [ord::get_db_block]
@@ -222,22 +294,60 @@ if {$step eq "global"} {
   set held [hold_clock_nets $block $ruled]
   set before [wire_prints $block]
 
-  # Route the ruled nets in detail, first, and check the whole design with the fillers in place
+  # Route the ruled nets in detail, first, and open any ring of wire that the route leaves
   detailed_route -output_drc $report_dir/9_trunk_route_drc.rpt -droute_end_iter 64 -verbose 1 \
     -first_nets [join $ruled " "]
-  detailed_route -check_only -output_drc $report_dir/9_trunk_drc_check.rpt -verbose 1
-  set markers 0
-  if {[file exists $report_dir/9_trunk_drc_check.rpt]} {
-    set handle [open $report_dir/9_trunk_drc_check.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+  set left [finish_route]
+  puts "trunk_rule: $left markers left after the rings are opened"
+
+  # Open the rings that close through a gate's own clock pin
+  # The router lands the pin both on its M2 rail and, through a via, on its M1, and the cell joins the two, so the
+  # wire makes a ring through the pin. The via comes out, because the M2 landing alone joins the pin.
+  with_output_to_variable wiring {check_wiring -verbose}
+  set loops [regexp -all -inline {Loop (\S+) (M1) \(([-0-9.]+), ([-0-9.]+)\)} $wiring]
+  if {[llength $loops]} {
+    write_def $build_dir/9_trunk_loops.def
   }
-  puts "trunk_rule: $markers router DRC markers"
-  if {$markers > 0} {
-    error "trunk_rule: $markers router DRC markers, see $report_dir/9_trunk_drc_check.rpt"
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {all name layer x y} $loops {
+    if {$name ni $ruled} {
+      error "trunk_rule: ring on $name, which the ECO does not route"
+    }
+    set point [format "( %d %d )" [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    set items [net_routing $build_dir/9_trunk_loops.def $name]
+    set kept {}
+    foreach item $items {
+      if {[regsub { TAPER} $item {}] ne "$layer $point VIA12"} {
+        lappend kept $item
+      }
+    }
+    if {[llength $kept] != [llength $items] - 1} {
+      error "trunk_rule: no single via to $layer at $point on $name to open its ring"
+    }
+    encode_routing [$block findNet $name] $kept
+    puts "trunk_rule: the via to $layer at $point on $name taken out, which closed a ring through a clock pin"
+  }
+
+  # Check the whole design with the fillers in place: router rules, wiring faults and antennas
+  set drc_report $report_dir/9_trunk_drc_check.rpt
+  file delete $drc_report
+  detailed_route -check_only -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    error "trunk_rule: the router wrote no check report $drc_report"
+  }
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  set faults [check_wiring -verbose]
+  check_antennas -report_file $report_dir/9_trunk_antenna.rpt
+  set antennas [ant::antenna_violation_count]
+  puts "trunk_rule: $markers router DRC markers, $faults wiring faults, $antennas antenna violations"
+  if {$markers > 0 || $faults > 0 || $antennas > 0} {
+    error "trunk_rule: $markers DRC markers, $faults wiring faults and $antennas antenna violations left"
   }
 
   # Count the nets whose wires moved, and refuse a moved clock net that has no rule
+  # The router takes dont-touch as no wall, so this stop is what keeps the held clock nets as they were.
   set moved {}
   dict for {name print} [wire_prints $block] {
     if {$name in $ruled} {
@@ -269,8 +379,12 @@ if {$step eq "global"} {
     }
     puts "trunk_rule: $name wire by layer (dbu) $length"
   }
-
-  # Save the final design; the cells, fillers and netlist are release 1.1's
+  write_db $build_dir/9_trunk_route.odb
+  write_def $build_dir/9_trunk_route.def
+  puts "trunk_rule: wrote $build_dir/9_trunk_route.odb"
+} elseif {$step eq "finish"} {
+  # Save the final design once the extracted judgement has passed; cells, fillers and netlist are release 1.1's
+  read_db $build_dir/9_trunk_route.odb
   write_db $build_dir/9_final.odb
   write_def $build_dir/9_final.def
   set filler_masters {}
@@ -280,5 +394,5 @@ if {$step eq "global"} {
   write_verilog -remove_cells [concat $tap_master $filler_masters] $build_dir/9_final.v
   puts "trunk_rule: wrote $build_dir/9_final.odb"
 } else {
-  error "trunk_rule: TRUNK_ECO_STEP must be global or route, not $step"
+  error "trunk_rule: TRUNK_ECO_STEP must be global, plain, route or finish, not $step"
 }

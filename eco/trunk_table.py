@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trunk rule ECO: figures before and after the rule, side by side, and the judgement."""
+"""Trunk rule ECO: figures before and after the rule, side by side, and the judgement"""
 
 import argparse
 import sys
@@ -40,43 +40,65 @@ def main():
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--baseline", help="figures of the same nets without the rule, timed as the rule's are")
     parser.add_argument("--label", required=True)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
-    lines = [f"Trunk rule: release 1.1 against the rule on {args.label}, ps", ""]
-    lines.append(f"{'figure':34} {'mode':6} {'corner':6} {'release 1.1':>14} {'rule':>14} {'change':>8}")
+    if args.baseline:
+        lines = [f"Trunk rule on {args.label}, ps. The change is the rule's against the same nets without it, both",
+                 "timed the same way, and the expected figure is release 1.1's extracted one plus that change.", ""]
+        lines.append(f"{'figure':28} {'mode':6} {'corner':6} {'release 1.1':>13} {'no rule':>13} {'rule':>13} "
+                     f"{'change':>7} {'expected':>13}")
+    else:
+        lines = [f"Trunk rule: release 1.1 against the rule on {args.label}, ps", ""]
+        lines.append(f"{'figure':28} {'mode':6} {'corner':6} {'release 1.1':>13} {'rule':>13} {'change':>7}")
     failures = []
+
+    def text(values):
+        return "none" if values is None else " ".join(f"{value:.1f}" for value in values)
+
     for mode in MODES:
         for corner in CORNERS:
-            before_path = args.dir / f"{args.before}_{mode}_{corner}.txt"
-            after_path = args.dir / f"{args.after}_{mode}_{corner}.txt"
-            before = read_figures(before_path)
-            after = read_figures(after_path)
+            paths = {"before": args.dir / f"{args.before}_{mode}_{corner}.txt",
+                     "after": args.dir / f"{args.after}_{mode}_{corner}.txt"}
+            if args.baseline:
+                paths["baseline"] = args.dir / f"{args.baseline}_{mode}_{corner}.txt"
+            tables = {key: read_figures(path) for key, path in paths.items()}
             names = [f"gate {gate}" for gate in GATES]
             names += [f"leaves {branch}" for branch in GATES + ["always-on"]]
             names += HOLDS + ["setup all"]
+            judged = {}
             for name in names:
-                old = number(before, name, before_path)
-                new = number(after, name, after_path)
-                if old is None or new is None:
-                    old_text = "none" if old is None else " ".join(f"{v:.1f}" for v in old)
-                    new_text = "none" if new is None else " ".join(f"{v:.1f}" for v in new)
-                    lines.append(f"{name:34} {mode:6} {corner:6} {old_text:>14} {new_text:>14} {'':>8}")
-                    if name != "hold fiber inputs":
+                values = {key: number(tables[key], name, paths[key]) for key in tables}
+                if any(value is None for value in values.values()):
+                    row = f"{name:28} {mode:6} {corner:6} " + " ".join(f"{text(values[key]):>13}" for key in values)
+                    lines.append(row)
+                    if not (name == "hold fiber inputs" and mode == "shift"):
                         failures.append(f"{name} ({mode}, {corner}) has no figure")
                     continue
-                change = new[-1] - old[-1]
-                old_text = " ".join(f"{v:.1f}" for v in old)
-                new_text = " ".join(f"{v:.1f}" for v in new)
-                lines.append(f"{name:34} {mode:6} {corner:6} {old_text:>14} {new_text:>14} {change:+8.1f}")
-                if name in HOLDS and new[0] < 0:
-                    failures.append(f"{name} ({mode}, {corner}) {new[0]:.1f} ps")
-                if name == "setup all" and new[0] < 0:
-                    failures.append(f"setup ({mode}, {corner}) {new[0]:.1f} ps")
-            gates = [number(after, f"gate {gate}", after_path)[0] for gate in GATES]
+                if args.baseline:
+                    change = [a - b for a, b in zip(values["after"], values["baseline"])]
+                    expected = [a + c for a, c in zip(values["before"], change)]
+                    lines.append(f"{name:28} {mode:6} {corner:6} {text(values['before']):>13} "
+                                 f"{text(values['baseline']):>13} {text(values['after']):>13} {change[-1]:+7.1f} "
+                                 f"{text(expected):>13}")
+                else:
+                    expected = values["after"]
+                    change = [a - b for a, b in zip(values["after"], values["before"])]
+                    lines.append(f"{name:28} {mode:6} {corner:6} {text(values['before']):>13} "
+                                 f"{text(values['after']):>13} {change[-1]:+7.1f}")
+                judged[name] = expected
+                if name in HOLDS and expected[0] < 0:
+                    failures.append(f"{name} ({mode}, {corner}) {expected[0]:.1f} ps")
+                if name == "setup all" and expected[0] < 0:
+                    failures.append(f"setup ({mode}, {corner}) {expected[0]:.1f} ps")
+            gates = [judged[f"gate {gate}"][0] for gate in GATES if f"gate {gate}" in judged]
+            if len(gates) != len(GATES):
+                failures.append(f"gates ({mode}, {corner}) incomplete")
+                continue
             spread = max(gates) - min(gates)
-            lines.append(f"{'gate spread':34} {mode:6} {corner:6} {'':>14} {spread:14.1f}")
+            lines.append(f"{'gate spread':28} {mode:6} {corner:6} {spread:13.1f}")
             if mode == "func" and corner == "ss":
                 if max(gates) > 120.0:
                     failures.append(f"a gate at {max(gates):.1f} ps over 120 ps at SS")

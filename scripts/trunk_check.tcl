@@ -6,6 +6,7 @@ set mode [env_or TRUNK_CHECK_MODE check]
 set database [env_or TRUNK_CHECK_DB ""]
 set dump_file [env_or TRUNK_CHECK_DUMP ""]
 set allowed [env_or TRUNK_CHECK_ALLOWED ""]
+set required [env_or TRUNK_CHECK_SPACING 96]
 set near_range 224
 set failures {}
 
@@ -234,6 +235,14 @@ dict for {name net} $ruled {
   set spaced [lmap layer_rule [$rule getLayerRules] {expr {[$layer_rule getSpacing] > 0 ? $layer_rule : [continue]}}]
   if {![llength $spaced]} {
     fail run "rule [$rule getName] of $name sets no spacing on any layer"
+  }
+  # Hold the rule itself to the specified spacing on M6 and M7
+  foreach layer {M6 M7} {
+    set given [lmap layer_rule $spaced {expr {[[$layer_rule getLayer] getName] eq $layer ? [$layer_rule getSpacing] : [continue]}}]
+    if {![llength $given] || [lindex $given 0] < $required} {
+      fail spacing "rule [$rule getName] of $name gives $layer a spacing of [expr {[llength $given] ? [lindex $given 0] : 0}] nm,\
+        under the specified $required nm"
+    }
   }
   foreach layer_rule $spaced {
     set spacing [$layer_rule getSpacing]

@@ -11,7 +11,10 @@ TRUNK_CHECK_DIR ?= build/trunk_check
 # None are expected when only the trunk is rerouted.
 TRUNK_CHECK_ALLOWED ?=
 
-TRUNK_CHECK_RUN = TRUNK_CHECK_DUMP=$(TRUNK_CHECK_DIR)/reference_wires.txt TRUNK_CHECK_ALLOWED="$(TRUNK_CHECK_ALLOWED)" \
+# The trunk rule's spacing on M6 and M7 that the specification gives, in nm
+TRUNK_CHECK_SPACING ?= 96
+
+TRUNK_CHECK_RUN = TRUNK_CHECK_SPACING=$(TRUNK_CHECK_SPACING) TRUNK_CHECK_DUMP=$(TRUNK_CHECK_DIR)/reference_wires.txt TRUNK_CHECK_ALLOWED="$(TRUNK_CHECK_ALLOWED)" \
   $(PNR_RUN) scripts/trunk_check.tcl
 
 .PHONY: trunk-check trunk-check-bad trunk-spacing-bad trunk-reroute-bad

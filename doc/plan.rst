@@ -861,8 +861,10 @@ Clock trunk
 ===========
 
 core_clk enters on the east edge. After the mux a trunk of large buffers on M6
-and M7, at double width and spacing, runs west along the boundary between the
-macro band and the logic band to the four gates.
+and M7 runs west along the boundary between the macro band and the logic band
+to the four gates. From release 1.2 the trunk is a 32 nm wire with a spacing
+of 96 nm on M6 and M7, derived in *Ingot-RTMR core_clk tree*, The trunk's
+rule.
 
 The gate positions (tap points) are found by deferred-merge embedding under
 Elmore delay. The sink centroid of each region is a leaf, the merge tree is
@@ -889,10 +891,10 @@ tree delayed into the same window as the leaves.
      - 80 ps
 
 As built, the trunk is one net from a BUFx24 root beside the mux, routed on M6
-and M7 under a rule of double width and spacing, which the router writes as
-taper at the least width and spacing, because the kit's technology LEF allows
-only widths of 32, 160, 288, 416 and 544 nm on M6 and M7 and so has no 64 nm
-wire. Its two taps are the merge points below the root. The interleave and deinterleave gates stand at theirs, 67 um from the
+and M7. Releases 1.0 and 1.1 give it a rule of double width and spacing, which
+the router writes as taper at the least width, because the kit's technology
+LEF allows only widths of 32, 160, 288, 416 and 544 nm on M6 and M7 and so has
+no 64 nm wire. Release 1.2 replaces it with the spacing rule. Its two taps are the merge points below the root. The interleave and deinterleave gates stand at theirs, 67 um from the
 mux. The host and decoder merge point lies 204 um from the mux, where a routed
 trunk reached the gates at 129.5 ps at SS (run cts_03), so that pair stands
 short of it on the way from the root, at the farthest point that keeps its
@@ -1262,3 +1264,40 @@ in release 1.0, and no chain ends on a synchronizer stage. The 15 new core_clk
 flops are all on the always-on branch, which takes its share from 558 of
 15,301 core_clk flops in run signoff_09 to about 573 of 15,316 (3.7%), against
 the limit of 10%.
+
+Release 1.2
+===========
+
+Release 1.2 is a metal-only ECO on release 1.1's final database (commit
+67da7ec). It gives the core_clk trunk a rule that the kit keeps, a 32 nm wire
+with 96 nm spacing on M6 and M7, in place of the double width and spacing that
+the router could only write as taper. The derivation and the choice of nets
+are in *Ingot-RTMR core_clk tree*, The trunk's rule. The function, the
+netlist, the ports and the registers are release 1.1's.
+
+The change works on the routed database alone:
+
+- The trunk is found by query as the net on the clock pins of the four
+  regional gates. It gets the rule, its wires are removed, and it is routed
+  again, globally and then in detail. A regional gate's output net takes the
+  rule only where signal wire runs beside it closer than the spacing for more
+  than 1 um, and none does in release 1.1.
+- Every other net of the four clock networks is held, the macro clock feeds
+  among them, so that only signal wires move to make room. No cell is added,
+  removed, resized or moved, the fillers stay, and no repair runs.
+- Before the detailed route, arrivals at the gates and leaves and hold from the
+  regions to the always-on branch, the other way and at the fiber inputs are
+  timed on the global routes in both modes at SS, TT and FF, and the route
+  stops if any hold figure falls below 0 ps or a gate leaves its limits. A
+  metal-only change cannot add a delay cell, so a miss there calls for a
+  smaller spacing or a shorter stretch of the rule.
+
+The trunk's neighbours already stand 96 nm away along almost all of its run,
+so the change moves the gates by less than 1 ps, and each region's leaves
+with their gate. The fiber input stage is always-on while the ports' reference
+register is regional, so a change of the gates moves the fiber inputs' hold
+against their budget as it moves the regions' hold. Both are read at FF.
+
+Before the change, the layout step was estimated to reroute the trunk and the
+three signal nets with wire closer than 96 nm to it (four nets).
+

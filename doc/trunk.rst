@@ -14,13 +14,72 @@ merge tree is built bottom up on the trunk wire's resistance and capacitance, an
 the mux. The two merge points below the root are the taps. The interleave and deinterleave gates stand at theirs,
 67 um from the mux. The host and decoder pair stands short of its merge point, as the next section explains.
 
-The trunk net carries a rule of double width and spacing on M6 and M7, which asks for a 64 nm wire. The kit's
-technology LEF allows only widths of 32, 160, 288, 416 and 544 nm on these two layers, so 64 nm is not a legal width
-at all. The router therefore writes the trunk's 76.7 um at the least width of 32 nm as taper, without the rule's
-spacing, and warns that it did so. The warning also names the cuts under a wide wire as a possible reason, but the
-width table alone already excludes a 64 nm wire. Every figure below is of that wire. A rule with a width from the
-table is a later job and has not been tried. Global routes price the trunk about 16 ps slower than its extracted
-wire (run cts_04).
+In releases 1.0 and 1.1 the trunk net carries a rule of double width and spacing on M6 and M7, which asks for a
+64 nm wire. The kit's technology LEF allows only widths of 32, 160, 288, 416 and 544 nm on these two layers, so 64 nm
+is not a legal width at all, and the router writes the trunk's 76.7 um at the least width of 32 nm as taper and warns
+that it did so. In those layouts the trunk's neighbours on M6 stand at least 96 nm away along all but 0.38 um of its
+run, although the taper carries no spacing. From release 1.2 the trunk has the spacing rule derived in the next
+section. Global routes price the trunk about 16 ps slower than its extracted wire in the placement estimate of run
+cts_04, and about 1 ps faster with the extraction rules read (run trunk_01).
+
+The trunk's rule
+----------------
+
+From release 1.2 the trunk is a 32 nm wire with a spacing of 96 nm on M6 and M7, one free track on each side. A
+wider wire cannot be signed off with this kit, for two reasons:
+
+- The extraction rules hold one width for M6 and M7 (32 nm). A 160 nm trunk would be extracted, timed and reported as
+  a 32 nm wire. Drawn at 160 nm it would reach the gates about 16 to 18 ps earlier against the always-on root
+  (*Ingot-RTMR design review*, row G1), and hold from the regions to the always-on branch at FF would fall below zero
+  with no check seeing it. Global routes show the effect, because they price a rule's width: with release 1.0's rule
+  of 64 nm the gates came out 10 ps earlier there, and hold at FF fell to -2.0 ps (run trunk_01).
+- The router keeps a wide rule on M6 and M7 only at the least width and writes it as taper, as it does with release
+  1.0's rule (the warning is quoted in tools/README.rst). The kit's only wide vias on these layers are those of the
+  power grid, so the trunk's six connections down to the cells could not carry a wide wire either.
+
+The spacing follows from the extraction rules. The table gives the coupling to one neighbour and the whole
+capacitance on one side of the wire (coupling and fringe) for M6 with nothing on M7 above, which is the trunk's
+case along most of its run, the M6 tracks that the rule takes (track pitch 64 nm), and the wire of other nets that
+runs beside release 1.1's trunk at each gap.
+
+============ ============== ================ ============== ======================================================
+Spacing      Tracks taken   Coupling         One side       Release 1.1: other nets' wire beside the trunk at this
+             on M6          (fF/um)          (fF/um)        gap, over its 76.7 um
+============ ============== ================ ============== ======================================================
+32 nm        1              0.110            0.142          0.14 um of end pieces of three signal nets
+96 nm        3              0.035            0.077          59.1 um, 53.4 um of it the interleave gate's output net
+                                                            and the root net of its tree
+160 nm       5              0.020            0.070          25.0 um of four signal nets
+224 nm       7              0.005            0.072          36.7 um
+============ ============== ================ ============== ======================================================
+
+Static timing counts couplings as grounded, so the whole capacitance per side sets the delay. It falls by 46% from
+the least spacing to 96 nm and by a further 9% at 160 nm, and wider spacings gain nothing. Release 1.1's extracted
+trunk has 11.2 fF of wire, 3.4 fF of it coupling, and its Elmore delay from the root buffer is 29.3 to 33.2 ps to the
+gates and 3.3 ps to the always-on root with the pins' loads at SS (7.2 to 7.6 ps and 1.0 ps for the wire alone). The
+wire's resistance and capacitance have one corner in the extraction rules, so the wire's share of each figure holds
+at SS, TT and FF, and only the cells' share changes by corner.
+
+- A trunk with neighbours at the least spacing on both sides for its whole run would carry 10 fF more, which puts
+  the gates 6.4 to 6.8 ps and the always-on root 0.9 ps later, and the leaves with their gates. That is what the
+  rule keeps from happening when wires around the trunk are routed again.
+- On release 1.1's layout a 96 nm rule changes 0.14 um of wire and 0.38 um of wire and via pads together, which is
+  under 0.1 ps at every pin. A 160 nm rule would take 0.2 fF off, 0.12 to 0.14 ps at the gates, but 53.4 um of the
+  wire that it pushes away belongs to the interleave gate's output net and the root net of its tree, which are clock
+  nets and stay, so the trunk itself has to leave its tracks. Routed in detail, it went down to M4 for 20 um and
+  moved a host tree net with it (run trunk_01).
+- The rule takes 3 of the about 73 free M6 tracks in each 5.4 um pitch of the power straps, and the trunk runs along
+  the foot of the macro band, where M6 carries the macros' signal wires over them. At the taps the trunk drops
+  through vias to the gates and the always-on root, and the rule also keeps 96 nm around their pads on M6 and M7.
+- Hold changes with the gates against the always-on branch. At 96 nm the gates move by less than 1 ps either way, and
+  release 1.1 has 6.4 ps of hold at FF from the regions to the always-on branch and 34.6 ps the other way.
+
+The rule therefore is 96 nm. A regional gate's output net takes it too only if signal wire runs beside it on M6 or
+M7 closer than 96 nm for more than 1 um, since below that the rule changes less than 0.1 fF. In release 1.1 the
+host and interleave gate outputs run 64 and 33 um on M6 and M7 with 0.08 and 0.20 um of such neighbours, and the
+deinterleave and decoder gate outputs stay on M2 and M3, so no gate output net takes the rule and each region's
+leaves move only with their gate. The ECO (eco/trunk_rule.tcl) applies the criterion by query and logs each net's
+figure.
 
 Gate position against the 120 ps limit
 --------------------------------------

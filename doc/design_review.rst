@@ -482,6 +482,146 @@ design:
   by ring_rst_n and a core-reset mask taken out were each caught.
 
 
+Release 1.2 change
+==================
+
+Release 1.2 gives the core_clk trunk a spacing rule as a metal-only ECO on release 1.1's layout. The plan of the
+change was read against the requirements, the released layout and the kit's technology LEF and extraction rules,
+with figures worked by hand (rows G1 to G4). The change as derived and scripted was then read, before its layout
+step, by a reader with no part in it, who worked cases from the requirements, the plan and the released layout, ran
+read-only probes on the released database and on trial layouts, and recomputed the derivation (rows H1 to H8). The
+runs named are trunk_01 and the sign-off run of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 23 27 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Runs
+     - Status
+   * - G1
+     - A 160 nm trunk: the extraction rules hold one width (32 nm) for M6 and M7, so sign-off and the clock report
+       would time it as a 32 nm wire, while drawn wide it would bring the gates 16 to 18 ps earlier against the
+       always-on root and take hold from the regions to the always-on branch at FF from +6.4 to about -10 ps,
+       unseen by any check.
+     - high
+     - No wide wire: the rule is a 32 nm wire with 96 nm spacing (*Ingot-RTMR core_clk tree*, The trunk's rule).
+     - trunk_01: release 1.0's 64 nm rule, priced at its width on global routes, brought the gates 10 ps earlier and
+       hold at FF to -2.0 ps, and the judgement stopped it. The router log of the kept layout has no taper.
+     - covered
+   * - G2
+     - The router tapers a wide rule on M6 and M7 at the trunk's six connections, as its release 1.0 warning says.
+     - medium
+     - As G1.
+     - trunk_01: the route with the released rule was tapered over 76 um with the warnings; the kept route wrote 0 um
+       as taper, which make trunk-eco-route-log checks.
+     - covered
+   * - G3
+     - A spacing rule would lower the trunk's coupling from about 0.11 to 0.036 fF per um and bring the gates 2.4 to
+       4.7 ps earlier, leaving +1.7 to +4.0 ps of hold at FF. Clearing tracks could also move macro clock feeds and
+       regional clock nets, which no repair stage or frozen item would catch.
+     - medium
+     - Every clock net but the ruled ones marked dont-touch and compared before and after the route, which stops on a
+       moved one; leaf arrivals judged with their gates; hold in func and shift judged before the detailed route.
+     - trunk_01 and the project's trunk check: 2,087 clock nets, 0 changed. Release 1.1's trunk already had its
+       neighbours 96 nm away along all but 0.14 um, so the gates moved 0.0 to 0.6 ps later, and hold at FF from the
+       regions to the always-on branch went from 6.4 to 6.8 ps.
+     - covered
+   * - G4
+     - The fiber inputs lose hold, not setup, when the gates move earlier, because the ports' reference register is
+       regional and the fiber input stage is always-on.
+     - low
+     - Fiber input hold judged at FF.
+     - trunk_01: 18.1 to 18.7 ps at FF on the extracted route; sign-off's port budgets and hold at FF on the 1.2 layout.
+     - covered
+   * - H1
+     - The route left a ring on the trunk through the deinterleave gate's clock pin (the wiring check finds it; release
+       1.1 has none), and the route step passed it, since it counted only the router's check markers.
+     - medium
+     - The route step runs the wiring and antenna checks and fails on any fault, and takes out the via that closes
+       the ring through the pin, writing the trunk's wire again without it.
+     - trunk_01: 0 wiring faults, 0 antenna violations and 0 DRC markers on the kept layout.
+     - covered
+   * - H2
+     - The judgement on global routes compared a global-route estimate of the trunk with release 1.1's extraction,
+       so its 1 ps was the estimator's offset. The released rule and the 96 nm rule route to the same wire, yet were
+       judged 8 ps apart, and the extracted route moved the gates the other way (+0.0 to +0.6 ps).
+     - medium
+     - The same nets routed globally without a rule are the baseline, and the expected figure is release 1.1's plus
+       the rule's change. The routed wires are extracted and judged again before the final database is written.
+     - trunk_01, judgement and extracted judgement tables in build/trunk_eco/flow/reports.
+     - covered. The global screen still reads a spacing rule about 1 ps early.
+   * - H3
+     - A missing check report counted as 0 markers in the route step. Release 1.0's routing script and release
+       1.1's finish script read their reports the same way.
+     - low
+     - The trunk ECO fails on a missing report. The released scripts stay as released, and sign-off's DRC and
+       routing checks judge their layouts.
+     - Code reading.
+     - covered for 1.2; the released scripts keep the weakness.
+   * - H4
+     - The plan said that the other clock nets are held, but the router does not take dont-touch as a wall: in the
+       160 nm trial a host tree net moved.
+     - low
+     - Stated as what it is: the route step stops on any moved clock net, and the trunk check compares every clock
+       net with release 1.1.
+     - trunk_01: the 160 nm trial stopped; the kept layout moved none.
+     - covered
+   * - H5
+     - The trunk check read the rule's spacing from the layout itself, so a layout with a smaller rule would pass it.
+     - low
+     - The check requires the specification's 96 nm on M6 and M7.
+     - make trunk-check on the 1.2 layout; make trunk-check-bad.
+     - covered
+   * - H6
+     - The trunk plan said that no via of the kit connects a wire wider than 32 nm on M6 or M7, but the LEF has wide
+       power vias on both layers. What limits the width is the router, which writes such rules as taper.
+     - low
+     - The trunk plan states the router's behaviour and the power vias.
+     - Reading of the LEF.
+     - covered
+   * - H7
+     - The trunk plan's Elmore delays (10.7 to 11.7 ps to the gates) took about 1 fF a pin; the Liberty gives 5.94 fF
+       at the gates' clock pins and 2.34 fF at the always-on root at SS.
+     - low
+     - The figures are 29.3 to 33.2 ps and 3.3 ps with the pins, 7.2 to 7.6 ps and 1.0 ps for the wire alone. The
+       10 fF increment and its 6.4 to 6.8 ps stand.
+     - Recomputed on release 1.1's SPEF.
+     - covered
+   * - H8
+     - The neighbour figures of the trunk plan disagreed with the layout (24.8 um at 96 nm, where 59.1 um lie, 53.4 um
+       of them two interleave clock nets), the ECO left the gate output nets out of the trunk's neighbours, and run
+       trunk_01 had no record.
+     - low
+     - Figures measured again and named by run; gate output nets count as neighbours; runs/trunk_01.rst written.
+     - trunk_01.
+     - covered
+
+The reading also noted that the fiber inputs could go untimed in func without failing the judgement (now only in
+shift, where the constraints cut their paths), and that the ECO ran no antenna check (now it does; none found). The
+goal of at most 8 rerouted nets counts nets without naming them, and the [frozen] table keeps no metal layer, so it
+sees cells, fill, pins, netlist and the clock tree's cells but no wire. The project's trunk check is what sees the
+clock wires, and runs/trunk_01.rst names the four nets that moved. The estimate named _014472_, which did not move,
+and not _025886_, which did.
+
+Held on the readers' figures: the coupling and capacitance per um at each spacing, the 46% and 9% steps and the
+10 fF case; no cell added, removed, resized or moved, and every filler in place (the DEF component sections are
+identical); 0 spacing violations and 0 changed clock nets on the trial; the gate output criterion applied as stated;
+no hold below zero at any corner in either mode; the gates within 120 ps and their spread within 15 ps.
+
+Weaknesses of release 1.2 left in the design:
+
+- Release 1.1's always-on leaf of the ECO puts u_ring_node.event_hold[2] at 331.3 ps at SS, 32 ps after release
+  1.0's latest always-on register, because one leaf buffer serves two groups of registers 70 um apart. Its nets are
+  routed within 2 to 7% of their half-perimeter, so a metal-only change cannot mend it (runs/trunk_01.rst).
+- The router holds the other clock nets only as far as the route step's comparison stops it; a larger rule would
+  need them made fixed shapes in a session of their own.
+- The spacing check measures gaps between rectangles and applies no end-of-line or parallel-run rule.
+
+
 Points found while writing the specification
 ============================================
 

@@ -89,6 +89,14 @@ core_clk reaches its four regional gates over a trunk, as *Ingot-RTMR core_clk
 tree* describes. The SRAM figures rest on typical-only views and are
 estimates.
 
+Release 1.2 routes the trunk again with a spacing rule of 96 nm on M6 and M7.
+Its gates arrive 0.0 to 0.6 ps later than in release 1.1 at every corner, and
+each region's leaves with them (run trunk_01), and the always-on branch does
+not change. In releases 1.1 and 1.2 the latest always-on registers, the event
+hold-off of the ring node that release 1.1 added, are clocked at 331.3 ps at
+SS, 32 ps after release 1.0's always-on branch, because one new leaf buffer
+serves registers 70 um apart. That stays inside the insertion and skew limits.
+
 Port budgets
 ============
 
@@ -338,6 +346,12 @@ in views/release_1.1 by ``make func-eco-release-views``. Its sign-off compares t
 ``make func-eco-views-readback`` reads them back. The ports, pins and outline are those of release 1.0, so a chip
 that placed release 1.0 takes release 1.1 in the same place. Only the timing arcs differ.
 
+Release 1.2 changes only the core_clk trunk's wire, so its ports, pins, outline, netlist and scan chains are release
+1.1's. Its six views are written from the trunk ECO's final database by ``make trunk-eco-views``, committed in
+views/release_1.2 by ``make trunk-eco-release-views``, compared by its sign-off and read back by ``make
+trunk-eco-views-readback``. Its shift models differ from those of the earlier releases in how they are written (see
+Shift-mode models below).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 14 30 26
@@ -456,6 +470,6 @@ the slacks that you read from these models, all in ps and rounded up.
 
 The margins hold for the drivers, loads and budgets of constraints/shift.sdc. Release 1.2's shift models are
 written so that no scan port or functional output reads better than the block's own timing (``make views
-VIEW_SHIFT_PORTS=flow``, checked by ``make shift-model-check``). Their budgets count from scan_clk at ___ ps at SS
-and ___ ps at FF, the figure that the header of each model names, and in run ___ the largest gain of any port over
-the block's timing was ___ ps, so you need no margin beyond that.
+VIEW_SHIFT_PORTS=flow``, checked by ``make shift-model-check``). Their budgets count from scan_clk at 414.0 ps at SS
+and 267.3 ps at FF, the figure that the header of each model names, and in run signoff_11 the largest gain of any
+port over the block's timing was 0.01 ps, so you need no margin beyond that.

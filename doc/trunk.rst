@@ -168,6 +168,36 @@ A region's leaves include its SRAM and register file clock pins. The skew within
 14,743 (96.4%) sit behind the regional gates, against the specification's 90%. The latest core_clk sinks are TX
 FIFO entry flops in the host region, at 332.4 ps. The earliest are interleave flops, at 276.6 ps.
 
+Release 1.2 figures
+-------------------
+
+The table compares release 1.1's final layout with release 1.2's, each on its own extraction, as ``make
+trunk-eco-checks`` writes it (scripts/clock_compare.py, run signoff_11). Arrivals are from the core_clk port, in ps.
+
+============================= ======= ======= ======= ======= ======= =======
+Figure                        1.1 SS  1.2 SS  1.1 TT  1.2 TT  1.1 FF  1.2 FF
+============================= ======= ======= ======= ======= ======= =======
+Port to the host gate         94.6    95.1    78.9    79.4    71.8    72.3
+Port to the interleave gate   91.7    91.8    75.8    75.8    68.4    68.5
+Port to the deinterleave gate 92.4    92.5    76.5    76.6    69.2    69.3
+Port to the decoder gate      94.8    95.2    79.0    79.5    71.9    72.5
+Gate arrival spread           3.0     3.5     3.2     3.7     3.5     4.0
+Port to the always-on root    71.0    71.0    54.4    54.4    45.7    45.7
+host region leaves            315-332 315-333 250-265 251-266 218-232 218-233
+interleave region leaves      277-304 277-304 216-251 216-251 185-226 185-226
+deinterleave region leaves    294-330 294-330 235-262 235-262 202-227 202-228
+decoder region leaves         285-295 286-295 225-235 226-236 194-204 195-205
+always-on branch leaves       294-331 294-331 229-259 229-259 194-222 194-222
+core_clk insertion            332.4   333.0   265.2   265.7   232.0   232.6
+core_clk skew                 55.8    56.3    48.8    49.3    47.3    47.8
+============================= ======= ======= ======= ======= ======= =======
+
+The trunk has 11.29 fF of wire in release 1.2, 3.24 fF of it coupling, against 11.22 and 3.42 fF in release 1.1.
+The rule took 0.18 fF of coupling off, but the new route takes one more jog and its vias between the two M6 runs of
+the far pair, and the extraction puts the far gates 0.4 to 0.6 ps later. The always-on branch's latest registers, at 331.3 ps at SS,
+are release 1.1's ring node registers; the cause is in runs/trunk_01.rst. pclk does not change (261.1 ps and
+15.5 ps at SS).
+
 Idle power
 ----------
 

@@ -45,3 +45,26 @@ ingot_rtmr_eco,setup_slack_ns,0.134966
 ingot_rtmr_eco,synth_cells,70088
 ingot_rtmr_eco,timed_endpoints,66161
 ingot_rtmr_eco,wire_length_um,596213
+ingot_rtmr_trunk,bench_cycles_per_flit,17
+ingot_rtmr_trunk,bench_decoder_latency_cycles,15
+ingot_rtmr_trunk,bench_hunt_lock_cycles,74606
+ingot_rtmr_trunk,bench_idle_end_ns,7890
+ingot_rtmr_trunk,bench_idle_start_ns,2692
+ingot_rtmr_trunk,bench_rx_start_margin_ns,3.283
+ingot_rtmr_trunk,bench_slip_relock_cycles,57638
+ingot_rtmr_trunk,bench_sustained_end_ns,7496
+ingot_rtmr_trunk,bench_sustained_start_ns,2120
+ingot_rtmr_trunk,bench_tx_fifo_peak_level,45
+ingot_rtmr_trunk,cell_area_um2,14706.8
+ingot_rtmr_trunk,core_area_um2,44612.6
+ingot_rtmr_trunk,die_area_um2,45079.5
+ingot_rtmr_trunk,excepted_endpoints,23743
+ingot_rtmr_trunk,exceptions,27
+ingot_rtmr_trunk,hold_slack_ns,0.00646
+ingot_rtmr_trunk,max_delays_ns,11.941
+ingot_rtmr_trunk,period_ns,0.941176
+ingot_rtmr_trunk,power_mw,121.01
+ingot_rtmr_trunk,setup_slack_ns,0.134966
+ingot_rtmr_trunk,synth_cells,70088
+ingot_rtmr_trunk,timed_endpoints,66161
+ingot_rtmr_trunk,wire_length_um,596214

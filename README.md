@@ -9,7 +9,8 @@ and ten SRAM macros.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="360">
 
-The picture is release 1.0's routed layout. Release 1.1 adds 159 cells to it and moves none.
+The picture is release 1.0's routed layout. Release 1.1 adds 159 cells to it and moves none, and release 1.2 routes
+the core_clk trunk again with a spacing rule, changing no cell.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, doc/integration.rst tells a
 chip team how to place and close the block, and doc/trunk.rst is the core_clk trunk plan.
@@ -20,85 +21,108 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 |---|---|---|---|
 | 1.0 | be4ea2b | signoff_09 (runs/release_1.0.rst) | the block from RTL to GDS |
 | 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
+| 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
-(doc/interface.rst, Ordered sets in a row, release 1.1). Nothing else changes in the datapath: such a flit is sent as in 1.0. The
-RTL and testbench changes are patches in eco/, which make applies to copies, so rtl/ and tb/ stay as released in
-1.0 and make still rebuilds release 1.0. The ECO adds 159 cells to release 1.0's final database and moves, removes
-and resizes none. Ports, pins and outline are unchanged, and three scan chains gain flops at their ends
-(doc/integration.rst, Scan).
+(doc/interface.rst, Ordered sets in a row, release 1.1). Nothing else changes in the datapath: such a flit is sent
+as in 1.0. The RTL and testbench changes are patches in eco/, which make applies to copies, so rtl/ and tb/ stay as
+released in 1.0 and make still rebuilds release 1.0. The ECO adds 159 cells to release 1.0's final database and
+moves, removes and resizes none. Ports, pins and outline are unchanged, and three scan chains gain flops at their
+ends (doc/integration.rst, Scan).
+
+Release 1.2 gives the core_clk trunk a rule that the kit keeps: a 32 nm wire with 96 nm spacing on M6 and M7, in
+place of the double width and spacing that the router could only write as taper. The derivation, and why a wide
+wire cannot be signed off with this kit, are in doc/trunk.rst, The trunk's rule. The ECO (eco/trunk_rule.tcl)
+starts from release 1.1's final database, routes the trunk again and moves three signal nets to make room; no
+cell, filler or other clock net changes, and the netlist is release 1.1's. Its shift-mode models are written so that
+no scan port or output reads better than the block's own timing, and the integration notes give the margin that
+the models of releases 1.0 and 1.1 need.
 
 ## Targets and results
 
-The table gives release 1.1, commit 67da7ec, from run signoff_10, made on a clean clone beside the locked limits.
-`make signoff` built release 1.0 to GDS and ran its sign-off and checks at commit ecefc10 (SIGNOFF PASS, record
-compared), then, at 67da7ec, `make func-eco-signoff SIGNOFF_FLAGS=--record` built the ECO and its views and ran its
-sign-off (SIGNOFF PASS) and the project's checks on the ECO layout, and `signoff run signoff/ingot_rtmr_eco.toml
---release` followed (SIGNOFF PASS, 31 passed, record 25 of 25). The two commits differ only in documents and in a
-prerequisite of that make target. Release 1.0's own figures are in runs/release_1.0.rst, and this run gave them
-again. The clock figures read the final SPEF, which is sign-off's own extraction. Figures that rest on the
-typical-only SRAM views are estimates, the idle-power and IR figures among them.
+The table gives release 1.2, commit d5ee188, from run signoff_11, made on a clean clone beside the locked limits.
+`make signoff TRUNK_ECO_SIGNOFF_FLAGS=--record` built release 1.0 to GDS, then the 1.1 ECO and the 1.2 ECO on it,
+and ran each release's sign-off and the project's checks on each layout: SIGNOFF PASS for all three, with the
+records of 1.0 and 1.1 compared and 1.2's recorded, and every project check passed. `signoff run
+signoff/ingot_rtmr_trunk.toml --release` followed (SIGNOFF PASS, 31 passed, record 25 of 25). Release 1.0's and 1.1's own figures are in
+runs/release_1.0.rst and runs/release_1.1.rst, and this run gave them again. The clock figures read the final SPEF,
+which is sign-off's own extraction. Figures that rest on the typical-only SRAM views are estimates, the idle-power
+and IR figures among them.
 
-| Target | Limit | Release 1.1 | Source |
+| Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, func | 0 ps or more | +135.0 ps (1.0: +135.0) | signoff_10, slack |
-| Hold at SS, TT and FF, func and shift | 0 ps or more | +13.7 / +8.9 / +6.4 ps (1.0: +24.0 / +14.4 / +8.1) | signoff_10, slack |
-| Setup, shift | 0 ps or more | +4.24 ns | signoff_10, slack |
-| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_10, bench workload run |
-| Decoder latency | 17 cycles or fewer | 15 | signoff_10, bench workload run |
-| core_clk insertion to every flop and macro pin | 350 ps | 332.4 / 265.2 / 232.0 ps (SS / TT / FF) | signoff_10, make func-eco-checks |
-| core_clk skew | 80 ps | 55.8 / 48.8 / 47.3 ps (SS / TT / FF) | signoff_10, make func-eco-checks |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.7 to 94.8 ps, 3.0 ps (SS) | signoff_10, make func-eco-checks |
-| pclk insertion and skew | 350 ps, 80 ps | 261.1 ps, 15.5 ps (SS) | signoff_10, make func-eco-checks |
-| core_clk flops behind the regional gates | 90% or more | 96.3% | signoff_10, make func-eco-checks |
-| Idle standard-cell power over full load, TT | 15% or less | 13.88% (6.84 of 49.29 mW) | signoff_10, idle power (estimate) |
-| SLVT share of cells | 25% or less | 6.29% of 89,842 cells | signoff_10, vt-mix |
-| Outline and starting utilization | 3:2, 52% | 1.5003, 51.89% | signoff_10, outline |
-| Die area (fixed at RTL freeze) | 45,079 to 45,080 um2 | 45,079.5 um2 (260.064 x 173.340 um) | signoff_10, goals |
-| Signal layers | M1 to M7 | M2 to M7 used | signoff_10, routing |
-| Static IR drop per rail | 3% | VDD 1.98%, VSS 1.77% | signoff_10, ir (estimate) |
-| Equivalence of the final netlist with the patched RTL | full proof | EQUIVALENT | signoff_10, equiv and make func-eco-equiv |
-| Shift through all 16 chains; no control output unknown after reset | pass | pass (1,597 cycles), pass | signoff_10, scan-sim and xcheck on 8_final.v |
-| ECO: cells added, cells moved (goals set before the ECO) | 300 or fewer, none | 159 added; 0 moved, removed or resized; 287 nets rerouted | signoff_10, frozen |
-| ECO: ports, pins, pin order, outline, placement of 1.0's cells | unchanged | unchanged | signoff_10, frozen |
-| Cells | 100,000 | 89,842 placed | signoff_10, size |
+| Setup at SS with 5% OCV, func | 0 ps or more | +135.0 ps (1.1: +135.0) | signoff_11, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +14.1 / +9.2 / +6.5 ps (1.1: +13.7 / +8.9 / +6.4) | signoff_11, slack |
+| Setup, shift | 0 ps or more | +4.24 ns | signoff_11, slack |
+| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_11, bench workload run |
+| Decoder latency | 17 cycles or fewer | 15 | signoff_11, bench workload run |
+| core_clk insertion to every flop and macro pin | 350 ps | 333.0 / 265.7 / 232.6 ps (SS / TT / FF) | signoff_11, make trunk-eco-checks |
+| core_clk skew | 80 ps | 56.3 / 49.3 / 47.8 ps (SS / TT / FF) | signoff_11, make trunk-eco-checks |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.8 to 95.2 ps, 3.5 ps (SS) | signoff_11, make trunk-eco-checks |
+| pclk insertion and skew | 350 ps, 80 ps | 261.1 ps, 15.5 ps (SS) | signoff_11, make trunk-eco-checks |
+| core_clk flops behind the regional gates | 90% or more | 96.3% | signoff_11, make trunk-eco-checks |
+| Idle standard-cell power over full load, TT | 15% or less | 13.88% (6.84 of 49.29 mW) | signoff_11, idle power (estimate) |
+| SLVT share of cells | 25% or less | 6.29% of 89,842 cells | signoff_11, vt-mix |
+| Outline and starting utilization | 3:2, 52% | 1.5003, 51.89% | signoff_11, outline |
+| Die area (fixed at RTL freeze) | 45,079 to 45,080 um2 | 45,079.5 um2 (260.064 x 173.340 um) | signoff_11, goals |
+| Signal layers | M1 to M7 | M2 to M7 used | signoff_11, routing |
+| Static IR drop per rail | 3% | VDD 1.98%, VSS 1.77% | signoff_11, ir (estimate) |
+| Equivalence of the final netlist with the patched RTL | full proof | EQUIVALENT; the netlist is release 1.1's | signoff_11, equiv and make trunk-eco-checks |
+| Shift through all 16 chains; no control output unknown after reset | pass | pass (1,597 cycles), pass | signoff_11, scan-sim and xcheck on 9_final.v |
+| Trunk rule kept: no other net within 96 nm on M6 and M7; no other clock net rerouted | pass | 0 spacing violations; 0 of 2,087 clock nets changed | signoff_11, make trunk-check |
+| ECO: cells added, removed, resized, moved (goals set before the ECO) | none | none | signoff_11, frozen |
+| ECO: nets rerouted (goal twice the estimate of 4) | 8 or fewer | 4 (the trunk and 3 signal nets) | signoff_11, frozen |
+| ECO: ports, netlist, clock tree, base layers, pins, pin order, outline | unchanged | unchanged | signoff_11, frozen |
+| Shift models: no port better than the block's timing | 0.5 ps | largest gain 0.01 ps | signoff_11, make shift-model-check |
+| Cells | 100,000 | 89,842 placed | signoff_11, size |
+
 ## Status
 
-Both releases are signed off. Release 1.0 is commit be4ea2b (run signoff_09). Release 1.1 is commit 67da7ec (run
-signoff_10). Its ECO layout was built at commit ecefc10 and signed off at 67da7ec, which adds only documents and a
-prerequisite of make func-eco-signoff (runs/release_1.1.rst). In the same run release 1.0's configuration passed again, with its
-record compared. rtl/ and tb/ are locked as released in 1.0. signoff/pending is empty. What stays open or thin:
+All three releases are signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
+(run signoff_10) and release 1.2 is commit d5ee188 (run signoff_11, runs/release_1.2.rst), in which releases 1.0
+and 1.1 passed again with their records compared. Its record is the ingot_rtmr_trunk rows of runs/signoff.csv.
+Commits after d5ee188 add only records and documents. rtl/ and tb/ are locked as released in 1.0. signoff/pending is
+empty. What stays open or thin:
 
-- The trunk's rule of double width and spacing on M6 and M7 is not kept. The rule asks for a 64 nm wire, which is
-  not a width that the kit's technology LEF allows on those layers, so the router writes the trunk at the least
-  width and spacing, and every trunk figure is of that wire (doc/trunk.rst).
+- Releases 1.0 and 1.1 keep their trunk as released: a rule of double width and spacing that the router writes at
+  the least width as taper. Release 1.2 has the spacing rule (doc/trunk.rst).
 - The host and decoder gates stand 85 um from the mux, short of their merge point (204 um), because no trunk
   reached the gates there within the 120 ps limit at SS (doc/design_review.rst, row C1).
-- One mutant survives the mutation check of both releases (29 of 30 and 20 of 20 caught, above the bars): a
-  stuck-at on the decoder's pair tag, which the ports never expose. The decoder's unit testbench catches it (row V1).
-  No mutant was drawn in the logic of release 1.1; hand-made faults in it were each caught (row E1).
+- One mutant survives the mutation check of both functional releases (29 of 30 and 20 of 20 caught, above the
+  bars): a stuck-at on the decoder's pair tag, which the ports never expose. The decoder's unit testbench catches it
+  (row V1). No mutant was drawn in the logic of release 1.1; hand-made faults in it were each caught (row E1).
 - A host that sends two ordered sets in a row inside a flit breaks the PIPE receive rule, and that flit can leave
-  with shifted or missing words. Release 1.0 raises nothing; release 1.1 sets EVENTS bit 3 (rows V3, E1, F1).
+  with shifted or missing words. Release 1.0 raises nothing; releases 1.1 and 1.2 set EVENTS bit 3 (rows V3, E1,
+  F1).
 - The TX FIFO peaks at 45 of 48 entries at both ppm extremes, and the margin depends on how evenly the far end
   spaces its idle flits, which no document bounds (row V4).
-- Hold at FF has 6.4 ps to spare in release 1.1 (8.1 ps in 1.0). The always-on parent clock net that feeds the
-  ECO's new leaf buffer was routed again, and the repair does not touch 1.0's nets (runs/eco_01.rst). The figures
-  that touch the SRAMs rest on typical-only views.
+- Hold at FF has 6.5 ps to spare in release 1.2 (6.4 ps in 1.1, 8.1 ps in 1.0), on an always-on scan hop of the
+  ring node that the trunk does not touch. The figures that touch the SRAMs rest on
+  typical-only views.
+- Release 1.1's new always-on leaf puts the ring node's event hold-off registers at 331.3 ps at SS, 32 ps after
+  release 1.0's always-on branch, because one leaf buffer serves registers 70 um apart; a metal-only change cannot
+  mend it, so release 1.2 keeps it (runs/trunk_01.rst).
 - Release 1.1 weaknesses left in the design: one-cycle ordered set blocks could cancel at the core synchronizer,
   a row in the 40 to 50 ns after a core reset release or during a ring reset is not reported, and one row can set
   bit 3 again if software clears it within the hold-off (doc/design_review.rst, Release 1.1 change).
-- The shift-mode models keep arcs at the functional inputs that the shift constraints cut, and read the scan ports
-  up to 53 ps better on setup than the flow (runs/views_02.rst).
+- The shift-mode models of releases 1.0 and 1.1 read the scan ports and outputs up to 98.5 ps better than the
+  block's timing, and a parent keeps the margins of doc/integration.rst with them (run views_03). Release 1.2's
+  models are exact at the drivers, loads and budgets of constraints/shift.sdc only. All shift models keep arcs at
+  the functional inputs that the shift constraints cut.
+- The trunk ECO holds the other clock nets by stopping on any that moved, since the router takes dont-touch as no
+  wall; its spacing check applies no end-of-line rule (doc/design_review.rst, Release 1.2 change).
+- Release 1.0's routing script and release 1.1's finish script take a missing check report as no marker; they stay
+  as released, and sign-off's DRC and routing checks judge their layouts (row H3).
 - From a random start the reset synchronizers' simulation models see no falling reset edge, so the resets run
   raises its resets for 1 ps at time zero (row R6).
 
 What is done: the specification and reference model, the RTL of every unit, the self-checking testbench with
 twelve runs (doc/design_review.rst gives what each checks), coverage and mutation checks, a random-start run of
 the resets run, trial synthesis (depth 32 chosen), constraints for both modes, the flow from synthesis through
-scan, clock tree, routing, ECO and GDS to the hand-off views, the sign-off configuration, and the project's own
-checks. The review of the plan and of its later changes is in doc/design_review.rst, and runs/ records every run
-that decided something (runs/release_1.0.rst for the release).
+scan, clock tree, routing, ECO and GDS to the hand-off views, two ECO releases, the sign-off configuration of each
+release, and the project's own checks. The review of the plan and of its later changes is in
+doc/design_review.rst, and runs/ records every run that decided something (runs/release_1.*.rst for the releases).
 
 ## Using the repository
 
@@ -111,7 +135,8 @@ The test command, which CI runs on every landing, is:
     bash .ci/run
 
 It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, then makes the release
-1.1 sources and runs `signoff run signoff/ingot_rtmr_eco.toml --only lock,design,bench`, the failing case of
+1.1 sources and runs `signoff run signoff/ingot_rtmr_eco.toml --only lock,design,bench` and `signoff run
+signoff/ingot_rtmr_trunk.toml --only lock,design`, the failing case of
 the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the
 flow through placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and
 the floorplan checks, and ends with a line `N passed, N failed`.
@@ -125,7 +150,8 @@ Other make targets:
 | `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, functional Liberty at SS, TT and FF, shift-mode Liberty at SS and FF, SPEF, SDC and netlist |
 | `make release-views`, `make views-readback` | copy the LEF and Liberty models into views/; read each back with its tool (`VIEW_SOURCE`, `VIEW_DIR` and `VIEW_RELEASE` name another release's layout, view folder and release folder) |
 | `make shift-model-check`, `make shift-model-check-bad` | every scan port and functional output timed in the flow and in the shift models at SS and FF (`SHIFT_CHECK_SOURCE`, `SHIFT_CHECK_SPEF` and `SHIFT_CHECK_MODELS` name the layout, SPEF folder and model folder); `make views VIEW_SHIFT_PORTS=flow` writes shift models no port of which reads better than the flow |
-| `make signoff` | everything to GDS, then the sign-off and the project checks (`SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make signoff` | every release to GDS in turn (1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `FUNC_ECO_SIGNOFF_FLAGS` and `TRUNK_ECO_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 1.1 and 1.2 |
+| `make release-signoff`, `make release-checks` | release 1.0 alone: its sign-off and checks; its checks alone |
 | `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |
 | `make scan-sim`, `make xcheck` | shift through every chain; four-state check of the control outputs after reset |
 | `make random-start` | the resets run with every register drawn at random, at two seeds |
@@ -135,6 +161,10 @@ Other make targets:
 | `make func-eco-layout`, `make func-eco-gds` | the functional ECO on release 1.0's final database (eco/*.tcl), to build/func_eco/flow/8_final |
 | `make func-eco-views`, `make func-eco-release-views`, `make func-eco-views-readback` | release 1.1's LEF and Liberty models, released to views/release_1.1 |
 | `make func-eco-signoff` | the ECO, then `signoff run signoff/ingot_rtmr_eco.toml`, `make func-eco-equiv` and `make func-eco-checks` (clock figures, scan shift and X check on the ECO's chains, read-back, Vt mix, outline, idle power) |
+| `make trunk-eco-global`, `make trunk-eco-judge` | release 1.2: the trunk's rule and its global route on release 1.1's final database; the judgement of arrivals and hold in both modes at SS, TT and FF against the same trunk without a rule (`TRUNK_SPACING` sets the spacing, 0.096 um) |
+| `make trunk-eco-route`, `make trunk-eco-final-judge`, `make trunk-eco-layout`, `make trunk-eco-gds` | the detailed route, the same judgement on its extraction, and the final database and GDS in build/trunk_eco/flow/9_final |
+| `make trunk-eco-views`, `make trunk-eco-release-views`, `make trunk-eco-views-readback` | release 1.2's LEF and Liberty models, released to views/release_1.2 |
+| `make trunk-eco-signoff` | the ECO, then `signoff run signoff/ingot_rtmr_trunk.toml` and `make trunk-eco-checks` (netlist against 1.1's, equivalence, router log, trunk check, clock figures against 1.1 side by side, scan shift and X check, read-back, shift-model check, Vt mix, outline, idle power) |
 | `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
 Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds
@@ -145,11 +175,11 @@ every generated file and is not part of the repository.
 | Folder | Contents |
 |---|---|
 | rtl/, models/ | the RTL of release 1.0, one module per file, and behavioural models of the two kit macros |
-| eco/ | release 1.1: the RTL and testbench patches, its design file, and the ECO's layout scripts |
+| eco/ | release 1.1: the RTL and testbench patches, its design file and the ECO's layout scripts; release 1.2: the trunk rule ECO's scripts |
 | tb/, tests/ | the top-level testbench and reference model; unit testbenches, cell models and test inputs |
 | constraints/ | func.sdc and shift.sdc |
 | flow/, scripts/ | the layout flow by stage, and the project's own checks |
-| views/ | the released abstract LEF and Liberty models of release 1.0, and of release 1.1 in views/release_1.1 |
+| views/ | the released abstract LEF and Liberty models of release 1.0, and of releases 1.1 and 1.2 in views/release_1.1 and views/release_1.2 |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configuration of each release, the specification's limits and the open items |
 | doc/, runs/ | documents; the table of runs and a record of each run that decided something |

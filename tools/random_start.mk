@@ -1,10 +1,10 @@
 # Resets run from a random start state
 
 RANDOM_START_SEEDS ?= 11 23
-RANDOM_START_DIR := build/random_start
+RANDOM_START_DIR ?= build/random_start
 RANDOM_START_FILES := tests/cells/kit_cells.sv models/fakeram_256x128.sv models/fakeregfile_64x64.sv $(RTL_FILES) \
-  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-RANDOM_START_RUN = poppy sim --top ingot_rtmr_tb --timescale 1ns/1ps --threads 2 --two-state-module ingot_rtmr \
+  $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+RANDOM_START_RUN = poppy sim --top ingot_rtmr_tb --timescale 1ns/1ps --threads 2 --two-state-module $(DESIGN_TOP) \
   $(RANDOM_START_FILES) +test=resets +seed=7 +period_ns=0.941176
 
 # Run the resets run once a seed, with every register of the design drawn at random at time zero.

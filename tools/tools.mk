@@ -4,18 +4,23 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The design file and top of the level being built; release 2.0 passes its own
+DESIGN_JSON ?= design.json
+DESIGN_TOP ?= ingot_rtmr
+export DESIGN_TOP
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Synthesis
-SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/ingot_rtmr.v
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_PARAMS ?=
 
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(SYNTH_NETLIST) (log $(SYNTH_DIR)/synth.log)"
-	@gatesyn tools/synth.tcl out=$(SYNTH_DIR) threads=$(THREADS) sdc=constraints/func.sdc \
+	@gatesyn tools/synth.tcl top=$(DESIGN_TOP) out=$(SYNTH_DIR) threads=$(THREADS) sdc=constraints/func.sdc \
 	  $(addprefix param=,$(SYNTH_PARAMS)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -41,10 +46,10 @@ PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN = poppy sim
 
 # Equivalence of the layout netlist with the RTL
-EQUIV_NETLIST ?= build/flow/3_place.v
-EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(FLOW)/3_place.v
+EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 300
-EQUIV_RUN = THREADS=$(THREADS) LIB_DIR=$(ASAP7_LIB_DIR) tools/equiv/run.sh
+EQUIV_RUN = THREADS=$(THREADS) LIB_DIR=$(ASAP7_LIB_DIR) EQUIV_TOP=$(DESIGN_TOP) tools/equiv/run.sh
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(RTL_FILES)

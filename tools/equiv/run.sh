@@ -10,6 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 threads=${THREADS:-4}
 wall=${EQUIV_WALL_S:-300}
+top=${EQUIV_TOP:-ingot_rtmr}
 
 verdict() {
   echo "equiv: $1 $netlist: $2"
@@ -45,23 +46,24 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 
 # Write the reference without the scan outputs
 echo "equiv: writing the reference"
-if ! gatesyn ref --top ingot_rtmr "${lib_args[@]}" --remove-port scan_out \
+if ! gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1; then
   tail -20 "$work/ref.log"
   verdict FAIL "the reference could not be written (see $work/ref.log)" 4
 fi
 
-# Check that the x sources of the RTL are the reviewed ones
-grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt" | sort > "$work/x_findings.txt"
+# Check that the x sources of the RTL are the reviewed ones, read with the top module's name as TOP
+grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt" | sed "s/ in $top\$/ in TOP/" | sort \
+  > "$work/x_findings.txt"
 if ! diff -u "$here/x_findings.txt" "$work/x_findings.txt"; then
   verdict FAIL "the RTL's x sources differ from tools/equiv/x_findings.txt" 4
 fi
 
 # Copy the netlist with scan_out turned into an inner wire
-if ! python3 - "$netlist" "$work/in/net.v" <<'PY'
+if ! python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-head = re.search(r"module\s+ingot_rtmr\s*\((.*?)\);", text, re.S)
+head = re.search(r"module\s+" + re.escape(sys.argv[3]) + r"\s*\((.*?)\);", text, re.S)
 ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
 text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
 text, count = re.subn(r"\boutput\s+(\[15:0\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
@@ -84,7 +86,7 @@ mv "$work/in/net_folded.v" "$work/in/net.v"
 # Fill in the job
 cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@HINTS@|'in/stages'|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@HINTS@|'in/stages'|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
   "$here/job.yaml.in" > "$work/job.yaml"
 
 # Prove

@@ -55,13 +55,14 @@ doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
 	$(IMAGE_CONVERT) $(FLOW)/6_final.png -resize 50% -colors 32 -strip PNG8:$@
 
 check-floorplan: $(FLOW)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/3_place.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/3_place.def --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
+	  $(addprefix --settings ,$(SETTINGS))
 
 # Show that the check fails on a broken floorplan (a macro in R90, a PIPE pin on the east edge)
 check-floorplan-bad:
 	@mkdir -p $(FLOW)
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
-	    --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS) > $(FLOW)/check_floorplan_bad.txt; then \
+	    --netlist tests/cases/floorplan_bad.v $(addprefix --settings ,$(SETTINGS)) > $(FLOW)/check_floorplan_bad.txt; then \
 	  cat $(FLOW)/check_floorplan_bad.txt; echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
 	fi
 	@cat $(FLOW)/check_floorplan_bad.txt
@@ -92,10 +93,11 @@ flow-clean:
 -include flow/stages/*.mk
 
 # Rebuild every release from the checkout to GDS and the views, and sign each one off: release 1.0, then the
-# functional ECO of release 1.1 on its database, then the trunk rule ECO of release 1.2 on 1.1's. Each release runs
-# its sign-off configuration and the project's checks on its own layout. Every step runs before the target fails,
-# so one pass shows every miss. SIGNOFF_FLAGS, FUNC_ECO_SIGNOFF_FLAGS and TRUNK_ECO_SIGNOFF_FLAGS pass --record or
-# --release to the sign-off of releases 1.0, 1.1 and 1.2.
+# functional ECO of release 1.1 on its database, then the trunk rule ECO of release 1.2 on 1.1's, then release 2.0
+# from its own RTL. Each release runs its sign-off configuration and the project's checks on its own layout. Every
+# step runs before the target fails, so one pass shows every miss. SIGNOFF_FLAGS, FUNC_ECO_SIGNOFF_FLAGS,
+# TRUNK_ECO_SIGNOFF_FLAGS and D48_SIGNOFF_FLAGS pass --record or --release to the sign-off of releases 1.0, 1.1, 1.2
+# and 2.0.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release-signoff release-checks
@@ -105,6 +107,7 @@ signoff:
 	$(MAKE) release-signoff || status=1; \
 	$(MAKE) func-eco-signoff || status=1; \
 	$(MAKE) trunk-eco-signoff || status=1; \
+	$(MAKE) d48-signoff || status=1; \
 	exit $$status
 
 release-signoff: handoff

@@ -259,8 +259,8 @@ dict for {tap info} $taps {
   }
 }
 
-# Route the trunk on M6 and M7 at double width and spacing
-create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Route the trunk on M6 and M7 under its rule
+create_ndr -name clk_trunk {*}$trunk_rule
 assign_ndr -ndr clk_trunk -net [$trunk_net getName]
 set_propagated_clock [all_clocks]
 proc gate_arrival {region} {

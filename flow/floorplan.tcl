@@ -39,6 +39,27 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin $core_margin
+
+# Size a new outline from the netlist, until it is fixed in the settings
+# Each row count gives a 3:2 die whose core width is rounded to the site grid, and the one whose core comes
+# closest to the starting utilization is taken.
+if {$die_outline_width eq ""} {
+  set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
+  set first_rows [expr {int(sqrt($core_target / 1.5) / $row_height) - 20}]
+  set best ""
+  for {set rows $first_rows} {$rows < $first_rows + 40} {incr rows} {
+    set height [expr {$rows * $row_height + 2.0 * $margin}]
+    set sites [expr {round((1.5 * $height - 2.0 * $margin) / $site_width)}]
+    set width [expr {$sites * $site_width + 2.0 * $margin}]
+    set utilization [expr {($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]
+    set miss [expr {abs($utilization - $start_utilization)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $width $height]
+    }
+  }
+  lassign $best miss die_outline_width die_outline_height
+  puts [format "floorplan: new outline %.3f x %.3f um from the netlist" $die_outline_width $die_outline_height]
+}
 set die_width $die_outline_width
 set die_height $die_outline_height
 set core_width [expr {$die_width - 2.0 * $margin}]

@@ -134,6 +134,11 @@ source $flow_dir/scan_stitch.tcl
 repair_design
 report_scan_enable $report_dir/3_place_scan_enable.rpt
 
+# Repair setup ahead of the tree where the settings ask for it
+if {$place_repair_setup} {
+  repair_timing -setup -setup_margin 0
+}
+
 # Legalize
 detailed_placement
 improve_placement

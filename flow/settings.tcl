@@ -8,11 +8,11 @@ proc env_or {name default} {
   return $default
 }
 
-set design_name ingot_rtmr
+set design_name [env_or DESIGN_TOP ingot_rtmr]
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
 set build_dir [env_or BUILD_DIR $repo_dir/build/flow]
-set synth_netlist [env_or SYNTH_NETLIST $repo_dir/build/synth/ingot_rtmr.v]
+set synth_netlist [env_or SYNTH_NETLIST $repo_dir/build/synth/$design_name.v]
 set sdc_file [env_or SDC_FILE $repo_dir/constraints/func.sdc]
 set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 file mkdir $build_dir
@@ -121,3 +121,14 @@ set scan_enable_port scan_en
 # Placement
 set place_density 0.62
 set clock_wire_layer M5
+set place_repair_setup 0
+
+# Clock tree
+# The core_clk trunk's routing rule on M6 and M7, as create_ndr options
+set trunk_rule {-width {M6:M7 *2} -spacing {M6:M7 *2}}
+
+# Settings of a derivative, which take the place of those above
+set flow_variant [env_or FLOW_VARIANT ""]
+if {$flow_variant ne ""} {
+  source $flow_dir/settings_$flow_variant.tcl
+}

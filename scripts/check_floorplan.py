@@ -165,19 +165,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings; a later file overrides an earlier one")
+    parser.add_argument("--top", default="ingot_rtmr")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
     check = Checker()
 
-    for path in (args.def_file, args.netlist, args.settings):
+    for path in (args.def_file, args.netlist, *args.settings):
         if not os.path.isfile(path):
             print(f"FAIL inputs: {path} is missing")
             print("0 passed, 1 failed")
             return 1
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in (RAM, REGFILE)]
     sizes = read_lef_sizes([path for path in lefs if os.path.isfile(path)])
@@ -199,7 +203,7 @@ def main():
     # Utilization
     target = float(settings.get("start_utilization", "nan"))
     try:
-        cell_area, macro_area = netlist_area(args.netlist, sizes, "ingot_rtmr")
+        cell_area, macro_area = netlist_area(args.netlist, sizes, args.top)
         utilization = (cell_area + macro_area) / core_area
         check.result("utilization", abs(utilization - 0.52) <= 0.01 and abs(target - 0.52) < 1e-9,
                      f"{100 * utilization:.2f}% ({cell_area:.0f} um2 cells + {macro_area:.0f} um2 macros over "

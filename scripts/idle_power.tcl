@@ -26,7 +26,7 @@ if {$::env(POWER_DEF) ne ""} {
 } else {
   puts "power: no layout given, so nets carry pin loads only"
   read_verilog $::env(POWER_NETLIST)
-  link_design ingot_rtmr
+  link_design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "ingot_rtmr"}]
 }
 read_sdc $repo_dir/constraints/func.sdc
 

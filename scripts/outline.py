@@ -33,8 +33,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/flow/1_floorplan.def")
     parser.add_argument("--netlist", default="build/synth/ingot_rtmr.v")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="layout settings, later files overriding earlier ones")
+    parser.add_argument("--top", default="ingot_rtmr")
     args = parser.parse_args()
+    settings = args.settings or ["flow/settings.tcl"]
 
     print(f"outline: reading {args.def_file} and {args.netlist}", flush=True)
     try:
@@ -51,7 +53,8 @@ def main():
 
     # Take the ratio and utilization verdicts from the floorplan check
     result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--def", args.def_file,
-                             "--netlist", args.netlist, "--settings", args.settings],
+                             "--netlist", args.netlist, "--top", args.top,
+                             *[word for path in settings for word in ("--settings", path)]],
                             capture_output=True, text=True)
     verdicts = {}
     for line in result.stdout.splitlines():

@@ -101,7 +101,7 @@ def break_chain(text, case_path, flops_path):
     return text
 
 
-def testbench(chains, cycles, connections):
+def testbench(chains, cycles, connections, top):
     count = len(chains)
     lengths = ", ".join(str(chains[index][1]) for index in range(count))
     parities = "".join(str(chains[index][2]) for index in reversed(range(count)))
@@ -121,7 +121,7 @@ module scan_shift_tb;
   int unknown [CHAINS];
   logic [31:0] lfsr [CHAINS];
 
-  ingot_rtmr dut (
+  {top} dut (
     {connections}
   );
 
@@ -182,13 +182,14 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--case")
+    parser.add_argument("--top", default="ingot_rtmr")
     arguments = parser.parse_args()
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     say(TAG, f"netlist {arguments.netlist}, chains {arguments.chains}")
     text = pathlib.Path(arguments.netlist).read_text()
-    ports = top_ports(text, "ingot_rtmr", TAG)
+    ports = top_ports(text, arguments.top, TAG)
     outputs = {name: "scan_out" if name == "scan_out" else "" for direction, name, _ in ports if direction == "output"}
     connections = port_connections(ports, INPUTS, outputs, TAG)
 
@@ -208,7 +209,7 @@ def main():
     netlist = out / "netlist.v"
     netlist.write_text("`timescale 1ns/1ps\n" + text)
     bench = out / "scan_shift_tb.sv"
-    bench.write_text(testbench(chains, cycles, connections))
+    bench.write_text(testbench(chains, cycles, connections, arguments.top))
 
     # Shift and check every chain
     files = model_files(arguments.cells, arguments.macros) + [str(netlist), str(bench)]

@@ -53,7 +53,7 @@ def open_reset(text, case_path):
     return text
 
 
-def testbench(ports, connections):
+def testbench(ports, connections, top):
     checks = []
     for index, (port, clock) in enumerate(CONTROL_OUTPUTS.items()):
         # scan_out must also read zero, since the scan_mode gates hold it low in functional mode
@@ -85,7 +85,7 @@ module xcheck_tb;
   int unknown [{count}];
   int failures = 0;
 
-  ingot_rtmr dut (
+  {top} dut (
     {connections}
   );
 
@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--case")
+    parser.add_argument("--top", default="ingot_rtmr")
     arguments = parser.parse_args()
 
     out = pathlib.Path(arguments.out)
@@ -149,7 +150,7 @@ def main():
 
     # Connect every port, each output as a control or a data output
     text = pathlib.Path(arguments.netlist).read_text()
-    ports = top_ports(text, "ingot_rtmr", TAG)
+    ports = top_ports(text, arguments.top, TAG)
     outputs = {name: name for name in list(CONTROL_OUTPUTS) + list(DATA_OUTPUTS)}
     connections = port_connections(ports, INPUTS, outputs, TAG)
     absent = sorted(set(outputs) - {name for direction, name, _ in ports if direction == "output"})
@@ -164,7 +165,7 @@ def main():
     netlist = out / "netlist.v"
     netlist.write_text("`timescale 1ns/1ps\n" + text)
     bench = out / "xcheck_tb.sv"
-    bench.write_text(testbench(ports, connections))
+    bench.write_text(testbench(ports, connections, arguments.top))
 
     # Reset, idle and watch the control outputs
     files = model_files(arguments.cells, arguments.macros) + [str(netlist), str(bench)]

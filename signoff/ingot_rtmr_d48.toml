@@ -1,4 +1,4 @@
-include = ["signoff/ingot_rtmr_d48.limits.toml"]
+include = ["signoff/ingot_rtmr_d48.limits.toml", "signoff/ingot_rtmr_d48.bumps.toml"]
 name = "ingot_rtmr_d48"
 design = "d48/design.json"
 

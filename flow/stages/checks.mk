@@ -33,14 +33,15 @@ vt-mix-bad:
 
 outline:
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/outline.py --def $(OUTLINE_DEF) --netlist $(OUTLINE_NETLIST) --settings $(SETTINGS) \
+	$(PYTHON) scripts/outline.py --def $(OUTLINE_DEF) --netlist $(OUTLINE_NETLIST) --top $(DESIGN_TOP) \
+	  $(addprefix --settings ,$(SETTINGS)) \
 	  | tee $(CHECKS)/outline.txt
 
 # Show that the check fails on a square die whose utilization is right
 outline-bad:
 	@mkdir -p $(CHECKS)
 	@if $(PYTHON) scripts/outline.py --def tests/cases/outline_square.def --netlist tests/cases/outline_square.v \
-	    --settings $(SETTINGS) > $(CHECKS)/outline_bad.txt; then \
+	    $(addprefix --settings ,$(SETTINGS)) > $(CHECKS)/outline_bad.txt; then \
 	  cat $(CHECKS)/outline_bad.txt; echo "outline-bad: the check passed a square die"; exit 1; \
 	fi
 	@cat $(CHECKS)/outline_bad.txt

@@ -28,3 +28,47 @@ $(D48)/tb.stamp: $(wildcard tb/*.sv) eco/tb.patch $(wildcard d48/tb.patch)
 
 $(D48_RTL_FILES): $(D48)/rtl.stamp
 $(D48_TB_FILES): $(D48)/tb.stamp
+
+# Layout of the derivative by release 1.x's stage rules, with its own netlist, settings and build folder
+D48_FLOW := $(D48)/flow
+D48_LAYOUT_VARS := DESIGN_JSON=d48/design.json DESIGN_TOP=ingot_rtmr_d48 SYNTH_DIR=$(D48)/synth FLOW=$(D48_FLOW) \
+  FLOW_VARIANT=d48 SETTINGS="flow/settings.tcl flow/settings_d48.tcl" CHECKS=$(D48)/checks EQUIV_DIR=$(D48)/equiv \
+  VIEW_RELEASE=views/release_2.0 RANDOM_START_DIR=$(D48)/random_start SCAN_OUT=$(D48)/scan POWER_BENCH=$(D48)/tb \
+  BUMPS_TOML=$(abspath signoff/ingot_rtmr_d48.bumps.toml)
+D48_MAKE = $(MAKE) --no-print-directory $(D48_LAYOUT_VARS)
+
+D48_STEPS := synth floorplan pdn bumps scan place check-floorplan equiv cts route finish gds views handoff \
+  release-views views-readback project-checks random-start
+
+.PHONY: $(addprefix d48-,$(D48_STEPS))
+
+$(addprefix d48-,$(D48_STEPS)): d48-%: d48-sources
+	$(D48_MAKE) $*
+
+# Sign off release 2.0: its configuration, then the project's checks on its own layout. Every step runs before the
+# target fails. D48_SIGNOFF_FLAGS passes --record or --release to the sign-off.
+# Its shift models take the flow's timing of every scan port and output, as release 1.2's do.
+D48_SIGNOFF_FLAGS ?=
+D48_VIEWS := VIEW_SHIFT_PORTS=flow
+
+.PHONY: d48-layout d48-signoff d48-checks
+
+d48-layout: d48-sources
+	$(D48_MAKE) handoff $(D48_VIEWS)
+
+d48-signoff: d48-layout
+	status=0; \
+	signoff run signoff/ingot_rtmr_d48.toml $(D48_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) d48-checks || status=1; \
+	exit $$status
+
+# The trunk's rule is judged as in release 1.2: the router log of the route stage, and the spacing on the routed
+# shapes. The layout is its own reference for the clock wire comparison, since no earlier layout exists.
+d48-checks: d48-layout
+	status=0; \
+	$(D48_MAKE) release-checks $(D48_VIEWS) || status=1; \
+	$(MAKE) trunk-eco-route-log TRUNK_ROUTE_LOG=$(D48_FLOW)/logs/5_route.log || status=1; \
+	$(MAKE) trunk-check TRUNK_CHECK_DB=$(abspath $(D48_FLOW))/6_final.odb \
+	  TRUNK_CHECK_REFERENCE=$(abspath $(D48_FLOW))/6_final.odb TRUNK_CHECK_DIR=$(D48)/checks/trunk || status=1; \
+	$(D48_MAKE) shift-model-check $(D48_VIEWS) || status=1; \
+	exit $$status

@@ -21,14 +21,14 @@ export VIEW_SOURCE VIEW_DIR VIEW_RELEASE
 VIEW_CORNERS := ss tt ff
 SHIFT_VIEW_CORNERS := ss ff
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_STAGE)_$(corner).spef \
-                $(VIEW_DIR)/ingot_rtmr_$(corner).lib $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_$(corner)_slack.txt) \
-              $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_DIR)/ingot_rtmr_shift_$(corner).lib) \
-              $(VIEW_DIR)/ingot_rtmr.lef $(VIEW_DIR)/$(VIEW_STAGE)_func.sdc $(VIEW_DIR)/$(VIEW_STAGE)_shift.sdc \
+                $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_$(corner)_slack.txt) \
+              $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_shift_$(corner).lib) \
+              $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(VIEW_STAGE)_func.sdc $(VIEW_DIR)/$(VIEW_STAGE)_shift.sdc \
               $(VIEW_LAYOUT).v
 
-RELEASE_VIEWS := $(VIEW_RELEASE)/ingot_rtmr.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_RELEASE)/ingot_rtmr_$(corner).lib) \
-  $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_RELEASE)/ingot_rtmr_shift_$(corner).lib)
+RELEASE_VIEWS := $(VIEW_RELEASE)/$(DESIGN_TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_RELEASE)/$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_RELEASE)/$(DESIGN_TOP)_shift_$(corner).lib)
 
 READBACK_REPORTS := $(VIEW_FLOW)/reports/views_readback_lef.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_FLOW)/reports/views_readback_lib_$(corner).txt) \
@@ -81,7 +81,7 @@ $(VIEW_DIR)/$(VIEW_STAGE)_%.spef: $(VIEW_SOURCE) $(VIEW_LAYOUT).def flow/views.t
 $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_%_slack.txt: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc
 	VIEW_CORNER=$* VIEW_KIND=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_$*.log
 
-$(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef
 	VIEW_CORNER=$* VIEW_KIND=model $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_model_$*.log
 
 # Shift models whose ports read no better than the flow
@@ -90,11 +90,11 @@ $(VIEW_DIR)/ingot_rtmr_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef
 # flow's own mean scan_clk arrival. Without it the models are written as in releases 1.0 and 1.1.
 VIEW_SHIFT_PORTS ?=
 VIEW_SHIFT_ARRIVAL ?=
-SHIFT_PORTS_DEPS := $(if $(filter flow,$(VIEW_SHIFT_PORTS)),$(VIEW_DIR)/ingot_rtmr.lef flow/shift_ports.tcl flow/budgets.tcl)
+SHIFT_PORTS_DEPS := $(if $(filter flow,$(VIEW_SHIFT_PORTS)),$(VIEW_DIR)/$(DESIGN_TOP).lef flow/shift_ports.tcl flow/budgets.tcl)
 SHIFT_PORTS_TABLE = $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_ports_$(1)_$(2).txt
 
 # The shift models take the functional models' SPEF, and this rule wins over the one above by its shorter stem.
-$(VIEW_DIR)/ingot_rtmr_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc $(SHIFT_PORTS_DEPS)
+$(VIEW_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEW_DIR)/$(VIEW_STAGE)_%.spef constraints/shift.sdc $(SHIFT_PORTS_DEPS)
 	VIEW_CORNER=$* VIEW_KIND=model VIEW_MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 \
 	  | tee $(VIEW_FLOW)/logs/6_views_shift_model_$*.log
 ifeq ($(VIEW_SHIFT_PORTS),flow)
@@ -107,28 +107,28 @@ ifeq ($(VIEW_SHIFT_PORTS),flow)
 	VIEW_CORNER=$* VIEW_KIND=ports $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_views_shift_ports_$*.log
 endif
 
-$(VIEW_DIR)/ingot_rtmr.lef: $(VIEW_DIR)/ingot_rtmr_ss.lib
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
 $(VIEW_DIR)/$(VIEW_STAGE)_func.sdc: $(VIEW_DIR)/$(VIEW_STAGE)_ss.spef
 $(VIEW_DIR)/$(VIEW_STAGE)_shift.sdc: $(VIEW_FLOW)/reports/$(VIEW_STAGE)_shift_ss_slack.txt
 
 # Copy the abstract and the timing models into the release folder
 release-views: $(RELEASE_VIEWS)
 
-$(VIEW_RELEASE)/ingot_rtmr%: $(VIEW_DIR)/ingot_rtmr%
+$(VIEW_RELEASE)/$(DESIGN_TOP)%: $(VIEW_DIR)/$(DESIGN_TOP)%
 	@mkdir -p $(VIEW_RELEASE)
 	cp $< $@
 
 # Read the abstract back in the layout tool and each timing model in the timer
 views-readback: $(READBACK_REPORTS)
 
-$(VIEW_FLOW)/reports/views_readback_lef.txt: $(VIEW_DIR)/ingot_rtmr.lef flow/readback.tcl
+$(VIEW_FLOW)/reports/views_readback_lef.txt: $(VIEW_DIR)/$(DESIGN_TOP).lef flow/readback.tcl
 	READBACK_KIND=lef $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_readback_lef.log
 
-$(VIEW_FLOW)/reports/views_readback_lib_%.txt: $(VIEW_DIR)/ingot_rtmr_%.lib $(VIEW_DIR)/ingot_rtmr.lef \
+$(VIEW_FLOW)/reports/views_readback_lib_%.txt: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib $(VIEW_DIR)/$(DESIGN_TOP).lef \
     flow/readback.tcl flow/corners.tcl constraints/func.sdc
 	READBACK_KIND=lib READBACK_CORNER=$* $(PNR_RUN) flow/readback.tcl 2>&1 | tee $(VIEW_FLOW)/logs/6_readback_lib_$*.log
 
-$(VIEW_FLOW)/reports/views_readback_shift_%.txt: $(VIEW_DIR)/ingot_rtmr_shift_%.lib $(VIEW_DIR)/ingot_rtmr.lef \
+$(VIEW_FLOW)/reports/views_readback_shift_%.txt: $(VIEW_DIR)/$(DESIGN_TOP)_shift_%.lib $(VIEW_DIR)/$(DESIGN_TOP).lef \
     flow/readback.tcl flow/corners.tcl constraints/shift.sdc
 	READBACK_KIND=lib READBACK_MODE=shift READBACK_CORNER=$* $(PNR_RUN) flow/readback.tcl 2>&1 \
 	  | tee $(VIEW_FLOW)/logs/6_readback_shift_$*.log

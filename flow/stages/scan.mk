@@ -5,7 +5,7 @@
 SIM_RUN ?= $(error SIM_RUN comes from tools/tools.mk)
 NETLIST_SIM_FLAGS ?=
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-NETLIST_SIM = --cells $(CELL_MODELS) --macros models --simulator "$(SIM_RUN) $(NETLIST_SIM_FLAGS)"
+NETLIST_SIM = --top $(DESIGN_TOP) --cells $(CELL_MODELS) --macros models --simulator "$(SIM_RUN) $(NETLIST_SIM_FLAGS)"
 
 # Release 1.0 by default. Release 1.1 passes its own netlist, chain lists and output folder, for example
 # SCAN_SIM_NETLIST=build/func_eco/flow/8_final.v SCAN_CHAINS=build/func_eco/flow/scan_chains.txt

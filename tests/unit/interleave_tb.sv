@@ -478,6 +478,10 @@ module interleave_tb;
   int   held_flits = 0;
   int   held_events = 0;
   int   pair0_bad_answers = 0;
+  int   false_finds_left = 0;
+  int   false_finds = 0;
+  logic false_pending = 1'b0;
+  int   false_lock_cycles = 0;
   logic disturbed = 1'b0;
   logic seen_unlock = 1'b0;
   logic resync_armed = 1'b0;
@@ -505,9 +509,24 @@ module interleave_tb;
       void'(result_due.pop_front());
       pair0_result_valid <= 1'b1;
       pair0_uncorrectable <= result_bad[0];
+
+      // Answer one hunt attempt at a wrong phase as correctable, as random data can decode
+      if (false_finds_left > 0 && hunting && !locked && result_bad[0]) begin
+        pair0_uncorrectable <= 1'b0;
+        false_finds_left--;
+        false_finds++;
+        false_pending = 1'b1;
+        $display("checker: hunt attempt answered correctable at a wrong phase, %0t", $time);
+      end
       if (result_bad.pop_front() && !disturbed) begin
         pair0_bad_answers++;
       end
+    end
+    if (align_lost) begin
+      false_pending = 1'b0;
+    end
+    if (false_pending && locked && !hunting) begin
+      false_lock_cycles++;
     end
     if (!disturbed) begin
       seen_unlock = 1'b0;
@@ -699,6 +718,28 @@ module interleave_tb;
         end
         check_all_delivered();
         $display("locked by hunt at cycle %0d", lock_cycles);
+      end
+      "false_find": begin
+        channel_skip = 64 + ($urandom % (4 * BLOCK_WORDS));
+        disturbed = 1'b1;
+        false_finds_left = 1;
+        $display("receiver starts %0d words into the link, one wrong phase answered correctable", channel_skip);
+        host_active = 1'b1;
+        wait_locked(BLOCK_WORDS * (BLOCK_WORDS + 20));
+        lock_cycles = int'(cycle);
+        wait_cycles(5 * BLOCK_WORDS);
+        stop_link();
+        if (false_finds != 1 || lost_events != 1) begin
+          fail($sformatf("%0d false finds and %0d losses, one of each expected", false_finds, lost_events));
+        end
+        if (false_lock_cycles != 0) begin
+          fail($sformatf("lock shown for %0d cycles after the false find", false_lock_cycles));
+        end
+        if (disturbed || resyncs != 1 || garbage != 0) begin
+          fail("flits delivered from the false find, or no clean relock");
+        end
+        check_all_delivered();
+        $display("locked by hunt at cycle %0d after the false find", lock_cycles);
       end
       "slip_drop", "slip_insert": begin
         host_active = 1'b1;

@@ -110,3 +110,6 @@ trunk-eco-route-log-bad:
 	@echo "trunk-eco-route-log-bad: the check failed on the tapered trunk, as it must"
 
 .PHONY: trunk-eco-route-log trunk-eco-route-log-bad
+
+# Unit testbenches
+include tools/unit.mk

@@ -1,0 +1,38 @@
+# Interleave path unit testbench on release 2.0's RTL
+
+D48_UNIT_TESTS ?= basic errors preamble_burst stop offset false_find slip_drop slip_insert rx_gap
+D48_UNIT_DIR ?= build/d48/unit
+UNIT_INTERLEAVE_FILES = $(addprefix $(1)/,ingot_pkg.sv ingot_sram_256x128.sv ingot_corner_turn.sv ingot_rs_encoder.sv \
+  ingot_interleaver.sv ingot_deinterleaver.sv) models/fakeram_256x128.sv tests/unit/interleave_tb.sv
+UNIT_RUN = poppy sim --top interleave_tb --timescale 1ns/1ps --threads 1 --seed 1
+
+.PHONY: d48-unit d48-unit-bad
+
+# Run each test at depth 48; a test passes only on exit 0 with its PASS line last
+d48-unit: build/d48/rtl.stamp
+	@mkdir -p $(D48_UNIT_DIR)
+	@status=0; \
+	for test in $(D48_UNIT_TESTS); do \
+	  log=$(D48_UNIT_DIR)/$$test.log; \
+	  echo "d48-unit: $$test (log $$log)"; \
+	  if $(UNIT_RUN) $(call UNIT_INTERLEAVE_FILES,build/d48/rtl) +test=$$test > $$log 2>&1 \
+	      && [ "$$(tail -n 1 $$log)" = "PASS $$test" ]; then \
+	    echo "d48-unit: $$test PASS"; \
+	  else \
+	    tail -n 5 $$log; echo "d48-unit: $$test FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Show that the false find test fails on release 1.1's deinterleaver, which takes a hunt find at once
+d48-unit-bad: build/func_eco/rtl.stamp
+	@mkdir -p $(D48_UNIT_DIR)
+	@log=$(D48_UNIT_DIR)/false_find_release_1.1.log; \
+	echo "d48-unit-bad: false_find on release 1.1's RTL at depth 48 (log $$log)"; \
+	$(UNIT_RUN) $(call UNIT_INTERLEAVE_FILES,build/func_eco/rtl) +test=false_find > $$log 2>&1; \
+	if [ "$$(tail -n 1 $$log)" = "PASS false_find" ]; then \
+	  echo "d48-unit-bad: FAIL, the test passed a deinterleaver without the confirmation"; exit 1; \
+	fi; \
+	grep "FAIL false_find: lock shown for" $$log; \
+	grep "FAIL false_find: flits delivered from the false find" $$log; \
+	echo "d48-unit-bad: the test failed on release 1.1's deinterleaver, as it must"

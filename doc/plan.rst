@@ -104,7 +104,8 @@ An interleave block holds D = INTERLEAVE_DEPTH codewords, that is D/2 flits
 and 17·D/2 words. D is 32. The requirements accept depths of 32 to 60, and D
 must be a multiple of 16 so that every fiber word carries a single position,
 which leaves 32 and 48. The parameter still accepts 48, and the table gives
-both. Every other figure in this document is for D = 32. Codeword c of the
+both. Every other figure in this document is for D = 32, except in Release
+2.0, which gives the figures of the derivative at D = 48. Codeword c of the
 block is A of flit c/2 for even c and B of that flit for odd c.
 
 .. list-table::
@@ -609,11 +610,13 @@ adds 2 to UNCORRECTABLE. Its codewords are arbitrary data, and one of them can
 decode as correctable: after the 271 wrong phases of run align_worst
 UNCORRECTABLE read 540.
 
-A hunt takes at most 272 attempts of 273 words, about 74,000 cycles (70 us),
-after the 272-word search timeout. Run align_worst reaches this worst case,
-and lock shows at pipe_tx_elec_idle 74,606 core cycles after the first word.
-The answer for the last attempt comes while the next one is assembled, so the
-run allows 272 + 273 × 273 = 74,801 cycles. A slip of one word costs most of
+A block has 17·D/2 word phases, so a hunt takes at most 17·D/2 attempts of
+17·D/2 + 1 words after the search timeout of 17·D/2 words. The answer for the
+last attempt comes while the next one is assembled, so lock is seen within
+17·D/2 + (17·D/2 + 1)^2 core_clk cycles of the first word. At D = 32 that is
+272 + 273 × 273 = 74,801 cycles (70.4 us). Run align_worst reaches this worst
+case, and lock shows at pipe_tx_elec_idle 74,606 core cycles after the first
+word, 99.7% of the bound. A slip of one word costs most of
 the worst case, because the hunt starts partway into the old block and tests
 later phases first. In run align_preamble it relocked 57,638 cycles after the
 slip.

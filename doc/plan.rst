@@ -1304,3 +1304,191 @@ against their budget as it moves the regions' hold. Both are read at FF.
 Before the change, the layout step was estimated to reroute the trunk and the
 three signal nets with wire closer than 96 nm to it (four nets).
 
+
+Release 2.0: interleave depth 48
+================================
+
+Release 2.0 is a derivative at the planned interleave depth of 48, which
+covers bursts of 192 bytes. Its level, top module, LEF macro and Liberty cell
+are ``ingot_rtmr_d48``. It is laid out again from RTL on an outline of its
+own and signed off against limits of its own. Every instance below the top
+keeps its release 1.2 name, and the clocks, modes, port names and prefixes,
+drivers and loads are release 1.x's. The function is release 1.1's, EVENTS
+bit 3 and the event hold-off included, at D = 48 and with three identity
+values of its own (see Identity). rtl/ stays as released, and make applies
+release 1.1's patch and then the derivative's patch in d48/ to a copy.
+
+What changes with D
+-------------------
+
+Every statement of this document that is written in D holds for release 2.0
+with the values below. The block time and the trial synthesis count are in
+the table of Interleave block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 15 15
+
+   * - Quantity
+     - In D
+     - D = 32
+     - D = 48
+   * - flits per block
+     - D/2
+     - 16
+     - 24
+   * - words per block, and words filled in each bank half of 512
+     - 17·D/2
+     - 272
+     - 408
+   * - words of a block in the second macro of its half
+     - 17·D/2 - 256
+     - 16
+     - 152
+   * - sub-blocks of 8 x 8 byte pairs in each corner turn
+     - D/16
+     - 2
+     - 3
+   * - flops in each corner turn (D/2 words of 128 bits)
+     - 64·D
+     - 2,048
+     - 3,072
+   * - longest burst with at most four errors in any codeword
+     - 4·D bytes
+     - 128 bytes (8 words)
+     - 192 bytes (12 words)
+   * - first slot_start to word 0 of block 0 on fiber_tx_data
+     - 18·D/2 + 6 cycles
+     - 294
+     - 438
+   * - last word of block b received to word 0 of its flit 0 leaving the
+       deinterleaver
+     - D/2 + 7 cycles
+     - 23
+     - 31
+   * - corner turn flush after fiber_rx_valid falls
+     - at most D/2 cycles
+     - 16
+     - 24
+   * - preamble lock after fiber_rx_valid rises that can abandon a flush
+     - within D/2 words
+     - 16
+     - 24
+   * - preamble search timeout
+     - 17·D/2 valid words
+     - 272
+     - 408
+   * - hunt attempt
+     - 17·D/2 + 1 words
+     - 273
+     - 409
+   * - hunt bound, from the first word to lock
+     - 17·D/2 + (17·D/2 + 1)^2 cycles
+     - 74,801 (70.4 us)
+     - 167,689 (157.8 us)
+   * - flits held when pair 0 alone is uncorrectable
+     - D/2
+     - 16
+     - 24
+
+The interleave bank is read in flit order 0, 8, 16, 1, 9, 17 and so on, one
+flit from each of the three sub-blocks in turn, so each incoming word still
+fills the column or row just emitted and one matrix per corner turn is enough.
+The marker word stays at address 16, in macros 0 and 2 only.
+
+Any 192 consecutive fiber bytes hit each codeword at most four times. A burst
+of 193 bytes inside one block puts five errors into exactly one codeword,
+which sets the burst coverage at 192 bytes. A burst across a block boundary
+spreads over the codewords of both blocks, and pair 0 is decoded after the
+marker is removed, so both stay correctable. The preamble's minimum of 32
+words already covers the 12-word burst (see Preamble countdown).
+
+At D = 48 a hunt follows the 408-word search timeout and takes up to 408
+attempts of 409 words. The answer for the last attempt comes while one more
+attempt is assembled, so lock is seen within 408 + 409 × 409 = 167,689
+core_clk cycles (about 158 us) of the first word.
+
+The decoder with its delay line and its latency of 15 cycles, the answer for
+pair 0 31 cycles after its word 16, the crossing FIFOs, the reset lengths and
+the rate budget do not depend on D and are release 1.1's. After a slip of one
+word, flits 0 to 2 of the block are still the ones that leave out of step.
+The always-on branch does not grow with D while the regional core_clk flops
+do, so its share of the core_clk flops falls.
+
+Identity
+--------
+
+A part must not take the stream of a far end of the other depth for its
+own. With release 1.x's values, a D = 48 part facing a D = 32 far end locks on
+the common preamble, sends flits 0 to 2 of its first block to PIPE scrambled,
+misses the marker and then hunts with no phase that can succeed, and ID reads
+the same in both parts. Release 2.0 changes three values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Value
+     - Release 1.x
+     - Release 2.0
+   * - ID (register 0x00)
+     - 32'h494E4731 ("ING1")
+     - 32'h494E3438 ("IN48")
+   * - PREAMBLE_SYNC, bits [63:0] of each preamble word
+     - 64'hC3A5_5A3C_96E1_0F69
+     - 64'h3C5A_A5C3_691E_F096
+   * - MARKER, byte 0 first
+     - 128'h72656b72616d20524d5452746f676e49 ("IngotRTMR marker")
+     - 128'h2e72656b72616d203834206874706544 ("Depth 48 marker.")
+
+Release 2.0's PREAMBLE_SYNC is the bitwise complement of release 1.x's, so a
+preamble word of the other release differs in all 64 bits and never
+qualifies. The count copies in bits [127:64] are unchanged.
+
+MARKER keeps the property given in Block marker. Every byte is nonzero, so
+with the marker left on, or removed from the wrong flit, each codeword of the
+pair has 8 symbol errors in its parity and decodes uncorrectable. Every byte
+of the two markers differs, so their XOR has no zero byte either, and a
+release 1.x marker removed as a release 2.0 marker also leaves both codewords
+uncorrectable. Decoded, each codeword of the new marker and of the XOR gives a
+locator of degree 4 with no root among the 136 positions.
+
+Far end of the other depth
+--------------------------
+
+A release 2.0 part facing a release 1.x far end never locks on its preamble.
+After 408 valid words of preamble search it hunts, and the hunt goes on for
+as long as fiber_rx_valid stays high, because no phase of the far stream
+carries this part's marker at this part's block length. No flit is delivered
+and pipe_tx_elec_idle stays high, unless an attempt decodes by chance as given
+below. STATUS reports the loss of alignment with bit 0 clear and bit 1 set.
+EVENTS bit 0 is set only where a locked link loses its marker four blocks in a
+row, as when the far end is replaced without fiber_rx_valid falling. Every
+attempt's pair 0 is counted, so UNCORRECTABLE rises by about 2 every 409
+cycles. A release 1.x part facing a release 2.0 far end behaves in the same
+way with its own figures.
+
+Pair 0 of each attempt is arbitrary data from the far stream. With idle flits
+only, no phase decodes as correctable at either depth. With data flits, a
+random 136-symbol word lies within four symbols of a codeword with a
+probability of about 0.31%, so both codewords of an attempt decode as
+correctable about once in 100,000 attempts, or about every 40 ms at D = 48.
+This is an estimate for random data. The hunt then takes that phase,
+pipe_tx_elec_idle falls, and flits 0 to 2 of the next block can reach PIPE
+scrambled before its pair 0 answer holds delivery. Alignment is lost after
+four missing markers, with EVENTS bit 0, and the hunt starts again.
+
+Limits and layout
+-----------------
+
+The derivative is signed off against its own locked limits. They are release
+1.x's targets, a cell limit of 100,000 (twice the planned 50,000, which the
+specification states at the depth of 48) and a goal of 192 bytes or more for
+the burst that the testbench sees corrected (bench_burst_bytes_corrected).
+Trial synthesis gave 78,063 cells at D = 48 (run trial_synthesis_d48).
+
+The outline is derived from the derivative's synthesized area as in Outline,
+a 3:2 rectangle at 52% starting utilization, and it is fixed by the layout of
+``ingot_rtmr_d48``. The outline and pins are given in *Ingot-RTMR integration
+notes*, and the die-area goal is added to the limits when the outline is
+frozen. The scan chains are stitched again on the new placement.

@@ -447,7 +447,8 @@ the snapshot copies come from ring_rst_n. The counters behind 0x05 to 0x07 are
 reset by core_rst_n.
 
 ID reads the same value in releases 1.0 and 1.1, so it does not tell you
-whether EVENTS bit 3 is implemented.
+whether EVENTS bit 3 is implemented. Release 2.0 reads 32'h494E3438 ("IN48"),
+as given in Release 2.0.
 
 STATUS is sampled through a two-flop synchronizer on ring_clk, so a read shows
 the state of two to three ring_clk cycles earlier. Bit 0 is a register that
@@ -692,3 +693,63 @@ as below.
        core as one more request, which is answered as a snapshot, never a
        clear, inside a reset of at least the minimum length. 0x05 to 0x07 read
        zero until a later snapshot completes.
+
+
+Release 2.0
+===========
+
+Release 2.0 is the block ``ingot_rtmr_d48``, release 1.1's function at an
+interleave depth of 48. Its ports, registers and timing at the ports are
+those above, and only the items below differ. The derivation is in
+*Ingot-RTMR specification*, Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - ID (0x00)
+     - 32'h494E4731 ("ING1")
+     - 32'h494E3438 ("IN48")
+   * - PREAMBLE_SYNC, bits [63:0] of each preamble word
+     - 64'hC3A5_5A3C_96E1_0F69
+     - 64'h3C5A_A5C3_691E_F096
+   * - MARKER on the parity word of flit 0
+     - 128'h72656b72616d20524d5452746f676e49
+     - 128'h2e72656b72616d203834206874706544
+   * - block
+     - 16 flits in 272 fiber words
+     - 24 flits in 408 fiber words
+   * - burst spread to at most four errors a codeword
+     - 128 bytes (8 words)
+     - 192 bytes (12 words)
+   * - preamble search before a hunt
+     - 272 valid words
+     - 408 valid words
+   * - longest hunt, first word to lock
+     - 74,801 cycles (70.4 us)
+     - 167,689 cycles (157.8 us)
+   * - flits lost when pair 0 alone is uncorrectable
+     - 16
+     - 24
+   * - UNCORRECTABLE added by a worst-case hunt (2 a wrong phase)
+     - up to 542
+     - up to 814
+
+Both ends of a fiber must have the same depth, and you can tell the depths
+apart by ID. A part facing a far end of the other depth never qualifies its
+preamble words, and no phase of its hunt carries its marker, so it delivers
+no flit and pipe_tx_elec_idle stays high, except as given below. STATUS shows the loss of alignment (bit 0 clear,
+bit 1 set) for as long as fiber_rx_valid is high. EVENTS bit 0 is set only if
+the link was locked before and then saw four blocks in a row with the marker
+missing. UNCORRECTABLE rises by about 2 for every attempt of 409 cycles, about
+5.2 million a second, and saturates after about 14 minutes, so during a hunt
+read it as a rate. A release 1.x part facing a release 2.0 far end behaves in
+the same way with release 1.x's figures.
+
+With data flits on the fiber an attempt can decode as correctable by chance,
+about once every 40 ms. The part then locks, pipe_tx_elec_idle falls, up to
+three scrambled flits can reach PIPE, and alignment is lost again four blocks
+later with EVENTS bit 0 set.

@@ -622,6 +622,139 @@ Weaknesses of release 1.2 left in the design:
 - The spacing check measures gaps between rectangles and applies no end-of-line or parallel-run rule.
 
 
+Release 2.0 (a derivative at interleave depth 48)
+=================================================
+
+Release 2.0 is ``ingot_rtmr_d48``, release 1.1's function at D = 48 with its
+own ID, preamble word and block marker, laid out again from RTL on its own
+outline. The plan of the derivative was read by a reader who had no part in
+it: the derivative's RTL patch on top of release 1.1's, the testbench, the
+locked limits, the CI configuration and the D-dependent statements of
+*Ingot-RTMR specification*, against the requirements and release 1.2 (rows K1
+to K5). Cases and figures were worked by hand. Nothing was run for this
+reading, so no testbench run, synthesis, layout or sign-off stands behind
+these rows, and each row stays open until the run in its last column passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - K1
+     - The testbench holds four timing constants that are right only at
+       D = 32: H2F_TAKE_CYCLES 293, RX_READ_LEAD 294, TX_WRITE_LATENCY 42 and
+       F2H_WRITE_CYCLES 58, which are 437, 438, 50 and 66 at D = 48. With
+       DEPTH alone changed, the ppm runs read the RX start margins 135 ns
+       high and fail, the TX FIFO level reads up to 8 words high (45 of 48 at
+       D = 32), and the resets aimed at a slot start or a TX write land 8
+       cycles away and pass without testing their case.
+     - high
+     - Every D-dependent constant of the testbench is derived from DEPTH, and
+       a check compares each measured lead with its constant.
+     - The twelve runs at D = 48 with the lead checks. The lead check seen
+       failing once with a D = 32 constant.
+   * - K2
+     - A cell limit of twice the trial synthesis count would lift sign-off's
+       synthesis bar from 150,000 to 234,000 cells, while the specification
+       states its 50,000 at the planned depth of 48. A derivative that
+       included release 1.x's limits would fail their die-area goal (45,079
+       um2 against about 47,300 um2 at the trial synthesis area).
+     - high
+     - The derivative's own locked limits with cells at 100,000, so the
+       78,063 cells of trial synthesis are inside the bar of 150,000. The
+       die-area goal is added when the outline is frozen.
+     - Sign-off of ingot_rtmr_d48 (size and goals).
+   * - K3
+     - A D = 48 part facing a D = 32 far end locks on the common preamble,
+       delivers flits 0 to 2 scrambled, misses the marker and then hunts with
+       no phase that can succeed while UNCORRECTABLE rises. ID reads the same
+       in both parts.
+     - medium
+     - Its own ID, preamble word and block marker (*Ingot-RTMR
+       specification*, Release 2.0), and a testbench case with a far end of
+       the other depth.
+     - The testbench case with a D = 32 far end: no flit delivered, the loss
+       of alignment reported, ID read over the ring.
+   * - K4
+     - CI for the derivative stopped at the lock, design and bench checks. A
+       D = 48 netlist on release 1.x's fixed die of 260 x 173 um would fill
+       about 54.6% of its core at the trial synthesis area, against the 52%
+       starting utilization, and no CI step would flag it.
+     - medium
+     - The derivative gets release 1.0's CI steps: the flow through placement
+       on its own outline, the equivalence proof of the placed netlist, the
+       early sign-off run, and the floorplan and scan check, within 20
+       minutes.
+     - CI.
+   * - K5
+     - The hunt bound stated for the derivative, 408 × 408 = 166,464 cycles,
+       was below the RTL's worst case of 167,689 cycles (the 408-word search
+       timeout, up to 408 attempts of 409 words, and the answer for the last
+       attempt while one more is assembled). At D = 32 run align_worst reached
+       99.7% of its bound.
+     - low
+     - The bound is 17·D/2 + (17·D/2 + 1)^2 cycles (*Ingot-RTMR
+       specification*, Hunt), and the testbench's watchdogs follow it.
+     - align_worst at D = 48 against the stated bound.
+
+Held on the reader's figures at D = 48:
+
+- The flit and word counters, the bank addresses (407 at most, in 9 bits),
+  the search counter and the latency lead fit their widths, and the slot
+  schedule is consistent.
+- Each corner turn holds 3,072 flops and emits in position-major order. Each
+  bank half fills 408 of its 512 words.
+- A 192-byte burst at any offset hits each codeword at most four times, and a
+  193-byte burst inside a block puts five errors into exactly one. A burst
+  across a block boundary or in the marker codeword stays correctable. The
+  preamble's alignment margin holds.
+- The reset lengths, the crossing FIFOs and the decoder latency do not depend
+  on D.
+- The outline arithmetic from the trial synthesis area (about 266 x 178 um)
+  is right, and the always-on share of the core_clk flops falls. core_clk
+  insertion keeps 17 ps at SS against about 6 um more width.
+- Release 1.1's patch does not touch the derivative's lines, and the
+  testbench stays at twelve runs.
+
+Weaknesses of release 2.0 found by reasoning and left in the design:
+
+- Against a far end of the other depth carrying data flits, pair 0 of a hunt
+  attempt decodes as correctable by chance about once in 100,000 attempts
+  (about every 40 ms at D = 48, an estimate for random data). The part then
+  locks, up to three scrambled flits reach PIPE, and alignment is lost again
+  four blocks later. With idle flits only, no phase decodes as correctable at
+  either depth, by a decode of every phase in a short calculation outside the
+  testbench, which also gave both codewords of the new marker and of the XOR
+  of the two markers as uncorrectable.
+- A part that has never locked shows a far end of the other depth only in
+  STATUS. EVENTS bit 0 is set only when a locked link loses its marker.
+
+Reading of the derivative before its first layout
+-------------------------------------------------
+
+The rows of a second reading, of the derivative as derived and scripted and
+made before its first layout, go in the table below. It has none yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * -
+     -
+     -
+     -
+     -
+
+
 Points found while writing the specification
 ============================================
 

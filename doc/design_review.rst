@@ -720,24 +720,23 @@ Held on the reader's figures at D = 48:
 - Release 1.1's patch does not touch the derivative's lines, and the
   testbench stays at twelve runs.
 
-Weaknesses of release 2.0 found by reasoning and left in the design:
-
-- Against a far end of the other depth carrying data flits, pair 0 of a hunt
-  attempt decodes as correctable by chance about once in 100,000 attempts
-  (about every 40 ms at D = 48, an estimate for random data). The part then
-  locks, up to three scrambled flits reach PIPE, and alignment is lost again
-  four blocks later. With idle flits only, no phase decodes as correctable at
-  either depth, by a decode of every phase in a short calculation outside the
-  testbench, which also gave both codewords of the new marker and of the XOR
-  of the two markers as uncorrectable.
-- A part that has never locked shows a far end of the other depth only in
-  STATUS. EVENTS bit 0 is set only when a locked link loses its marker.
+Weakness of release 2.0 found by reasoning and left in the design: a part
+that has never locked shows a far end of the other depth only in STATUS (bit 0
+clear, bit 1 set), and EVENTS bit 0 is set only once a hunt find has been taken
+and its markers are then missing.
 
 Reading of the derivative before its first layout
 -------------------------------------------------
 
-The rows of a second reading, of the derivative as derived and scripted and
-made before its first layout, go in the table below. It has none yet.
+A second reader, with no part in the derivative, read the requirements, the
+plan with its release 2.0 section, the released specification, interface and
+integration notes, the RTL with release 1.1's and the derivative's patches,
+the layout settings and scripts, the constraints, the sign-off configurations,
+CI and the make rules, for about half an hour, and worked cases by hand and in
+short calculations outside the project. The reading ran while a first trial
+layout of the derivative was built. Three faults of the make rules that it
+noted were fixed while it ran (rows L5 to L7). The layout that this release's
+figures come from was made after every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -748,11 +747,89 @@ made before its first layout, go in the table below. It has none yet.
      - Severity
      - Fix
      - Covering test or run
-   * -
-     -
-     -
-     -
-     -
+   * - L1
+     - A part facing a far end of the other depth that carries data flits
+       hunts without end, one attempt of 409 words every 385 ns. A random
+       136-symbol word decodes as correctable with a probability of about
+       3.1e-3, so both codewords of pair 0 pass about once in 100,000
+       attempts, about 25 times a second. Each such find took lock, dropped
+       pipe_tx_elec_idle, and sent flits 0 to 2 of the next block to PIPE
+       as data, about 75 scrambled flits a second. A bench run of 200 us sees
+       this in about 0.5% of seeds.
+     - medium
+     - A hunt find shows lock and delivers only once the markers of the next
+       two blocks are found too (*Ingot-RTMR specification*, Hunt
+       confirmation), in the derivative's RTL patch. A false find then
+       delivers no flit, with a residual chance of about once in 13 years.
+     - Interleave unit testbench, test false_find, on the derivative's RTL
+       (make d48-unit); make d48-unit-bad shows it failing on release 1.1's
+       deinterleaver. align_worst at D = 48 against the bound with the
+       confirmation.
+   * - L2
+     - The derivative's testbench was release 1.1's, unchanged: make applied
+       d48/tb.patch only if it existed, so the copy held DEPTH 32, release
+       1.x's marker, preamble word, ID and the four D = 32 leads, and it
+       instantiated ``ingot_rtmr``, which the derivative's sources do not
+       hold. The bench, coverage, mutants and idle power of the derivative
+       could not elaborate, and no run printed the burst figure.
+     - high
+     - The derivative's testbench patch (K1, K3, K5 and the burst runs), and
+       a make rule that needs it.
+     - The twelve runs of ingot_rtmr_d48 in sign-off and in CI.
+   * - L3
+     - The specification described only D = 32 (MARKER "IngotRTMR marker",
+       PREAMBLE_SYNC 64'hC3A5_5A3C_96E1_0F69, ID 32'h494E4731, a hunt bound
+       of 74,801 cycles), so the derivative's values stood only in its RTL
+       patch, and a testbench written from the specification would test
+       release 1.x's values.
+     - medium
+     - *Ingot-RTMR specification*, Release 2.0, and the interface notes'
+       Release 2.0 section.
+     - The derivative's testbench, written from the specification.
+   * - L4
+     - The plan's outline (about 264.7 x 176.9 um) came from synthesis's
+       Liberty area (12,391.6 um2 of cells), and is not 3:2 (1.4963). The
+       floorplan step reads LEF sizes (12,629.4 um2) and makes 266.112 x
+       177.390 um, 47,205.6 um2 at 52.07%, so a die-area goal taken from the
+       plan would fail by about 380 um2.
+     - low
+     - The outline is the floorplan step's, fixed in the derivative's
+       settings and given in *Ingot-RTMR integration notes*, from which the
+       die-area goal is to be taken.
+     - The outline check on the final layout.
+   * - L5
+     - The equivalence rule proved release 1.0's placed netlist
+       (build/flow/3_place.v) for any level, so the derivative's proof would
+       have compared release 1.0's netlist with release 2.0's RTL.
+     - medium
+     - The rule takes the netlist of the level's own layout folder.
+     - make d48-equiv on the placed and final netlists.
+   * - L6
+     - The idle-power check compiled release 1.0's testbench (tb/) against
+       the derivative's netlist.
+     - medium
+     - The derivative's rules give its own testbench copy.
+     - Idle power on the derivative's final layout.
+   * - L7
+     - The derivative's checks had no test of the trunk rule taken at the
+       clock tree stage.
+     - low
+     - The router log check and the trunk spacing check run on the
+       derivative's route and final layout, as in release 1.2.
+     - make d48-checks.
+
+Held on the second reader's figures: at D = 48 every bank address fits in 9
+bits and the read order covers all 408 addresses once, and a cycle model of
+the bank read and the corner turn gives word 3p + w in position-major order.
+The new marker alone, on either codeword, is uncorrectable. With idle flits
+only, no hunt phase makes both codewords of pair 0 correctable, for a release
+2.0 receiver against a release 1.x stream, the other way round, and a release
+2.0 receiver against its own stream except at phase 0. No release 1.x preamble
+or marker word qualifies as a release 2.0 preamble word. The west strip is
+64.7 um (58.7 um in release 1.x), and 84.8 um of the east edge below the macro
+band holds the 258 fiber pins. The scan chains are balanced by count, and the
+constraints do not depend on D.
+
 
 
 Points found while writing the specification

@@ -728,9 +728,15 @@ those above, and only the items below differ. The derivation is in
    * - preamble search before a hunt
      - 272 valid words
      - 408 valid words
-   * - longest hunt, first word to lock
+   * - longest hunt, first word to the phase found
      - 74,801 cycles (70.4 us)
      - 167,689 cycles (157.8 us)
+   * - lock after a hunt find
+     - at the find
+     - once the next two blocks show the marker, 1,224 cycles later
+   * - flits not delivered after a hunt find
+     - none of the block after the find
+     - the block after the find and flits 0 to 2 of the next (27)
    * - flits lost when pair 0 alone is uncorrectable
      - 16
      - 24
@@ -741,8 +747,8 @@ those above, and only the items below differ. The derivation is in
 Both ends of a fiber must have the same depth, and you can tell the depths
 apart by ID. A part facing a far end of the other depth never qualifies its
 preamble words, and no phase of its hunt carries its marker, so it delivers
-no flit and pipe_tx_elec_idle stays high, except as given below. STATUS shows the loss of alignment (bit 0 clear,
-bit 1 set) for as long as fiber_rx_valid is high. EVENTS bit 0 is set only if
+no flit and pipe_tx_elec_idle stays high. STATUS shows the loss of alignment
+(bit 0 clear, bit 1 set) for as long as fiber_rx_valid is high. EVENTS bit 0 is set only if
 the link was locked before and then saw four blocks in a row with the marker
 missing. UNCORRECTABLE rises by about 2 for every attempt of 409 cycles, about
 5.2 million a second, and saturates after about 14 minutes, so during a hunt
@@ -750,6 +756,8 @@ read it as a rate. A release 1.x part facing a release 2.0 far end behaves in
 the same way with release 1.x's figures.
 
 With data flits on the fiber an attempt can decode as correctable by chance,
-about once every 40 ms. The part then locks, pipe_tx_elec_idle falls, up to
-three scrambled flits can reach PIPE, and alignment is lost again four blocks
-later with EVENTS bit 0 set.
+about once every 40 ms. Release 2.0 takes a hunt find as lock only once the
+next two blocks show the marker, so such a find delivers no flit and leaves
+pipe_tx_elec_idle high. Alignment is then lost four blocks later with EVENTS
+bit 0 set, so against a far end of the other depth with data flits EVENTS bit 0
+is set as well, about every 40 ms.

@@ -1382,7 +1382,7 @@ the table of Interleave block.
      - 17·D/2 + 1 words
      - 273
      - 409
-   * - hunt bound, from the first word to lock
+   * - hunt bound, from the first word to the phase found
      - 17·D/2 + (17·D/2 + 1)^2 cycles
      - 74,801 (70.4 us)
      - 167,689 (157.8 us)
@@ -1405,8 +1405,10 @@ words already covers the 12-word burst (see Preamble countdown).
 
 At D = 48 a hunt follows the 408-word search timeout and takes up to 408
 attempts of 409 words. The answer for the last attempt comes while one more
-attempt is assembled, so lock is seen within 408 + 409 × 409 = 167,689
-core_clk cycles (about 158 us) of the first word.
+attempt is assembled, so the phase is found within 408 + 409 × 409 = 167,689
+core_clk cycles (about 158 us) of the first word. Release 2.0 then confirms the
+find before it shows lock (see Hunt confirmation), which adds three blocks,
+so lock is seen within 167,689 + 3 × 408 = 168,913 cycles (about 159 us).
 
 The decoder with its delay line and its latency of 15 cycles, the answer for
 pair 0 31 cycles after its word 16, the crossing FIFOs, the reset lengths and
@@ -1473,10 +1475,34 @@ only, no phase decodes as correctable at either depth. With data flits, a
 random 136-symbol word lies within four symbols of a codeword with a
 probability of about 0.31%, so both codewords of an attempt decode as
 correctable about once in 100,000 attempts, or about every 40 ms at D = 48.
-This is an estimate for random data. The hunt then takes that phase,
-pipe_tx_elec_idle falls, and flits 0 to 2 of the next block can reach PIPE
-scrambled before its pair 0 answer holds delivery. Alignment is lost after
-four missing markers, with EVENTS bit 0, and the hunt starts again.
+This is an estimate for random data. Such a find is not taken as lock (see
+Hunt confirmation), so no flit reaches PIPE and pipe_tx_elec_idle stays high.
+The marker is then missing in the blocks that follow, and alignment is lost
+after four of them with EVENTS bit 0 set, about every 40 ms.
+
+Hunt confirmation
+-----------------
+
+In release 2.0 a hunt find counts only once the markers of the next two
+blocks are found as well. From the find, the receiver assembles and decodes
+blocks on the phase found, as in Hunt, but delivery is held and STATUS keeps
+bit 0 clear and bit 1 set. The answer for pair 0 of the first block after the
+find counts one marker, and the answer for the second block releases delivery
+from the next flit boundary of that block and shows lock (STATUS bit 0, and
+the TX side's flag for pipe_tx_elec_idle). A missing marker while the receiver
+waits starts the count of two again, and it also counts towards the four
+missing markers of the loss rule, so a wrong phase is left as in Marker check.
+A preamble lock needs no confirmation.
+
+Each block's answer comes while the next block is assembled, so lock shows
+three blocks (3·17·D/2 = 1,224 cycles) after the find. The first block after
+the find and flits 0 to 2 of the second are not delivered (27 flits at
+D = 48), where release 1.x delivers the whole block after the find. The chance that a wrong phase also decodes for two more blocks
+is about one in 10^10 per find, or once in about 13 years of hunting against
+a far end of the other depth with data flits. The interleave unit testbench
+(test false_find) answers one wrong-phase attempt as correctable and checks
+that no flit is delivered and lock is not shown until the right phase is
+found.
 
 Limits and layout
 -----------------

@@ -30,10 +30,11 @@ $(D48_RTL_FILES): $(D48)/rtl.stamp
 $(D48_TB_FILES): $(D48)/tb.stamp
 
 # Layout of the derivative by release 1.x's stage rules, with its own netlist, settings and build folder
+# The view folders are given here because the calling make exports release 1.0's to the environment.
 D48_FLOW := $(D48)/flow
 D48_LAYOUT_VARS := DESIGN_JSON=d48/design.json DESIGN_TOP=ingot_rtmr_d48 SYNTH_DIR=$(D48)/synth FLOW=$(D48_FLOW) \
   FLOW_VARIANT=d48 SETTINGS="flow/settings.tcl flow/settings_d48.tcl" CHECKS=$(D48)/checks EQUIV_DIR=$(D48)/equiv \
-  VIEW_RELEASE=views/release_2.0 RANDOM_START_DIR=$(D48)/random_start SCAN_OUT=$(D48)/scan POWER_BENCH=$(D48)/tb \
+  VIEW_SOURCE=$(D48_FLOW)/6_final.odb VIEW_DIR=$(D48_FLOW)/views VIEW_RELEASE=views/release_2.0 RANDOM_START_DIR=$(D48)/random_start SCAN_OUT=$(D48)/scan POWER_BENCH=$(D48)/tb \
   BUMPS_TOML=$(abspath signoff/ingot_rtmr_d48.bumps.toml)
 D48_MAKE = $(MAKE) --no-print-directory $(D48_LAYOUT_VARS)
 

@@ -473,3 +473,114 @@ written so that no scan port or functional output reads better than the block's 
 VIEW_SHIFT_PORTS=flow``, checked by ``make shift-model-check``). Their budgets count from scan_clk at 414.0 ps at SS
 and 267.3 ps at FF, the figure that the header of each model names, and in run signoff_11 the largest gain of any
 port over the block's timing was 0.01 ps, so you need no margin beyond that.
+
+Release 2.0
+===========
+
+Release 2.0 is a second part, ``ingot_rtmr_d48``, with an interleave depth of 48, so the fiber segment's error
+bursts may reach 192 bytes (12 words). It is laid out from RTL on an outline of its own, and it is the name of its
+LEF macro and Liberty cell, so a chip can hold both parts. Its ports, port names, clocks, modes, budgets, drivers
+and loads are those of release 1.x, and the sections above hold for it except as given here. Both ends of a fiber
+must use the same part. Software tells them apart by ID, and a part facing the other part's stream never locks
+(*Ingot-RTMR interface*, Release 2.0).
+
+Physical
+--------
+
+The die is 266.112 x 177.390 um (47,205.6 um2), wider east to west in a 3:2 ratio, with its origin at the lower left
+corner, and the core is inset by 0.54 um on every side (265.032 x 176.310 um). The outline was sized from the
+derivative's synthesized netlist at 52% of the core and is fixed (run d48_01). The pins keep release 1.x's edges,
+layers and order: 267 on the west edge on M4, 259 on the east edge on M4 and 108 on the north edge on M5. Signals use M1 to M7, and the M8 and M9 straps are the VDD and VSS pins.
+The macros stand as in release 1.x, shifted with the wider core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Lower left corners (um)
+   * - deinterleave bank, g_bank[0] to [3]
+     - MY, R0, MY, R0
+     - (65.286, 92.832), (92.016, 92.832), (110.916, 92.832), (137.646, 92.832)
+   * - interleave bank, g_bank[0] to [3]
+     - MY, R0, MY, R0
+     - (156.546, 92.832), (183.276, 92.832), (202.176, 92.832), (228.906, 92.832)
+   * - decoder delay line, u_delay_high and u_delay_low
+     - R0, MY
+     - (77.544, 0.576), (88.074, 0.576)
+
+The power model is release 1.x's, with the bumps on the same 50 um grid from the block's origin, so more of them
+fall over the wider die (24 VDD and 20 VSS bumps feed the block, signoff/ingot_rtmr_d48.bumps.toml).
+
+Clocks
+------
+
+The clock plan is release 1.2's: the trunk to the four regional gates is a 32 nm wire with 96 nm spacing on M6
+and M7, taken when the tree is built. The always-on branch is one tree, with release 1.1's ring node registers
+placed with the ring node. The figures were measured on the final layout with its extracted parasitics (make
+d48-checks, run signoff_12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk insertion, skew
+     - 336.1, 57.2 ps
+     - 268.7, 46.6 ps
+     - 237.0, 43.4 ps
+   * - port to the four regional gates, spread
+     - 93.2 to 94.5, 1.4 ps
+     - 77.3 to 78.8, 1.5 ps
+     - 70.1 to 71.7, 1.6 ps
+   * - always-on branch leaves
+     - 306.4 to 312.8 ps
+     - 237.6 to 243.1 ps
+     - 200.8 to 207.4 ps
+   * - pclk insertion, skew
+     - 251.3, 17.8 ps
+     - 193.9, 14.6 ps
+     - 163.7, 14.2 ps
+
+96.7% of the 17,373 core_clk flops are behind the regional gates. The SRAM figures rest on typical-only views and
+are estimates.
+
+Scan
+----
+
+The chains are stitched again on the derivative's placement, with the same 16 ports and domains, so the tester
+must take the lengths below. A full load takes 1,573 shift cycles. Chains of odd length (3, 7, 10, 11, 12 and 13)
+return their input inverted, and the stitching writes the chains to build/d48/flow/scan_chains.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock domain
+     - Length (flops)
+   * - 0 to 2, 4 to 6, 8 and 9
+     - core_clk
+     - 1,572 each
+   * - 3, 7 and 10
+     - core_clk
+     - 1,573 each
+   * - 11 to 13
+     - pclk
+     - 1,347 each
+   * - 14
+     - pclk
+     - 1,348
+   * - 15
+     - ring_clk
+     - 146
+
+Views
+-----
+
+``make d48-layout`` writes the six views of release 2.0 (ingot_rtmr_d48.lef, ingot_rtmr_d48_ss.lib, _tt.lib,
+_ff.lib, _shift_ss.lib and _shift_ff.lib) in build/d48/flow/views, each model in a session with its corner alone,
+and ``make d48-release-views`` copies them into views/release_2.0. Its shift models are written as release 1.2's,
+so that no scan port or functional output reads better than the block's own timing.

@@ -198,6 +198,38 @@ the far pair, and the extraction puts the far gates 0.4 to 0.6 ps later. The alw
 are release 1.1's ring node registers; the cause is in runs/trunk_01.rst. pclk does not change (261.1 ps and
 15.5 ps at SS).
 
+Release 2.0 figures
+-------------------
+
+Release 2.0 (``ingot_rtmr_d48``) builds the same trunk from its own placement, with release 1.2's rule taken when
+the tree is built. Its die is 6 um wider and 4 um taller. The deferred-merge taps put the far pair 76.2 um of trunk
+from the mux, against 85.3 um in release 1.0, and the trunk holds 68.2 um of M6 and 9.4 um of M7. The router wrote
+none of it as taper, and no other shape comes within 96 nm (``make d48-checks``). The trunk has 9.98 fF of wire,
+1.68 fF of it coupling. The figures are from scripts/clock_report.tcl on the final layout with its extracted
+parasitics (run signoff_12), in ps from the core_clk port.
+
+============================= ======= ======= =======
+Figure                        SS      TT      FF
+============================= ======= ======= =======
+Port to the host gate         93.2    77.3    70.1
+Port to the interleave gate   94.3    78.5    71.4
+Port to the deinterleave gate 94.5    78.8    71.7
+Port to the decoder gate      93.8    78.0    70.8
+Gate arrival spread           1.4     1.5     1.6
+Port to the always-on root    72.2    55.5    46.7
+host region leaves            314-336 250-268 216-234
+interleave region leaves      286-332 226-269 195-237
+deinterleave region leaves    279-299 222-244 194-219
+decoder region leaves         283-286 224-228 194-198
+always-on branch leaves       306-313 238-243 201-207
+core_clk insertion            336.1   268.7   237.0
+core_clk skew                 57.2    46.6    43.4
+============================= ======= ======= =======
+
+The always-on branch is one tree: release 1.1's ring node registers are placed with the ring node, and its leaves
+span 6.4 ps at SS, against 37 ps in release 1.2 (294 to 331 ps). pclk reaches its sinks in 233.5 to 251.3 ps at SS (17.8 ps
+of skew).
+
 Idle power
 ----------
 

@@ -44,3 +44,6 @@ signoff_10,67da7ec,sign-off,135.0,0,+6.4 (FF func); +6.4 (FF shift),0,0,89842,14
 views_03,42b5c50,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a,shift models against the flow on release 1.0's layout; committed 1.0 and 1.1 models fail make shift-model-check (2090 and 2088 of 2616 figures better by over 0.5 ps); VIEW_SHIFT_PORTS=flow trial passes (largest gain 0.01 ps); defaults rebuild the 1.0 and 1.1 views equal,runs/views_03.rst
 trunk_01,f3c9d90,eco,134.2,0,+6.4 (FF; flow view on sign-off extraction),0,0,89842,n/a,metal-only ECO of release 1.2 on release 1.1's final database: trunk at 32 nm with 96 nm spacing on M6 and M7; four trials (released rule stopped at the judgement; 160 nm stopped when a held clock net moved); 3 signal nets and no clock net moved; gates 0.0 to 0.6 ps later,runs/trunk_01.rst
 signoff_11,d5ee188,sign-off,135.0,0,+6.5 (FF func); +6.5 (FF shift),0,0,89842,14706.8,release 1.2: trunk rule ECO on release 1.1's layout with SIGNOFF PASS and --record; frozen 0 cells changed 4 nets rerouted; releases 1.0 and 1.1 passed again in the same make signoff,runs/signoff_11.rst
+d48_01_place_b631c89,b631c89,placement,-264.2,-1191.3,n/a,n/a,n/a,87764,14864.4,release 2.0 first netlist on its fixed outline with release 1.x's placement (setup left to the repair after the tree),runs/d48_01.rst
+d48_01_place_repaired,b631c89,placement,-23.8,-23.8,n/a,n/a,n/a,87701,14860.5,release 2.0 with setup repaired at placement (place_repair_setup),runs/d48_01.rst
+d48_01,452d2d4,gds,94.6,0,+8.2 (FF; flow view),0,0,99430,16137.5,release 2.0 with the hunt confirmation: RTL to GDS on 266.112 x 177.390 um; trunk rule at the tree stage with 0 um of taper; placed +33.7 ps,runs/d48_01.rst

@@ -105,3 +105,6 @@ trunk-eco-route-log-bad:
 	@echo "trunk-eco-route-log-bad: the check failed on the tapered trunk, as it must"
 
 .PHONY: trunk-eco-route-log trunk-eco-route-log-bad
+
+# Testbench checks of the derivative at depth 48
+include tools/bench_d48.mk

@@ -113,3 +113,6 @@ trunk-eco-route-log-bad:
 
 # Unit testbenches
 include tools/unit.mk
+
+# Testbench checks of the derivative at depth 48
+include tools/bench_d48.mk

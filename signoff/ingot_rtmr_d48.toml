@@ -15,6 +15,16 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Released views, compared with those that each run rebuilds (make d48-layout, then make d48-release-views to renew
+# them)
+[[rebuilt]]
+committed = "views/release_2.0/*.lib"
+built = "build/d48/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/*.lef"
+built = "build/d48/flow/views/*.lef"
+
 # Modes
 [[mode]]
 name = "func"

@@ -18,12 +18,12 @@ $(D48)/rtl.stamp: $(wildcard rtl/*.sv) eco/rtl.patch d48/rtl.patch
 	mv $(D48)/rtl/ingot_rtmr.sv $(D48)/rtl/ingot_rtmr_d48.sv
 	touch $@
 
-$(D48)/tb.stamp: $(wildcard tb/*.sv) eco/tb.patch $(wildcard d48/tb.patch)
+$(D48)/tb.stamp: $(wildcard tb/*.sv) eco/tb.patch d48/tb.patch
 	rm -rf $(D48)/tb
 	mkdir -p $(D48)
 	cp -r tb $(D48)/tb
 	patch -p1 -s -d $(D48) --no-backup-if-mismatch < eco/tb.patch
-	if [ -f d48/tb.patch ]; then patch -p1 -s -d $(D48) --no-backup-if-mismatch < d48/tb.patch; fi
+	patch -p1 -s -d $(D48) --no-backup-if-mismatch < d48/tb.patch
 	touch $@
 
 $(D48_RTL_FILES): $(D48)/rtl.stamp

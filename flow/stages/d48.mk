@@ -73,3 +73,13 @@ d48-checks: d48-layout
 	  TRUNK_CHECK_REFERENCE=$(abspath $(D48_FLOW))/6_final.odb TRUNK_CHECK_DIR=$(D48)/checks/trunk || status=1; \
 	$(D48_MAKE) shift-model-check $(D48_VIEWS) || status=1; \
 	exit $$status
+
+# Draw release 2.0's routed layout with the open tools
+.PHONY: d48-picture
+
+d48-picture: doc/layout_d48.png
+
+doc/layout_d48.png: $(D48_FLOW)/6_final.def flow/picture.tcl
+	BUILD_DIR=$(abspath $(D48_FLOW)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+	  flow/picture.tcl 2>&1 | tee $(D48_FLOW)/logs/picture.log
+	$(IMAGE_CONVERT) $(D48_FLOW)/6_final.png -resize 50% -colors 32 -strip PNG8:$@

@@ -22,6 +22,30 @@ ingot_rtmr,setup_slack_ns,0.134966
 ingot_rtmr,synth_cells,69909
 ingot_rtmr,timed_endpoints,66102
 ingot_rtmr,wire_length_um,591180
+ingot_rtmr_d48,bench_burst_bytes_corrected,192
+ingot_rtmr_d48,bench_cycles_per_flit,17
+ingot_rtmr_d48,bench_decoder_latency_cycles,15
+ingot_rtmr_d48,bench_hunt_lock_cycles,168588
+ingot_rtmr_d48,bench_idle_end_ns,8810
+ingot_rtmr_d48,bench_idle_start_ns,3614
+ingot_rtmr_d48,bench_rx_start_margin_ns,3.141
+ingot_rtmr_d48,bench_slip_relock_cycles,139741
+ingot_rtmr_d48,bench_sustained_end_ns,10832
+ingot_rtmr_d48,bench_sustained_start_ns,2768
+ingot_rtmr_d48,bench_tx_fifo_peak_level,45
+ingot_rtmr_d48,cell_area_um2,16137.5
+ingot_rtmr_d48,core_area_um2,46727.8
+ingot_rtmr_d48,die_area_um2,47205.6
+ingot_rtmr_d48,excepted_endpoints,25800
+ingot_rtmr_d48,exceptions,27
+ingot_rtmr_d48,hold_slack_ns,0.008192
+ingot_rtmr_d48,max_delays_ns,11.941
+ingot_rtmr_d48,period_ns,0.941176
+ingot_rtmr_d48,power_mw,124.922
+ingot_rtmr_d48,setup_slack_ns,0.095461
+ingot_rtmr_d48,synth_cells,77770
+ingot_rtmr_d48,timed_endpoints,72332
+ingot_rtmr_d48,wire_length_um,629423
 ingot_rtmr_eco,bench_cycles_per_flit,17
 ingot_rtmr_eco,bench_decoder_latency_cycles,15
 ingot_rtmr_eco,bench_hunt_lock_cycles,74606

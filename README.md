@@ -5,12 +5,13 @@ extender. Toward the fiber it takes 256-byte flits from the host PHY over PIPE, 
 codewords per flit, interleaves 32 codewords and sends 128-bit words to the optical SerDes. From the fiber it
 aligns on an in-band block marker, undoes the interleave, corrects up to four symbol errors per codeword and
 returns the flits to PIPE. It is one flat block, `ingot_rtmr`, on ASAP7 at 1.0625 GHz, with about 70,000 cells
-and ten SRAM macros.
+and ten SRAM macros. Release 2.0 is a second part, `ingot_rtmr_d48`, that interleaves 48 codewords, so it corrects
+fiber bursts of up to 192 bytes where release 1.x covers 128.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="360">
 
 The picture is release 1.0's routed layout. Release 1.1 adds 159 cells to it and moves none, and release 1.2 routes
-the core_clk trunk again with a spacing rule, changing no cell.
+the core_clk trunk again with a spacing rule, changing no cell. Release 2.0's layout is in doc/layout_d48.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, doc/integration.rst tells a
 chip team how to place and close the block, and doc/trunk.rst is the core_clk trunk plan.
@@ -22,6 +23,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.0 | be4ea2b | signoff_09 (runs/release_1.0.rst) | the block from RTL to GDS |
 | 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
+| 2.0 | in progress | signoff_13 (runs/signoff_13.rst) | the derivative at interleave depth 48, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -38,6 +40,15 @@ starts from release 1.1's final database, routes the trunk again and moves three
 cell, filler or other clock net changes, and the netlist is release 1.1's. Its shift-mode models are written so that
 no scan port or output reads better than the block's own timing, and the integration notes give the margin that
 the models of releases 1.0 and 1.1 need.
+
+Release 2.0 is a second part, `ingot_rtmr_d48`, laid out from RTL on its own outline (266.112 x 177.390 um) and
+signed off against its own limits: release 1.1's function at an interleave depth of 48, so that a burst of 192
+fiber bytes is corrected. Its ID, preamble word and block marker are its own, so that it never locks on a far end
+of the other depth, and it takes a hunt find as lock only once the next two blocks show the marker, because a hunt
+against a stream with no right phase finds a false one about every 40 ms (doc/plan.rst, Release 2.0). Its sources
+are rtl/ with release 1.1's patch and its own patch in d48/, applied to copies by make, and its layout uses the
+flow of release 1.x with the settings of flow/settings_d48.tcl, so that make still rebuilds releases 1.0 to 1.2 as
+released.
 
 ## Targets and results
 
@@ -77,13 +88,61 @@ and IR figures among them.
 | Shift models: no port better than the block's timing | 0.5 ps | largest gain 0.01 ps | signoff_11, make shift-model-check |
 | Cells | 100,000 | 89,842 placed | signoff_11, size |
 
+### Release 2.0
+
+The table gives release 2.0 from run signoff_13, at commit 0b1a4ef on the layout of run d48_01:
+`signoff run signoff/ingot_rtmr_d48.toml --record` gave SIGNOFF PASS with 29 checks passed, and the project's
+checks ran on the same layout (runs/signoff_13.rst). Figures that rest on the typical-only SRAM views are
+estimates.
+
+| Target | Limit | Release 2.0 | Source |
+|---|---|---|---|
+| Setup at SS with 5% OCV, func | 0 ps or more | +95.5 ps | signoff_13, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +26.2 / +14.5 / +8.2 ps | signoff_13, slack |
+| Setup, shift | 0 ps or more | +4.24 ns | signoff_13, slack |
+| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_13, bench workload run |
+| Decoder latency | 17 cycles or fewer | 15 | signoff_13, bench workload run |
+| Burst corrected | 192 bytes or more | 192 (193 bytes: one codeword uncorrectable, as the model) | signoff_13, bench errors run |
+| core_clk insertion to every flop and macro pin | 350 ps | 336.1 / 268.7 / 237.0 ps (SS / TT / FF) | make d48-checks (clock report) |
+| core_clk skew | 80 ps | 57.2 / 46.6 / 43.4 ps | make d48-checks |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 93.2 to 94.5 ps, 1.4 ps (SS) | make d48-checks |
+| pclk insertion and skew | 350 ps, 80 ps | 251.3 ps, 17.8 ps (SS) | make d48-checks |
+| core_clk flops behind the regional gates | 90% or more | 96.7% of 17,373 | make d48-checks |
+| Idle standard-cell power over full load, TT | 15% or less | 12.74% (6.73 of 52.86 mW) | make d48-checks, idle power (estimate) |
+| SLVT share of cells | 25% or less | 4.61% of 99,430 cells | make d48-checks, vt-mix |
+| Outline and starting utilization | 3:2, 52% | 1.5002, 52.05% (266.112 x 177.390 um, 47,205.6 um2) | make d48-checks, outline |
+| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.64% | signoff_13, ir (estimate) |
+| Trunk rule: 32 nm wire, 96 nm spacing on M6 and M7 | kept, no taper | 0 spacing violations, 0 um of taper | make d48-checks |
+| Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | signoff_13, equiv; make d48-equiv |
+| Shift through all 16 chains; no control output unknown after reset | pass | pass (1,773 cycles), pass | make d48-checks |
+| Cells | 100,000 | 77,770 synthesized, 99,430 placed | signoff_13, size |
+
 ## Status
 
-All three releases are signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
+Releases 1.0 to 1.2 are signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
 (run signoff_10) and release 1.2 is commit d5ee188 (run signoff_11, runs/release_1.2.rst), in which releases 1.0
 and 1.1 passed again with their records compared. Its record is the ingot_rtmr_trunk rows of runs/signoff.csv.
-Commits after d5ee188 add only records and documents. rtl/ and tb/ are locked as released in 1.0. signoff/pending is
-empty. What stays open or thin:
+rtl/ and tb/ are locked as released in 1.0. The layout flow now also builds release 2.0, and the final DEFs of
+releases 1.0, 1.1 and 1.2 that it builds are byte for byte those of their releases.
+
+Release 2.0 is in progress. Closed: its specification, interface notes and the review of its plan (rows K1 to K5
+and L1 to L7 of doc/design_review.rst), its RTL patch with the hunt confirmation, its testbench patch with the
+leads derived from the depth and checked, the burst runs, a far end of the other depth and the hunt bound; the
+twelve runs on the RTL and on the synthesized and final netlists, coverage and mutants; the layout from RTL on its
+fixed outline of 266.112 x 177.390 um (47,205.6 um2) with the trunk rule at the tree stage; its first sign-off
+pass (run signoff_12) and SIGNOFF PASS with `--record` (run signoff_13); the project's checks on its layout; its
+views in views/release_2.0; CI for it. Open: its release run, which follows once its outline joins the locked
+limits as a die-area goal, and the items below. signoff/pending is empty.
+
+What stays open or thin:
+
+- Release 2.0: the same decoder mutant survives (29 of 30 and 20 of 20 caught, row V1). Its hunt takes a find as
+  lock only after two more markers, so a hunt costs 27 flits more than in release 1.x (row L1), and a far end of
+  the other depth that is never locked shows only in STATUS. The RX start margin of the ppm runs is 3.141 ns,
+  close to the specification's 3.1 ns. The testbench pins the leads to the cycle on the RTL and in sign-off's
+  gate-level runs, but in the idle-power check's netlist run the write lead is bracketed only to 56 to 72 cycles,
+  so a wide bracket is reported and only the constant's place in it is checked. The resets aimed at a TX write
+  use only the blocks where the aimed cycle is a write of word 0.
 
 - Releases 1.0 and 1.1 keep their trunk as released: a rule of double width and spacing that the router writes at
   the least width as taper. Release 1.2 has the spacing rule (doc/trunk.rst).

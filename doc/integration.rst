@@ -510,7 +510,10 @@ The macros stand as in release 1.x, shifted with the wider core:
      - (77.544, 0.576), (88.074, 0.576)
 
 The power model is release 1.x's, with the bumps on the same 50 um grid from the block's origin, so more of them
-fall over the wider die (24 VDD and 20 VSS bumps feed the block, signoff/ingot_rtmr_d48.bumps.toml).
+fall over the wider die (24 VDD and 20 VSS bumps feed the block, signoff/ingot_rtmr_d48.bumps.toml). Under it run
+signoff_13 read a static drop of 1.94% (13.6 mV) on VDD and 1.64% on VSS at a total power of 124.9 mW at TT. With
+both links in L1 the standard cells draw 6.73 mW against 52.86 mW under the sustained workload, 12.74% (make
+d48-checks). Both figures are estimates, because the SRAM views are typical only.
 
 Clocks
 ------
@@ -518,7 +521,7 @@ Clocks
 The clock plan is release 1.2's: the trunk to the four regional gates is a 32 nm wire with 96 nm spacing on M6
 and M7, taken when the tree is built. The always-on branch is one tree, with release 1.1's ring node registers
 placed with the ring node. The figures were measured on the final layout with its extracted parasitics (make
-d48-checks, run signoff_12).
+d48-checks, run signoff_13).
 
 .. list-table::
    :header-rows: 1

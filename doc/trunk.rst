@@ -206,7 +206,7 @@ the tree is built. Its die is 6 um wider and 4 um taller. The deferred-merge tap
 from the mux, against 85.3 um in release 1.0, and the trunk holds 68.2 um of M6 and 9.4 um of M7. The router wrote
 none of it as taper, and no other shape comes within 96 nm (``make d48-checks``). The trunk has 9.98 fF of wire,
 1.68 fF of it coupling. The figures are from scripts/clock_report.tcl on the final layout with its extracted
-parasitics (run signoff_12), in ps from the core_clk port.
+parasitics (run signoff_13), in ps from the core_clk port.
 
 ============================= ======= ======= =======
 Figure                        SS      TT      FF
@@ -228,7 +228,8 @@ core_clk skew                 57.2    46.6    43.4
 
 The always-on branch is one tree: release 1.1's ring node registers are placed with the ring node, and its leaves
 span 6.4 ps at SS, against 37 ps in release 1.2 (294 to 331 ps). pclk reaches its sinks in 233.5 to 251.3 ps at SS (17.8 ps
-of skew).
+of skew). With both links in L1 its standard cells draw 12.74% of their sustained power (6.73 of 52.86 mW at TT,
+an estimate).
 
 Idle power
 ----------

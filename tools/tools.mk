@@ -46,7 +46,7 @@ PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN = poppy sim
 
 # Equivalence of the layout netlist with the RTL
-EQUIV_NETLIST ?= $(FLOW)/3_place.v
+EQUIV_NETLIST ?= $(or $(FLOW),build/flow)/3_place.v
 EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 300
 EQUIV_RUN = THREADS=$(THREADS) LIB_DIR=$(ASAP7_LIB_DIR) EQUIV_TOP=$(DESIGN_TOP) tools/equiv/run.sh

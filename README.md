@@ -179,8 +179,8 @@ What stays open or thin:
 What is done: the specification and reference model, the RTL of every unit, the self-checking testbench with
 twelve runs (doc/design_review.rst gives what each checks), coverage and mutation checks, a random-start run of
 the resets run, trial synthesis (depth 32 chosen), constraints for both modes, the flow from synthesis through
-scan, clock tree, routing, ECO and GDS to the hand-off views, two ECO releases, the sign-off configuration of each
-release, and the project's own checks. The review of the plan and of its later changes is in
+scan, clock tree, routing, ECO and GDS to the hand-off views, two ECO releases, a derivative laid out from RTL,
+the sign-off configuration of each release, and the project's own checks. The review of the plan and of its later changes is in
 doc/design_review.rst, and runs/ records every run that decided something (runs/release_1.*.rst for the releases).
 
 ## Using the repository
@@ -198,7 +198,10 @@ It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,m
 signoff/ingot_rtmr_trunk.toml --only lock,design`, the failing case of
 the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the
 flow through placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and
-the floorplan checks, and ends with a line `N passed, N failed`.
+the floorplan checks. For release 2.0 it then runs `signoff run signoff/ingot_rtmr_d48.toml --only
+lock,design,bench,coverage,mutants`, the interleave unit tests on its RTL and their failing case, its flow through
+placement on its own outline, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF
+and its floorplan check. It ends with a line `N passed, N failed`.
 
 Other make targets:
 
@@ -209,7 +212,7 @@ Other make targets:
 | `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, functional Liberty at SS, TT and FF, shift-mode Liberty at SS and FF, SPEF, SDC and netlist |
 | `make release-views`, `make views-readback` | copy the LEF and Liberty models into views/; read each back with its tool (`VIEW_SOURCE`, `VIEW_DIR` and `VIEW_RELEASE` name another release's layout, view folder and release folder) |
 | `make shift-model-check`, `make shift-model-check-bad` | every scan port and functional output timed in the flow and in the shift models at SS and FF (`SHIFT_CHECK_SOURCE`, `SHIFT_CHECK_SPEF` and `SHIFT_CHECK_MODELS` name the layout, SPEF folder and model folder); `make views VIEW_SHIFT_PORTS=flow` writes shift models no port of which reads better than the flow |
-| `make signoff` | every release to GDS in turn (1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `FUNC_ECO_SIGNOFF_FLAGS` and `TRUNK_ECO_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 1.1 and 1.2 |
+| `make signoff` | every release to GDS in turn (1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1, then 2.0 from its RTL), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `FUNC_ECO_SIGNOFF_FLAGS`, `TRUNK_ECO_SIGNOFF_FLAGS` and `D48_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 1.1, 1.2 and 2.0 |
 | `make release-signoff`, `make release-checks` | release 1.0 alone: its sign-off and checks; its checks alone |
 | `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |
 | `make scan-sim`, `make xcheck` | shift through every chain; four-state check of the control outputs after reset |
@@ -224,6 +227,10 @@ Other make targets:
 | `make trunk-eco-route`, `make trunk-eco-final-judge`, `make trunk-eco-layout`, `make trunk-eco-gds` | the detailed route, the same judgement on its extraction, and the final database and GDS in build/trunk_eco/flow/9_final |
 | `make trunk-eco-views`, `make trunk-eco-release-views`, `make trunk-eco-views-readback` | release 1.2's LEF and Liberty models, released to views/release_1.2 |
 | `make trunk-eco-signoff` | the ECO, then `signoff run signoff/ingot_rtmr_trunk.toml` and `make trunk-eco-checks` (netlist against 1.1's, equivalence, router log, trunk check, clock figures against 1.1 side by side, scan shift and X check, read-back, shift-model check, Vt mix, outline, idle power) |
+| `make d48-sources` | release 2.0's RTL and testbench: eco/ and then d48/ patches applied to copies in build/d48 |
+| `make d48-place`, `make d48-layout`, `make d48-picture` | release 2.0 through placement; to GDS and its six views in build/d48/flow; doc/layout_d48.png (a stage of the flow runs as `make d48-STAGE`, for example `make d48-cts`) |
+| `make d48-release-views`, `make d48-signoff`, `make d48-checks` | its views into views/release_2.0; its layout, `signoff run signoff/ingot_rtmr_d48.toml` and its checks (equivalence, clock figures, router log and trunk check, scan shift and X check, read-back, shift-model check, Vt mix, outline, idle power) |
+| `make d48-unit`, `make d48-unit-bad`, `make d48-lead-bad`, `make d48-burst-d32` | the interleave unit tests on release 2.0's RTL and the false find on release 1.1's; the lead check failing with the depth-32 take lead; the burst figure of 128 bytes on release 1.1's RTL |
 | `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
 Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds
@@ -235,10 +242,11 @@ every generated file and is not part of the repository.
 |---|---|
 | rtl/, models/ | the RTL of release 1.0, one module per file, and behavioural models of the two kit macros |
 | eco/ | release 1.1: the RTL and testbench patches, its design file and the ECO's layout scripts; release 1.2: the trunk rule ECO's scripts |
+| d48/ | release 2.0: its RTL and testbench patches and its design file |
 | tb/, tests/ | the top-level testbench and reference model; unit testbenches, cell models and test inputs |
 | constraints/ | func.sdc and shift.sdc |
-| flow/, scripts/ | the layout flow by stage, and the project's own checks |
-| views/ | the released abstract LEF and Liberty models of release 1.0, and of releases 1.1 and 1.2 in views/release_1.1 and views/release_1.2 |
+| flow/, scripts/ | the layout flow by stage (release 2.0's settings in flow/settings_d48.tcl), and the project's own checks |
+| views/ | the released abstract LEF and Liberty models of release 1.0, and of releases 1.1, 1.2 and 2.0 in views/release_1.1, views/release_1.2 and views/release_2.0 |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configuration of each release, the specification's limits and the open items |
 | doc/, runs/ | documents; the table of runs and a record of each run that decided something |

@@ -655,8 +655,9 @@ these rows, and each row stays open until the run in its last column passes.
      - high
      - Every D-dependent constant of the testbench is derived from DEPTH, and
        a check compares each measured lead with its constant.
-     - The twelve runs at D = 48 with the lead checks. The lead check seen
-       failing once with a D = 32 constant.
+     - The twelve runs at D = 48 with the lead checks (run signoff_13,
+       leads 437, 438 and 66 cycles). ``make d48-lead-bad``: the lead check
+       fails with the D = 32 constant 293 against a measured 437.
    * - K2
      - A cell limit of twice the trial synthesis count would lift sign-off's
        synthesis bar from 150,000 to 234,000 cells, while the specification
@@ -677,8 +678,8 @@ these rows, and each row stays open until the run in its last column passes.
      - Its own ID, preamble word and block marker (*Ingot-RTMR
        specification*, Release 2.0), and a testbench case with a far end of
        the other depth.
-     - The testbench case with a D = 32 far end: no flit delivered, the loss
-       of alignment reported, ID read over the ring.
+     - Run align_hunt with a D = 32 far end (run signoff_13): no flit
+       delivered, STATUS hunting, ID read over the ring.
    * - K4
      - CI for the derivative stopped at the lock, design and bench checks. A
        D = 48 netlist on release 1.x's fixed die of 260 x 173 um would fill
@@ -699,7 +700,8 @@ these rows, and each row stays open until the run in its last column passes.
      - low
      - The bound is 17·D/2 + (17·D/2 + 1)^2 cycles (*Ingot-RTMR
        specification*, Hunt), and the testbench's watchdogs follow it.
-     - align_worst at D = 48 against the stated bound.
+     - align_worst at D = 48 against the stated bound and the confirmation
+       (run signoff_13: lock at 168,588 of 168,913 cycles).
 
 Held on the reader's figures at D = 48:
 

@@ -92,8 +92,10 @@ and IR figures among them.
 
 The table gives release 2.0 from run signoff_13, at commit 0b1a4ef on the layout of run d48_01:
 `signoff run signoff/ingot_rtmr_d48.toml --record` gave SIGNOFF PASS with 29 checks passed, and the project's
-checks ran on the same layout (runs/signoff_13.rst). Figures that rest on the typical-only SRAM views are
-estimates.
+checks ran on the same layout (runs/signoff_13.rst). Run signoff_14, `make signoff` on a clean clone of commit
+559b791, rebuilt release 2.0 from its RTL with releases 1.0 to 1.2 before it, passed its sign-off with the record
+compared (26 of 26) and every project check, and gave the same figures (runs/signoff_14.rst). Figures that rest on
+the typical-only SRAM views are estimates.
 
 | Target | Limit | Release 2.0 | Source |
 |---|---|---|---|
@@ -123,7 +125,9 @@ Releases 1.0 to 1.2 are signed off. Release 1.0 is commit be4ea2b (run signoff_0
 (run signoff_10) and release 1.2 is commit d5ee188 (run signoff_11, runs/release_1.2.rst), in which releases 1.0
 and 1.1 passed again with their records compared. Its record is the ingot_rtmr_trunk rows of runs/signoff.csv.
 rtl/ and tb/ are locked as released in 1.0. The layout flow now also builds release 2.0, and the final DEFs of
-releases 1.0, 1.1 and 1.2 that it builds are byte for byte those of their releases.
+releases 1.0, 1.1 and 1.2 that it builds are byte for byte those of their releases: run signoff_14, `make signoff`
+on a clean clone of commit 559b791, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in turn, each record
+compared and every project check passed on each layout (runs/signoff_14.rst).
 
 Release 2.0 is in progress. Closed: its specification, interface notes and the review of its plan (rows K1 to K5
 and L1 to L7 of doc/design_review.rst), its RTL patch with the hunt confirmation, its testbench patch with the
@@ -131,7 +135,8 @@ leads derived from the depth and checked, the burst runs, a far end of the other
 twelve runs on the RTL and on the synthesized and final netlists, coverage and mutants; the layout from RTL on its
 fixed outline of 266.112 x 177.390 um (47,205.6 um2) with the trunk rule at the tree stage; its first sign-off
 pass (run signoff_12) and SIGNOFF PASS with `--record` (run signoff_13); the project's checks on its layout; its
-views in views/release_2.0; CI for it. Open: its release run, which follows once its outline joins the locked
+views in views/release_2.0; CI for it; `make signoff` building and signing off releases 1.0 to 2.0 from one
+checkout (run signoff_14). Open: its release run, which follows once its outline joins the locked
 limits as a die-area goal, and the items below. signoff/pending is empty.
 
 What stays open or thin:

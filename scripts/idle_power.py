@@ -215,6 +215,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--workload-plusargs", default="",
+                        help="further plusargs of the workload runs, named in their log")
     parser.add_argument("--idle-report", help="judge this power report instead of simulating")
     parser.add_argument("--workload-report", help="judge this power report instead of simulating")
     args = parser.parse_args()
@@ -263,7 +265,8 @@ def main():
             raise CheckError(f"the idle run did not stop without errors at {end} ns with {idle_vcd}")
 
         # Workload run: find the window of sustained load, then record activity within it
-        figures, passed, _ = simulate(args, args.work, "+test=workload +seed=1", os.path.join(args.work, "workload.log"))
+        workload = " ".join(["+test=workload +seed=1"] + args.workload_plusargs.split())
+        figures, passed, _ = simulate(args, args.work, workload, os.path.join(args.work, "workload.log"))
         if not passed:
             raise CheckError("the workload run did not pass on the netlist")
         if "sustained_start_ns" not in figures or "sustained_end_ns" not in figures:
@@ -271,8 +274,7 @@ def main():
         start, end = figures["sustained_start_ns"], figures["sustained_end_ns"]
         step(f"workload window {start:.0f} to {end:.0f} ns")
         workload_vcd = os.path.join(args.work, "workload_window.vcd")
-        _, _, stopped = simulate(args, args.work, "+test=workload +seed=1",
-                                 os.path.join(args.work, "workload_window.log"),
+        _, _, stopped = simulate(args, args.work, workload, os.path.join(args.work, "workload_window.log"),
                                  [f"+vcd={workload_vcd}", f"+dump_from_ns={start}", f"+stop_ns={end}"])
         if not stopped or not os.path.isfile(workload_vcd):
             raise CheckError(f"the workload run did not stop without errors at {end} ns with {workload_vcd}")

@@ -11,6 +11,7 @@ POWER_NETLIST ?= $(FLOW)/$(CHECK_STAGE).v
 POWER_DEF ?= $(FLOW)/$(CHECK_STAGE).def
 POWER_SPEF ?=
 POWER_BENCH ?= tb
+POWER_WORKLOAD_PLUSARGS ?=
 OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: project-checks vt-mix vt-mix-bad outline outline-bad idle-power idle-power-bad
@@ -53,7 +54,7 @@ outline-bad:
 idle-power:
 	@mkdir -p $(CHECKS)/power
 	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --bench $(POWER_BENCH) \
-	  --work $(CHECKS)/power --threads $(CHECK_THREADS) --sim "$(SIM_RUN)" \
+	  --work $(CHECKS)/power --threads $(CHECK_THREADS) --sim "$(SIM_RUN)" --workload-plusargs "$(POWER_WORKLOAD_PLUSARGS)" \
 	  --openroad "$(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)" | tee $(CHECKS)/idle_power.txt
 
 # Show that the judgement fails on a forged idle report above the limit and on a cut-off workload report

@@ -27,6 +27,37 @@ d48-lead-bad: d48-sources
 	  $(D48_LEAD_BAD)/workload.log || { echo "d48-lead-bad: FAIL, the run failed without the lead check's error"; exit 1; }
 	@echo "d48-lead-bad: PASS, the lead check measured 437 cycles against the constant 293"
 
+# Show that the lead check fails on a window wider than two cycles in an RTL run. The workload run's bench is
+# changed to keep only the first flit that bounds the TX FIFO write lead from below, which leaves the window at 56 to
+# 66 cycles around the constant 66. The run must stop on exactly that error, and pass only with +wide_lead_window,
+# the setting of the idle-power check's netlist run.
+D48_LEAD_WIDE := $(D48_BENCH_DIR)/lead_wide
+
+d48-lead-wide-bad: d48-sources
+	@mkdir -p $(D48_LEAD_WIDE)
+	@cp build/d48/tb/ingot_model_pkg.sv $(D48_LEAD_WIDE)/ingot_model_pkg.sv
+	@sed 's/^      if (ptx_idle_time > 0.0) begin$$/      if (ptx_idle_time > 0.0 \&\& f2h_lead_lower == 0) begin/' \
+	  build/d48/tb/ingot_rtmr_tb.sv > $(D48_LEAD_WIDE)/ingot_rtmr_tb.sv
+	@grep -q "if (ptx_idle_time > 0.0 && f2h_lead_lower == 0) begin" $(D48_LEAD_WIDE)/ingot_rtmr_tb.sv \
+	  || { echo "d48-lead-wide-bad: FAIL, the write lead's lower bound was not found to patch"; exit 1; }
+	@echo "d48-lead-wide-bad: workload run with one lower bound of the write lead (log $(D48_LEAD_WIDE)/workload.log)"
+	@if $(D48_BENCH_RUN) $(D48_BENCH_CELLS) $(D48_RTL_FILES) $(D48_LEAD_WIDE)/ingot_model_pkg.sv \
+	    $(D48_LEAD_WIDE)/ingot_rtmr_tb.sv +test=workload +seed=1 +period_ns=0.941176 > $(D48_LEAD_WIDE)/workload.log 2>&1 \
+	    && ! grep -q "^BENCH FAIL" $(D48_LEAD_WIDE)/workload.log; then \
+	  tail -n 3 $(D48_LEAD_WIDE)/workload.log; echo "d48-lead-wide-bad: FAIL, the run passed with a wide window"; exit 1; \
+	fi
+	@grep "ERROR lead fiber block end" $(D48_LEAD_WIDE)/workload.log || true
+	@grep -q "ERROR lead fiber block end to TX FIFO write (F2H_WRITE_CYCLES): measured only to 56 to 66 cycles$$" \
+	  $(D48_LEAD_WIDE)/workload.log || { echo "d48-lead-wide-bad: FAIL, the run failed without the wide window's error"; exit 1; }
+	@echo "d48-lead-wide-bad: the same run with +wide_lead_window (log $(D48_LEAD_WIDE)/workload_wide.log)"
+	@$(D48_BENCH_RUN) $(D48_BENCH_CELLS) $(D48_RTL_FILES) $(D48_LEAD_WIDE)/ingot_model_pkg.sv \
+	  $(D48_LEAD_WIDE)/ingot_rtmr_tb.sv +test=workload +seed=1 +wide_lead_window +period_ns=0.941176 \
+	  > $(D48_LEAD_WIDE)/workload_wide.log 2>&1 || true
+	@grep -q "^BENCH PASS$$" $(D48_LEAD_WIDE)/workload_wide.log \
+	  && grep -q "measured only to 56 to 66 cycles, allowed by +wide_lead_window" $(D48_LEAD_WIDE)/workload_wide.log \
+	  || { tail -n 3 $(D48_LEAD_WIDE)/workload_wide.log; echo "d48-lead-wide-bad: FAIL, +wide_lead_window did not allow the window"; exit 1; }
+	@echo "d48-lead-wide-bad: PASS, the strict check failed on the window of 56 to 66 cycles, and only +wide_lead_window let it pass"
+
 # Show that the burst figure falls short at depth 32. The errors run of the derivative's testbench, with the
 # model's depth, marker, preamble word, the ID and the top set back to release 1.1's, runs against release
 # 1.1's RTL. Its bursts are 4*D bytes of that depth, so the run passes and the figure is 128 bytes.
@@ -62,4 +93,4 @@ d48-burst-d32: d48-sources func-eco-sources
 	fi; \
 	echo "d48-burst-d32: PASS, burst figure $$figure bytes at depth 32, below the 192 of the goal"
 
-.PHONY: d48-lead-bad d48-burst-d32
+.PHONY: d48-lead-bad d48-lead-wide-bad d48-burst-d32

@@ -832,6 +832,48 @@ or marker word qualifies as a release 2.0 preamble word. The west strip is
 band holds the 258 fiber pins. The scan chains are balanced by count, and the
 constraints do not depend on D.
 
+Reading of release 2.0 before its release run
+---------------------------------------------
+
+A reader with no part in the derivative read its patches, the records of its
+first sign-off pass, of SIGNOFF PASS and of the rebuild of all four releases
+from one checkout, the layout record, rows L1 to L7, the README and the layout
+picture. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - M1
+     - The lead check had become a note for any window wider than two cycles
+       in every run, so that the idle-power check's netlist run (56 to 72
+       cycles) could pass. A bench change that widened the TX FIFO write
+       lead's window in an RTL or gate-level run, say to 60 to 70 around the
+       constant 66, would have passed unseen.
+     - low
+     - The workload and ppm runs fail on a window wider than two cycles
+       again. Only the idle-power check's workload run passes
+       +wide_lead_window, from its make rule, and its log names it. The
+       loopback workload feeds the TX FIFO at PIPE TX's own rate, so PIPE TX
+       starves at most once after start-up and the start phase decides
+       whether the write lead is bounded from below. That run's zero-delay
+       cell models put its events about a cycle earlier, and its one
+       starvation follows a valid-low cycle and bounds nothing. A workload
+       100 blocks longer gave the same window, so the run keeps its length.
+     - ``make d48-lead-wide-bad`` (the window of 56 to 66 cycles fails the
+       RTL workload run, and passes only with the setting), in CI. Sign-off's
+       gate-level runs read 66 to 66 cycles (run signoff_15). The release
+       run.
+
+The reading also asked for the resets aimed at a TX FIFO write to cover words
+other than word 0. The resets run now aims six resets of each domain at the
+writes of words 0, 7 and 15 of a flit, 36 in all.
+
 
 
 Points found while writing the specification

@@ -484,6 +484,10 @@ and loads are those of release 1.x, and the sections above hold for it except as
 must use the same part. Software tells them apart by ID, and a part facing the other part's stream never locks
 (*Ingot-RTMR interface*, Release 2.0).
 
+Release 2.0 is released as commit 524d027. Its release run, signoff_15, rebuilt it from this checkout beside releases
+1.0 to 1.2 and signed it off with ``--release``, its record compared and its die-area goal of 47,205.0 to 47,206.0
+um2 met. The figures below come from run signoff_13 on the same layout, and run signoff_15 gave them again.
+
 Physical
 --------
 

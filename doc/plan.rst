@@ -1317,6 +1317,7 @@ drivers and loads are release 1.x's. The function is release 1.1's, EVENTS
 bit 3 and the event hold-off included, at D = 48 and with three identity
 values of its own (see Identity). rtl/ stays as released, and make applies
 release 1.1's patch and then the derivative's patch in d48/ to a copy.
+Release 2.0 is released as commit 524d027 and signed off by run signoff_15.
 
 What changes with D
 -------------------

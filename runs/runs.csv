@@ -50,3 +50,4 @@ d48_01,452d2d4,gds,94.6,0,+8.2 (FF; flow view),0,0,99430,16137.5,release 2.0 wit
 signoff_12,6e6b51d,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,release 2.0 first full pass: SIGNOFF FAIL 21 passed; bench coverage mutants gatesim power ir goals from the testbench copy that did not build; record,runs/signoff_12.rst
 signoff_13,0b1a4ef,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,release 2.0 with --record: SIGNOFF PASS 29 passed; burst 192 bytes; IR 1.94%; idle power 12.74%,runs/signoff_13.rst
 signoff_14,559b791,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,make signoff on a clean clone: releases 1.0 1.1 1.2 and 2.0 rebuilt and SIGNOFF PASS with every record compared; 1.x final DEFs as released; every project check passed on each layout,runs/signoff_14.rst
+signoff_15,524d027,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,release run of 2.0: make signoff on a clean clone with --release for 2.0; all four releases SIGNOFF PASS with every record compared; die-area goal 47205.6 um2 met; lead check strict but for the idle-power netlist run; 2 h 36 min,runs/signoff_15.rst

@@ -23,7 +23,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.0 | be4ea2b | signoff_09 (runs/release_1.0.rst) | the block from RTL to GDS |
 | 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
-| 2.0 | in progress | signoff_13 (runs/signoff_13.rst) | the derivative at interleave depth 48, laid out from RTL |
+| 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -90,65 +90,60 @@ and IR figures among them.
 
 ### Release 2.0
 
-The table gives release 2.0 from run signoff_13, at commit 0b1a4ef on the layout of run d48_01:
-`signoff run signoff/ingot_rtmr_d48.toml --record` gave SIGNOFF PASS with 29 checks passed, and the project's
-checks ran on the same layout (runs/signoff_13.rst). Run signoff_14, `make signoff` on a clean clone of commit
-559b791, rebuilt release 2.0 from its RTL with releases 1.0 to 1.2 before it, passed its sign-off with the record
-compared (26 of 26) and every project check, and gave the same figures (runs/signoff_14.rst). Figures that rest on
-the typical-only SRAM views are estimates.
+The table gives release 2.0, commit 524d027, from its release run signoff_15: `make signoff
+D48_SIGNOFF_FLAGS=--release` on a clean clone rebuilt releases 1.0 to 1.2 and then release 2.0 from its RTL, and
+`signoff run signoff/ingot_rtmr_d48.toml --release` gave SIGNOFF PASS with the record compared and the die-area
+goal met, followed by every project check on the same layout (runs/release_2.0.rst, runs/signoff_15.rst). The
+layout is that of run d48_01, whose figures were first recorded in run signoff_13 at commit 0b1a4ef, and run
+signoff_15 gave the same. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Release 2.0 | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, func | 0 ps or more | +95.5 ps | signoff_13, slack |
-| Hold at SS, TT and FF, func and shift | 0 ps or more | +26.2 / +14.5 / +8.2 ps | signoff_13, slack |
-| Setup, shift | 0 ps or more | +4.24 ns | signoff_13, slack |
-| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_13, bench workload run |
-| Decoder latency | 17 cycles or fewer | 15 | signoff_13, bench workload run |
-| Burst corrected | 192 bytes or more | 192 (193 bytes: one codeword uncorrectable, as the model) | signoff_13, bench errors run |
-| core_clk insertion to every flop and macro pin | 350 ps | 336.1 / 268.7 / 237.0 ps (SS / TT / FF) | make d48-checks (clock report) |
-| core_clk skew | 80 ps | 57.2 / 46.6 / 43.4 ps | make d48-checks |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 93.2 to 94.5 ps, 1.4 ps (SS) | make d48-checks |
-| pclk insertion and skew | 350 ps, 80 ps | 251.3 ps, 17.8 ps (SS) | make d48-checks |
-| core_clk flops behind the regional gates | 90% or more | 96.7% of 17,373 | make d48-checks |
-| Idle standard-cell power over full load, TT | 15% or less | 12.74% (6.73 of 52.86 mW) | make d48-checks, idle power (estimate) |
-| SLVT share of cells | 25% or less | 4.61% of 99,430 cells | make d48-checks, vt-mix |
-| Outline and starting utilization | 3:2, 52% | 1.5002, 52.05% (266.112 x 177.390 um, 47,205.6 um2) | make d48-checks, outline |
-| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.64% | signoff_13, ir (estimate) |
-| Trunk rule: 32 nm wire, 96 nm spacing on M6 and M7 | kept, no taper | 0 spacing violations, 0 um of taper | make d48-checks |
-| Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | signoff_13, equiv; make d48-equiv |
-| Shift through all 16 chains; no control output unknown after reset | pass | pass (1,773 cycles), pass | make d48-checks |
-| Cells | 100,000 | 77,770 synthesized, 99,430 placed | signoff_13, size |
+| Setup at SS with 5% OCV, func | 0 ps or more | +95.5 ps | signoff_15, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +26.2 / +14.5 / +8.2 ps | signoff_15, slack |
+| Setup, shift | 0 ps or more | +4.24 ns | signoff_15, slack |
+| Throughput | 17 core_clk cycles per flit | 17.0 | signoff_15, bench workload run |
+| Decoder latency | 17 cycles or fewer | 15 | signoff_15, bench workload run |
+| Burst corrected | 192 bytes or more | 192 (193 bytes: one codeword uncorrectable, as the model) | signoff_15, bench errors run |
+| core_clk insertion to every flop and macro pin | 350 ps | 336.1 / 268.7 / 237.0 ps (SS / TT / FF) | signoff_15, make d48-checks (clock report) |
+| core_clk skew | 80 ps | 57.2 / 46.6 / 43.4 ps | signoff_15, make d48-checks |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 93.2 to 94.5 ps, 1.4 ps (SS) | signoff_15, make d48-checks |
+| pclk insertion and skew | 350 ps, 80 ps | 251.3 ps, 17.8 ps (SS) | signoff_15, make d48-checks |
+| core_clk flops behind the regional gates | 90% or more | 96.7% of 17,373 | signoff_15, make d48-checks |
+| Idle standard-cell power over full load, TT | 15% or less | 12.74% (6.73 of 52.86 mW) | signoff_15, make d48-checks, idle power (estimate) |
+| SLVT share of cells | 25% or less | 4.61% of 99,430 cells | signoff_15, make d48-checks, vt-mix |
+| Outline and starting utilization | 3:2, 52% | 1.5002, 52.05% (266.112 x 177.390 um, 47,205.6 um2) | signoff_15, make d48-checks, outline |
+| Die area (fixed at the derivative's freeze) | 47,205.0 to 47,206.0 um2 | 47,205.6 um2 | signoff_15, goals |
+| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.64% | signoff_15, ir (estimate) |
+| Trunk rule: 32 nm wire, 96 nm spacing on M6 and M7 | kept, no taper | 0 spacing violations, 0 um of taper | signoff_15, make d48-checks |
+| Equivalence of the final netlist with the RTL | full proof | EQUIVALENT | signoff_15, equiv; make d48-equiv |
+| Shift through all 16 chains; no control output unknown after reset | pass | pass (1,773 cycles), pass | signoff_15, make d48-checks |
+| Cells | 100,000 | 77,770 synthesized, 99,430 placed | signoff_15, size |
 
 ## Status
 
-Releases 1.0 to 1.2 are signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
-(run signoff_10) and release 1.2 is commit d5ee188 (run signoff_11, runs/release_1.2.rst), in which releases 1.0
-and 1.1 passed again with their records compared. Its record is the ingot_rtmr_trunk rows of runs/signoff.csv.
-rtl/ and tb/ are locked as released in 1.0. The layout flow now also builds release 2.0, and the final DEFs of
-releases 1.0, 1.1 and 1.2 that it builds are byte for byte those of their releases: run signoff_14, `make signoff`
-on a clean clone of commit 559b791, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in turn, each record
-compared and every project check passed on each layout (runs/signoff_14.rst).
+All four releases are signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
+(run signoff_10), release 1.2 is commit d5ee188 (run signoff_11) and release 2.0 is commit 524d027 (run signoff_15,
+runs/release_2.0.rst). rtl/ and tb/ are locked as released in 1.0, and releases 1.1, 1.2 and 2.0 are patches and
+scripts that make applies to copies. Run signoff_15, `make signoff` on a clean clone of 524d027, rebuilt and signed
+off all four releases in turn with every record compared and every project check passed, and the final DEFs of
+releases 1.0, 1.1 and 1.2 that it built are byte for byte those of their releases. Release 2.0's sign-off in that
+run was `--release`, with its die-area goal met. Commits after 524d027 add only records and documents.
+signoff/pending is empty.
 
-Release 2.0 is in progress. Closed: its specification, interface notes and the review of its plan (rows K1 to K5
-and L1 to L7 of doc/design_review.rst), its RTL patch with the hunt confirmation, its testbench patch with the
-leads derived from the depth and checked, the burst runs, a far end of the other depth and the hunt bound; the
-twelve runs on the RTL and on the synthesized and final netlists, coverage and mutants; the layout from RTL on its
-fixed outline of 266.112 x 177.390 um (47,205.6 um2) with the trunk rule at the tree stage; its first sign-off
-pass (run signoff_12) and SIGNOFF PASS with `--record` (run signoff_13); the project's checks on its layout; its
-views in views/release_2.0; CI for it; `make signoff` building and signing off releases 1.0 to 2.0 from one
-checkout (run signoff_14). Open: its release run, which follows once its outline joins the locked
-limits as a die-area goal, and the items below. signoff/pending is empty.
+Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
+sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
+because in the loopback workload PIPE TX starves at most once after start-up, and in that run's simulation that
+one starvation bounds nothing (doc/design_review.rst, row M1; `make d48-lead-wide-bad` shows the strict check
+failing). Its resets run aims resets at the TX FIFO writes of words 0, 7 and 15 of a flit.
 
 What stays open or thin:
 
 - Release 2.0: the same decoder mutant survives (29 of 30 and 20 of 20 caught, row V1). Its hunt takes a find as
   lock only after two more markers, so a hunt costs 27 flits more than in release 1.x (row L1), and a far end of
   the other depth that is never locked shows only in STATUS. The RX start margin of the ppm runs is 3.141 ns,
-  close to the specification's 3.1 ns. The testbench pins the leads to the cycle on the RTL and in sign-off's
-  gate-level runs, but in the idle-power check's netlist run the write lead is bracketed only to 56 to 72 cycles,
-  so a wide bracket is reported and only the constant's place in it is checked. The resets aimed at a TX write
-  use only the blocks where the aimed cycle is a write of word 0.
-
+  close to the specification's 3.1 ns, and the TX FIFO peaks at 45 of 48 entries (row V4). In the idle-power check's netlist run the TX FIFO write lead is bracketed
+  only to 56 to 72 cycles, so there the constant is checked only against that window.
 - Releases 1.0 and 1.1 keep their trunk as released: a rule of double width and spacing that the router writes at
   the least width as taper. Release 1.2 has the spacing rule (doc/trunk.rst).
 - The host and decoder gates stand 85 um from the mux, short of their merge point (204 um), because no trunk
@@ -204,7 +199,7 @@ signoff/ingot_rtmr_trunk.toml --only lock,design`, the failing case of
 the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the
 flow through placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and
 the floorplan checks. For release 2.0 it then runs `signoff run signoff/ingot_rtmr_d48.toml --only
-lock,design,bench,coverage,mutants`, the interleave unit tests on its RTL and their failing case, its flow through
+lock,design,bench,coverage,mutants`, the interleave unit tests on its RTL and their failing case, the two failing cases of its lead check, its flow through
 placement on its own outline, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF
 and its floorplan check. It ends with a line `N passed, N failed`.
 
@@ -235,7 +230,7 @@ Other make targets:
 | `make d48-sources` | release 2.0's RTL and testbench: eco/ and then d48/ patches applied to copies in build/d48 |
 | `make d48-place`, `make d48-layout`, `make d48-picture` | release 2.0 through placement; to GDS and its six views in build/d48/flow; doc/layout_d48.png (a stage of the flow runs as `make d48-STAGE`, for example `make d48-cts`) |
 | `make d48-release-views`, `make d48-signoff`, `make d48-checks` | its views into views/release_2.0; its layout, `signoff run signoff/ingot_rtmr_d48.toml` and its checks (equivalence, clock figures, router log and trunk check, scan shift and X check, read-back, shift-model check, Vt mix, outline, idle power) |
-| `make d48-unit`, `make d48-unit-bad`, `make d48-lead-bad`, `make d48-burst-d32` | the interleave unit tests on release 2.0's RTL and the false find on release 1.1's; the lead check failing with the depth-32 take lead; the burst figure of 128 bytes on release 1.1's RTL |
+| `make d48-unit`, `make d48-unit-bad`, `make d48-lead-bad`, `make d48-lead-wide-bad`, `make d48-burst-d32` | the interleave unit tests on release 2.0's RTL and the false find on release 1.1's; the lead check failing with the depth-32 take lead, and on a write-lead window of 56 to 66 cycles unless `+wide_lead_window` is given; the burst figure of 128 bytes on release 1.1's RTL |
 | `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
 Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds

@@ -30,6 +30,8 @@ What was run on that clone, in this order:
 
    with the die-area goal read as 47206 um2 against 47,205.0 to 47,206.0 um2 (47,205.6 um2 unrounded). The other
    checks and the project's checks are in runs/signoff_15.rst. Every figure equals run signoff_13's.
+2. ``signoff run signoff/ingot_rtmr_d48.toml --release`` on its own, on the same build: SIGNOFF PASS, 30 passed,
+   record 26 of 26 and goals 5 of 5, in 1840 s.
 
 The hand-off is what ``make d48-layout`` builds from this commit (GDS, SPEF at SS, TT and FF, the SDC of both
 modes and the final netlist under build/d48/flow), with the abstract LEF, the functional models at SS, TT and FF

@@ -44,6 +44,10 @@ releases 1.0, 1.1 and 1.2 were signed off with their records compared, and relea
    cycles) and the four-state check, the read-back of the views, the shift-model check, Vt mix (4.61% SLVT of 99,430
    cells), outline (1.5002, 52.05%) and idle power (12.74%).
 
+Then, on the same clone and build, ``signoff run signoff/ingot_rtmr_d48.toml --release`` was run once more on its
+own, from 15:53, while a CI trial ran beside it. It gave SIGNOFF PASS again, 30 passed with the record compared (26
+of 26) and goals 5 of 5, the die-area goal among them, in 1840 s.
+
 The final DEFs of releases 1.0, 1.1 and 1.2 that this run built are byte for byte those of their releases (SHA-256
 7a074859..., 1fc339ad... and af10b6bc...). Release 2.0's figures equal run signoff_13's (the record check passed
 26 of 26, and the figures line printed the same values), and its views equal views/release_2.0 (rebuilt, 6 of 6).

@@ -128,7 +128,7 @@ runs/release_2.0.rst). rtl/ and tb/ are locked as released in 1.0, and releases 
 scripts that make applies to copies. Run signoff_15, `make signoff` on a clean clone of 524d027, rebuilt and signed
 off all four releases in turn with every record compared and every project check passed, and the final DEFs of
 releases 1.0, 1.1 and 1.2 that it built are byte for byte those of their releases. Release 2.0's sign-off in that
-run was `--release`, with its die-area goal met. Commits after 524d027 add only records and documents.
+run was `--release`, with its die-area goal met, and the same command run on its own afterwards passed again. Commits after 524d027 add only records and documents.
 signoff/pending is empty.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in

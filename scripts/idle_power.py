@@ -142,7 +142,8 @@ def simulate(args, work, plusargs, log, extra=()):
 def power_report(args, vcd, report):
     environment = dict(os.environ, PLATFORM_DIR=KIT, POWER_DEF=os.path.abspath(args.def_file) if args.def_file else "",
                        POWER_NETLIST=os.path.abspath(args.netlist),
-                       POWER_VCD=os.path.abspath(vcd), POWER_SCOPE=SCOPE, POWER_SPEF=args.spef or "")
+                       POWER_VCD=os.path.abspath(vcd), POWER_SCOPE=SCOPE, POWER_SPEF=args.spef or "",
+                       POWER_INSTANCES=os.path.abspath(os.path.splitext(report)[0] + "_instances.tsv"))
     command = args.openroad.split() + [os.path.join(REPO, "scripts", "idle_power.tcl")]
     step(f"power from {vcd} (log {report})")
     with open(report, "w") as handle:

@@ -43,3 +43,15 @@ puts "power: reading $::env(POWER_VCD) at scope $::env(POWER_SCOPE)"
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 5
+
+# Write each instance's power for the breakdown by unit and cell class
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set table [open $::env(POWER_INSTANCES) w]
+  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst [sta::network_leaf_instances] {
+    set name [string map {\\ {}} [get_full_name $inst]]
+    puts $table [join [list $name [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+  }
+  close $table
+  puts "power: wrote $::env(POWER_INSTANCES)"
+}

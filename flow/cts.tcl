@@ -151,12 +151,26 @@ place_at $pclk_mux [expr {[$core_box xMin] / double($dbu) + 2.0}] [expr {([$port
 set ring_mux [$block findInst u_mux_ring.u_mux]
 set ring_net [[driver_of_inst $ring_mux] getNet]
 
+# Clock gates below the regional gates that a level names in its settings
+if {![info exists fine_gate_patterns]} {
+  set fine_gate_patterns {}
+}
+proc fine_gate {name} {
+  foreach pattern $::fine_gate_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Take the core_clk mux and its clock gates to SLVT, since the gates' budget counts from the port
 $core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG*_ASAP7_75t_L $master] && ([string match u_gate_* [$inst getName]] ||
-                                                 [string match *u_tx_adapter.u_fifo.*u_gate_entry* [$inst getName]])} {
+                                                 [string match *u_tx_adapter.u_fifo.*u_gate_entry* [$inst getName]] ||
+                                                 [fine_gate [$inst getName]])} {
     $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $master]]
   }
 }
@@ -381,12 +395,30 @@ global_connect
 detailed_placement
 puts "cts: $split_count TX FIFO entry gate copies added"
 
-# Build the FIFO entry trees first
+# Place each fine gate at the centroid of its registers
+set fine_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [fine_gate [$inst getName]]} {
+    lappend fine_gates $inst
+  }
+}
+if {[llength $fine_gates]} {
+  foreach inst $fine_gates {
+    lassign [pin_centroid [clock_sinks [[$inst findITerm GCLK] getNet]]] x y
+    lassign [clear_of_macros [expr {$x / $dbu}] [expr {$y / $dbu}]] x y
+    place_at $inst $x $y
+    puts [format "cts: fine gate %s at (%.2f, %.2f)" [$inst getName] $x $y]
+  }
+  detailed_placement
+}
+
+# Build the FIFO entry trees and the fine gates' trees first
 # The tree builder weighs the delay behind a gate only once the gate's own tree exists, so the TX and RX entry gates
 # get their trees in a call of their own, and the regional and pclk trees then balance against them.
 set entry_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate_entry* [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ([string match *u_gate_entry* [$inst getName]] ||
+                                                          [fine_gate [$inst getName]])} {
     lappend entry_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -596,6 +628,69 @@ proc lift {net clock floor ceiling} {
     lift $child $clock $floor $ceiling
   }
 }
+# Build each fine gate into its tree in place of a buffer level
+# The tree builder gives every gate a root buffer, and hung the deinterleave sub-block gates on leaf nets, which put
+# their registers about 30 ps after the region's others on global routes. The gate drives its own first level, and
+# its clock pin moves up its region's tree while its registers are later than every register behind no fine gate.
+if {[llength $fine_gates]} {
+  set removed 0
+  foreach inst $fine_gates {
+    set out [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set root_buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$root_buffer getMaster] getName]]} {
+      continue
+    }
+    set below [[$root_buffer findITerm Y] getNet]
+    [$root_buffer findITerm A] disconnect
+    [$root_buffer findITerm Y] disconnect
+    foreach iterm [lmap iterm [$below getITerms] {set iterm}] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    odb::dbInst_destroy $root_buffer
+    odb::dbNet_destroy $below
+    incr removed
+  }
+  puts "cts: $removed root buffers under fine gates taken out"
+  clock_parasitics
+  set fine_nets [dict create]
+  foreach inst $fine_gates {
+    foreach leaf [leaf_nets [[$inst findITerm GCLK] getNet]] {
+      dict set fine_nets [$leaf getName] 1
+    }
+  }
+  set plain_latest 0.0
+  foreach root $core_roots {
+    foreach leaf [leaf_nets $root] {
+      if {![dict exists $fine_nets [$leaf getName]] && ![string match clk_macro_net_* [$leaf getName]]} {
+        set plain_latest [expr {max($plain_latest, [leaf_arrival $leaf core_clk])}]
+      }
+    }
+  }
+  puts [format "cts: latest register behind no fine gate %.1f ps" $plain_latest]
+  foreach inst $fine_gates {
+    set out [[$inst findITerm GCLK] getNet]
+    lassign [span $out core_clk] low high
+    if {$high eq ""} {
+      continue
+    }
+    while {$high > $plain_latest} {
+      set feed_driver [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+      if {![string match BUF* [[$feed_driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$feed_driver findITerm A] getNet]
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $upper
+      clock_parasitics
+      lassign [span $out core_clk] low new_high
+      puts [format "cts: %s moved up to %s, %.1f -> %.1f ps" [$inst getName] [$upper getName] $high $new_high]
+      set high $new_high
+    }
+  }
+}
+
 set window 60.0
 set core_latest 0.0
 foreach net $core_roots {
@@ -621,6 +716,9 @@ puts [format "cts: pclk %.1f to %.1f ps after balancing" $low $high]
 # Keep the hand-placed clock cells through repair
 set_dont_touch [lmap inst $hand_cells {$inst getName}]
 set_dont_touch [list [$core_mux getName] [$pclk_mux getName] {*}[lmap region $region_names {$gate($region) getName}]]
+if {[llength $fine_gates]} {
+  set_dont_touch [lmap inst $fine_gates {$inst getName}]
+}
 
 # Report the host gate path and a host leaf
 set host_flop [lindex [clock_sinks [[$gate(host) findITerm GCLK] getNet]] end]

@@ -6,9 +6,12 @@ source [file join $flow_dir corners.tcl]
 # The functional round repairs slew, setup and hold, and runs twice: a cell that the first round adds is timed on
 # estimated wires, and in run signoff_04 one hold cell then drove 326 ps of slew against 320 ps once routed. The
 # shift round then repairs hold along the scan chains, which the functional constraints hold still.
+# A level that recovers power first runs the recover round on the routed design, and the functional round then
+# starts from its result (ECO_SOURCE=5_recover).
 set mode [env_or ECO_MODE func]
-set source_db [dict get {func 5_route func_again 5_eco_func shift 5_eco_func_again} $mode]
-set target_db [dict get {func 5_eco_func func_again 5_eco_func_again shift 5_eco} $mode]
+set source_db [dict get [list recover 5_route func [env_or ECO_SOURCE 5_route] func_again 5_eco_func \
+                           shift 5_eco_func_again] $mode]
+set target_db [dict get {recover 5_recover func 5_eco_func func_again 5_eco_func_again shift 5_eco} $mode]
 set functional [expr {$mode ne "shift"}]
 set stage "5_eco_$mode"
 set corners {ss ff}
@@ -63,7 +66,9 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 global_route -start_incremental
 # Lift case analysis from the test nets while they are repaired, as in the routing stage
-if {$functional} {
+if {$mode eq "recover"} {
+  source $flow_dir/recover.tcl
+} elseif {$functional} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   report_check_types -max_slew -violators > $report_dir/${stage}_test_net_slew.rpt
   repair_design -slew_margin 20
@@ -87,8 +92,10 @@ if {$mode eq "shift"} {
   puts "eco shift: [llength $capture_pins] register pins and [llength $functional_outputs] outputs left out of hold repair"
 }
 # Hold keeps 8 ps in hand because the cells that the repair adds are timed on estimated wires until the round ends.
-repair_timing -hold -hold_margin 8 -hold_missed_only
-report_check_types -max_slew -violators > $report_dir/${stage}_hold_slew.rpt
+if {$mode ne "recover"} {
+  repair_timing -hold -hold_margin 8 -hold_missed_only
+  report_check_types -max_slew -violators > $report_dir/${stage}_hold_slew.rpt
+}
 
 # Keep 40 ps in hand at the chain heads, where sign-off read scan_in[1] 33 ps worse than this session
 if {$mode eq "shift"} {
@@ -123,11 +130,19 @@ foreach inst $locked {
 }
 
 # Take the wires off every net whose pins changed or moved
+# A cell that changed its threshold alone keeps its wires in the recover round, since the kit draws each cell's
+# pins alike at every threshold.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
+  if {$moved && $mode eq "recover" && [dict exists $before $name]} {
+    set was [dict get $before $name]
+    set moved [expr {[lreplace $was 0 0 [regsub {_75t_(SL|L|R)$} [lindex $was 0] {}]] ne
+                     [lreplace $now 0 0 [regsub {_75t_(SL|L|R)$} [lindex $now 0] {}]]}]
+  }
+  if {$moved} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

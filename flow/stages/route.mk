@@ -34,9 +34,14 @@ READBACK_REPORTS := $(VIEW_FLOW)/reports/views_readback_lef.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_FLOW)/reports/views_readback_lib_$(corner).txt) \
   $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEW_FLOW)/reports/views_readback_shift_$(corner).txt)
 
-.PHONY: route eco finish gds views handoff release-views views-readback check-views-bad check-route-bad
+.PHONY: route recover eco finish gds views handoff release-views views-readback check-views-bad check-route-bad
+
+# The stage that the functional timing ECO starts from: the routed design, or the power recovery round on it
+ECO_SOURCE ?= 5_route
+export ECO_SOURCE
 
 route: $(FLOW)/5_route.odb
+recover: $(FLOW)/5_recover.odb
 eco: $(FLOW)/5_eco.odb
 finish: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
@@ -47,7 +52,10 @@ $(FLOW)/5_route.odb: $(FLOW)/4_cts.odb flow/route.tcl $(ROUTE_DEPS)
 	mkdir -p $(FLOW)/logs
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW)/logs/5_route.log
 
-$(FLOW)/5_eco_func.odb: $(FLOW)/5_route.odb flow/eco.tcl $(ROUTE_DEPS)
+$(FLOW)/5_recover.odb: $(FLOW)/5_route.odb flow/eco.tcl flow/recover.tcl $(ROUTE_DEPS)
+	ECO_MODE=recover $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_recover.log
+
+$(FLOW)/5_eco_func.odb: $(FLOW)/$(ECO_SOURCE).odb flow/eco.tcl $(ROUTE_DEPS)
 	ECO_MODE=func $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_eco_func.log
 
 $(FLOW)/5_eco_func_again.odb: $(FLOW)/5_eco_func.odb

@@ -116,3 +116,4 @@ include tools/unit.mk
 
 # Testbench checks of the derivative at depth 48
 include tools/bench_d48.mk
+include tools/trace_d48_power.mk

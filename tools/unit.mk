@@ -36,3 +36,29 @@ d48-unit-bad: build/func_eco/rtl.stamp
 	grep "FAIL false_find: lock shown for" $$log; \
 	grep "FAIL false_find: flits delivered from the false find" $$log; \
 	echo "d48-unit-bad: the test failed on release 1.1's deinterleaver, as it must"
+
+# Run the same tests on release 2.1's gated corner turn, with the bench's patch for the test enable
+D48_POWER_UNIT_DIR ?= build/d48_power/unit
+D48_POWER_UNIT_FILES = $(addprefix build/d48_power/rtl/,ingot_pkg.sv ingot_sram_256x128.sv ingot_clock_gate.sv \
+  ingot_corner_turn.sv ingot_rs_encoder.sv ingot_interleaver.sv ingot_deinterleaver.sv) tests/cells/kit_cells.sv \
+  models/fakeram_256x128.sv $(D48_POWER_UNIT_DIR)/tests/unit/interleave_tb.sv
+
+.PHONY: d48-power-unit
+
+d48-power-unit: build/d48_power/rtl.stamp d48_power/unit.patch
+	@rm -rf $(D48_POWER_UNIT_DIR)
+	@mkdir -p $(D48_POWER_UNIT_DIR)/tests
+	@cp -r tests/unit $(D48_POWER_UNIT_DIR)/tests/unit
+	@patch -p1 -s -d $(D48_POWER_UNIT_DIR) --no-backup-if-mismatch < d48_power/unit.patch
+	@status=0; \
+	for test in $(D48_UNIT_TESTS); do \
+	  log=$(D48_POWER_UNIT_DIR)/$$test.log; \
+	  echo "d48-power-unit: $$test (log $$log)"; \
+	  if $(UNIT_RUN) $(D48_POWER_UNIT_FILES) +test=$$test > $$log 2>&1 \
+	      && [ "$$(tail -n 1 $$log)" = "PASS $$test" ]; then \
+	    echo "d48-power-unit: $$test PASS"; \
+	  else \
+	    tail -n 5 $$log; echo "d48-power-unit: $$test FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1519,3 +1519,133 @@ a 3:2 rectangle at 52% starting utilization, and it is fixed by the layout of
 ``ingot_rtmr_d48``. The outline and pins are given in *Ingot-RTMR integration
 notes*, and the die-area goal is added to the limits when the outline is
 frozen. The scan chains are stitched again on the new placement.
+
+Release 2.1: power recovery
+===========================
+
+Release 2.1 is release 2.0's function at D = 48 with less standard-cell power
+under the same workload. It is a drop-in for release 2.0: the same top module
+and LEF macro (``ingot_rtmr_d48``), outline, pins, bump map, clocks, modes,
+constraints, port budgets and macros. It is laid out again from RTL, because
+its clock gates change the RTL, and it is signed off with
+signoff/ingot_rtmr_d48_power.toml against release 2.0's locked limits and a
+goal on standard-cell power. make applies release 2.0's patches and then the
+patch in d48_power/ to a copy of rtl/. The testbench is release 2.0's,
+unchanged, so the workload that sets the activity is the same.
+
+Where the power goes
+--------------------
+
+Sign-off's power check on release 2.0's final layout gives 53.70 mW of
+standard-cell power over the sustained window at TT (run power_baseline). The
+two corner turns take 19.5 mW of it, because each of their 6,144 cells is
+clocked in every cycle and loads in one cycle in three. A flop that is clocked
+and holds costs 1.33 uW at core_clk, so the cells' clock pins and their leaf
+buffers set that figure, not their data. In L1 the standard cells draw 6.73 mW,
+mostly in the pclk registers of both adapters, the RX FIFO storage, the fiber
+input stage, the ring node and the clock networks that stay on.
+
+Clock gates
+-----------
+
+Release 2.1 adds 16 clock gates (``ingot_clock_gate``) below the regional
+gates and on the pclk and ring_clk trees. Each enable is the full load
+condition of its bank, taken from registers through one or two gates, and each
+gate is open while its domain is in reset. Every test pin takes scan_mode, so
+shift mode clocks every flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Bank
+     - Flops
+     - Enable
+     - Loads in the sustained window
+   * - each corner turn sub-block (six gates)
+     - 1,024
+     - shift_row | shift_column of the sub-block
+     - 33.3%
+   * - syndrome results
+     - 128
+     - last word of a pair, or reset
+     - 5.9%
+   * - key-equation solver elements (two gates)
+     - 221
+     - load or iteration, or reset
+     - 19.9%
+   * - Chien and Forney stages 1, 2 and 3 (three gates)
+     - 423, 286, 133
+     - stage active or valid, or reset
+     - 37.5%
+   * - ring node counters
+     - 64
+     - core reset, clear request or a pair's counts
+     - 5.9%
+   * - ring node snapshot
+     - 70
+     - core reset or a request
+     - 0%
+   * - ring node shadow (ring_clk)
+     - 70
+     - ring reset or the acknowledge
+     - in L1 and at each read
+   * - RX write word (pclk)
+     - 129
+     - a data word, or pclk reset
+     - 98%, none in L1
+
+A corner turn sub-block's gate replaces the cells' hold path, so its cells load
+a row or a column whenever they are clocked. The other banks keep their own
+enable logic, and the gate only takes away the edges of cycles in which the bank
+holds. The RX write word followed the PIPE data in L1 onto the D pins of the RX
+FIFO's 4,128 storage flops, which cost 1.2 mW of the idle figure. The FIFO takes
+the word only with a data word, so that is its load condition.
+
+Each gate stands at the centroid of its registers. Its tree is built before the
+regional trees, the tree builder's root buffer under it is taken out, and it is
+hung where its registers land with the rest of the region, so it takes the place
+of a buffer level. The enable is launched from a leaf and captured at the gate,
+which is earlier than the leaves by its own subtree, so the enable paths lose
+about a quarter of the cycle, as the regional gates' enables do.
+
+Power recovery after routing
+----------------------------
+
+A recover round runs on the routed design before the timing ECO. It moves logic
+cells from LVT to RVT and from SLVT to LVT wherever the setup slack at SS stays
+at 30 ps or more, and takes back every change on a path that ends under 30 ps.
+It keeps every cell on a clock network of the four clocks (port buffers, muxes,
+root, gates, tree and delay cells), every cell on a gate's enable or test enable
+path, and every flop, counts the clock-network cells that changed, and stops on
+any. Hold is repaired after it by the timing ECO. The round changes thresholds
+only. With sizes and buffers as well it changed about three times as many
+cells, but the router then left M1 faults among the nets that it routed again,
+in the same places after each further pass (runs power_01 and power_02), so
+cells that the placement's repair sized up stay as they are.
+
+Layout
+------
+
+Release 2.1 keeps release 2.0's outline, macro places, power grid, bumps and
+trunk rule, and its floorplan places every pin where release 2.0's abstract has
+it. The gated netlist fills 50.3% of that core where release 2.0's filled
+52.05%, so release 2.1 does not meet the specification's starting utilization
+of 52% on its own netlist. Its outline check holds it to release 2.0's outline
+instead. Placement aims at a density of 0.58 in place of 0.62, because at 0.62
+a strip under the deinterleave bank overflowed at global route (run power_03).
+
+Power budget
+------------
+
+The cut is judged by sign-off's power check, power_mw less macro_power_mw at TT
+over the sustained window, against release 2.0's 53.70 mW: 45.65 mW or less is
+the goal of signoff/ingot_rtmr_d48_power.toml. The idle figure is judged by
+the project's idle-power check against that check's own sustained figure,
+which reads 1.6% under sign-off's on the same layout, because it times the
+wires from the placement's estimate. The estimate before the RTL was written
+put the levers at 10.2 mW under load and 0.2 mW in L1, which would have left
+the idle figure at about 15.3% of the load (run power_baseline). Gating the
+RX write word takes a further 1.3 mW off the idle figure, and the budget then
+leaves it near 12.5%, with more than two points of margin for the check's
+scatter between layouts.

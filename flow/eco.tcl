@@ -130,19 +130,11 @@ foreach inst $locked {
 }
 
 # Take the wires off every net whose pins changed or moved
-# A cell that changed its threshold alone keeps its wires in the recover round, since the kit draws each cell's
-# pins alike at every threshold.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
-  if {$moved && $mode eq "recover" && [dict exists $before $name]} {
-    set was [dict get $before $name]
-    set moved [expr {[lreplace $was 0 0 [regsub {_75t_(SL|L|R)$} [lindex $was 0] {}]] ne
-                     [lreplace $now 0 0 [regsub {_75t_(SL|L|R)$} [lindex $now 0] {}]]}]
-  }
-  if {$moved} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

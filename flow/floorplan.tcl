@@ -185,6 +185,33 @@ set north_pins [concat [ports_matching ring_*] [ports_matching scan_*] [ports_ma
 set_io_pin_constraint -pin_names $north_pins -region top:$pin_corner_keepout-[expr {$deinterleave_left - $macro_halo_x}]
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_corner_keepout
 
+# Put every pin where a released abstract has it, for a drop-in part
+if {[info exists pins_from_lef]} {
+  set handle [open $repo_dir/$pins_from_lef]
+  set pin ""
+  set placed 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      if {[[ord::get_db_block] findBTerm $pin] eq "NULL"} {
+        error "floorplan: $pins_from_lef has pin $pin, which the netlist lacks"
+      }
+      place_pin -pin_name $pin -layer $pin_layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      incr placed
+      set pin ""
+    }
+  }
+  close $handle
+  set ports [llength [[ord::get_db_block] getBTerms]]
+  puts "floorplan: $placed pins placed as in $pins_from_lef, of $ports ports"
+}
+
 # Save the floorplan
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def

@@ -107,15 +107,108 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $kept
 
-# Give the spare slack to power
-repair_timing -recover_power 100 -setup_margin [expr {$recover_setup_margin + $recover_setup_headroom}]
-
-# Hold each change to the stage's rules
-# An SLVT cell goes no further than LVT, no cell becomes SLVT, and a kept cell that changed stops the stage.
-set master_of [dict create]
-foreach inst [$block getInsts] {
-  dict set master_of [$inst getName] [[$inst getMaster] getName]
+# Give the spare slack to slower thresholds, in rounds from the cells with the most slack down
+# The resizer's own power recovery took all of a round of thresholds back on one layout and kept it on another
+# (trial power_06), and with sizes as well it left M1 faults for the router (trials power_01 and power_02), so the
+# stage swaps thresholds itself. An SLVT cell goes no further than LVT, and an LVT cell to RVT.
+set allowed_vt {SL L L R}
+set kept_names [dict create]
+foreach name $kept {
+  dict set kept_names $name 1
 }
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE" ||
+      [dict exists $kept_names [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $allowed_vt [vt_of_master [$master getName]]]} {
+    lappend candidates $inst
+  }
+}
+puts "recover: [llength $candidates] LVT and SLVT logic cells to try"
+
+proc worst_output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Take back the changes on every path that ends under the margin at SS, until none does
+proc setup_ends_under {margin} {
+  return [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin]
+}
+proc take_back {} {
+  set undone 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set ends [setup_ends_under $::recover_setup_margin]
+    if {![llength $ends]} {
+      break
+    }
+    set count 0
+    foreach path_end $ends {
+      foreach point [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $point]
+        if {$iterm eq "" || $iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set old [lindex [dict get $::before [$inst getName]] 0]
+        if {$old ne [[$inst getMaster] getName]} {
+          $inst swapMaster [[ord::get_db] findMaster $old]
+          incr count
+        }
+      }
+    }
+    incr undone $count
+    if {!$count} {
+      break
+    }
+  }
+  return $undone
+}
+
+set db [ord::get_db]
+foreach floor [list 200 150 110 80 60 45 [expr {$recover_setup_margin + $recover_setup_headroom}]] {
+  set slacks {}
+  foreach inst $candidates {
+    set old_vt [vt_of_master [lindex [dict get $before [$inst getName]] 0]]
+    set now [[$inst getMaster] getName]
+    if {[vt_of_master $now] ne $old_vt} {
+      continue
+    }
+    set slack [worst_output_slack $inst]
+    if {$slack ne "" && $slack >= $floor} {
+      lappend slacks $inst
+    }
+  }
+  set swapped 0
+  foreach inst $slacks {
+    set now [[$inst getMaster] getName]
+    set target [$db findMaster [with_vt $now [dict get $allowed_vt [vt_of_master $now]]]]
+    if {$target ne "NULL"} {
+      $inst swapMaster $target
+      incr swapped
+    }
+  }
+  set undone [take_back]
+  puts [format "recover: cells with %.0f ps or more, %d swapped, %d taken back" $floor $swapped $undone]
+}
+set ends [setup_ends_under $recover_setup_margin]
+if {[llength $ends]} {
+  error "recover: [llength $ends] ends under $recover_setup_margin ps at SS after the rounds"
+}
+
+# Count the changes by kind
 proc recover_changes {} {
   set changed {}
   foreach inst [$::block getInsts] {
@@ -126,61 +219,6 @@ proc recover_changes {} {
   }
   return $changed
 }
-set kept_changed 0
-foreach inst [recover_changes] {
-  set name [$inst getName]
-  set old [lindex [dict get $before $name] 0]
-  set new [[$inst getMaster] getName]
-  if {[dict exists $clock_cells $name] || [dict exists $enable_cells $name] || [[$inst getMaster] isSequential]} {
-    puts "recover: kept cell $name changed from $old to $new"
-    incr kept_changed
-    continue
-  }
-  set old_vt [vt_of_master $old]
-  set new_vt [vt_of_master $new]
-  set allowed [dict get {SL {SL L} L {L R} R {R}} $old_vt]
-  if {$new_vt ni $allowed} {
-    set target [with_vt $new [lindex $allowed end]]
-    $inst swapMaster [[ord::get_db] findMaster $target]
-  }
-}
-if {$kept_changed} {
-  error "recover: $kept_changed clock, enable or flop cells changed"
-}
-
-# Take back the changes on every path that ends under the margin at SS, until none does
-proc setup_ends_under {margin} {
-  return [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $margin]
-}
-for {set round 1} {$round <= 6} {incr round} {
-  set ends [setup_ends_under $recover_setup_margin]
-  if {![llength $ends]} {
-    break
-  }
-  set undone 0
-  foreach path_end $ends {
-    foreach point [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $point]
-      if {$iterm eq "" || $iterm eq "NULL"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      set old [lindex [dict get $before $name] 0]
-      if {$old ne [[$inst getMaster] getName]} {
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        incr undone
-      }
-    }
-  }
-  puts "recover: round $round, [llength $ends] ends under the margin, $undone changes taken back"
-  if {!$undone} {
-    break
-  }
-}
-
-# Count the changes by kind
 set counts [dict create]
 foreach inst [recover_changes] {
   set old [lindex [dict get $before [$inst getName]] 0]

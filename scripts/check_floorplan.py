@@ -201,13 +201,25 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # Utilization
+    # A drop-in release keeps the outline of the release that it replaces, so its own netlist is not held to 52%.
+    # The die must then equal that outline exactly.
     target = float(settings.get("start_utilization", "nan"))
+    fixed_from = settings.get("outline_fixed_from", "")
     try:
         cell_area, macro_area = netlist_area(args.netlist, sizes, args.top)
         utilization = (cell_area + macro_area) / core_area
-        check.result("utilization", abs(utilization - 0.52) <= 0.01 and abs(target - 0.52) < 1e-9,
-                     f"{100 * utilization:.2f}% ({cell_area:.0f} um2 cells + {macro_area:.0f} um2 macros over "
-                     f"{core_area:.0f} um2 core), setting {target}, target 52% within 1 point")
+        figures = (f"{100 * utilization:.2f}% ({cell_area:.0f} um2 cells + {macro_area:.0f} um2 macros over "
+                   f"{core_area:.0f} um2 core)")
+        if fixed_from:
+            width = float(settings.get("die_outline_width", "nan"))
+            height = float(settings.get("die_outline_height", "nan"))
+            same = abs(die_width - width) < 0.0005 and abs(die_height - height) < 0.0005
+            check.result("utilization", same,
+                         f"{figures} on release {fixed_from}'s outline of {width:.3f} x {height:.3f} um, "
+                         f"die {die_width:.3f} x {die_height:.3f} um")
+        else:
+            check.result("utilization", abs(utilization - 0.52) <= 0.01 and abs(target - 0.52) < 1e-9,
+                         f"{figures}, setting {target}, target 52% within 1 point")
     except (ValueError, OSError) as error:
         check.result("utilization", False, str(error))
 

@@ -82,8 +82,8 @@ def main():
     if not wide:
         print("FAIL orientation: the die is not wider east to west")
     ok = wide and all(verdicts[name][0] == "PASS" for name in ("outline", "utilization"))
-    print(f"{'PASS' if ok else 'FAIL'} outline and utilization: 3:2 within 1%, wider east to west, "
-          f"52% within 1 point")
+    fixed = " on a fixed outline" if " outline of " in verdicts["utilization"][1] else ", 52% within 1 point"
+    print(f"{'PASS' if ok else 'FAIL'} outline and utilization: 3:2 within 1%, wider east to west{fixed}")
     return 0 if ok else 1
 
 

@@ -14,7 +14,7 @@ POWER_BENCH ?= tb
 POWER_WORKLOAD_PLUSARGS ?=
 OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: project-checks vt-mix vt-mix-bad outline outline-bad idle-power idle-power-bad
+.PHONY: project-checks vt-mix vt-mix-bad outline outline-bad outline-fixed-bad idle-power idle-power-bad
 
 project-checks: vt-mix outline idle-power
 
@@ -49,6 +49,18 @@ outline-bad:
 	grep -q "^FAIL outline: die .* ratio 1.0000" $(CHECKS)/outline_bad.txt
 	grep -q "^FAIL orientation" $(CHECKS)/outline_bad.txt
 	@echo "outline-bad: the check failed on the square die, as it must"
+
+# Show that a level on a fixed outline fails on a die of another size
+outline-fixed-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) scripts/outline.py --def tests/cases/outline_square.def --netlist tests/cases/outline_square.v \
+	    --settings flow/settings.tcl --settings flow/settings_d48.tcl --settings flow/settings_d48_power.tcl \
+	    > $(CHECKS)/outline_fixed_bad.txt; then \
+	  cat $(CHECKS)/outline_fixed_bad.txt; echo "outline-fixed-bad: the check passed a die of another size"; exit 1; \
+	fi
+	@cat $(CHECKS)/outline_fixed_bad.txt
+	grep -q "^FAIL utilization: .* on release 2.0's outline of 266.112 x 177.390 um" $(CHECKS)/outline_fixed_bad.txt
+	@echo "outline-fixed-bad: the check failed on the die of another size, as it must"
 
 # Simulates the idle and workload runs on the netlist and reads a VCD of about 2 GB, so it takes about 8 minutes
 idle-power:

@@ -93,11 +93,11 @@ flow-clean:
 -include flow/stages/*.mk
 
 # Rebuild every release from the checkout to GDS and the views, and sign each one off: release 1.0, then the
-# functional ECO of release 1.1 on its database, then the trunk rule ECO of release 1.2 on 1.1's, then release 2.0
-# from its own RTL. Each release runs its sign-off configuration and the project's checks on its own layout. Every
-# step runs before the target fails, so one pass shows every miss. SIGNOFF_FLAGS, FUNC_ECO_SIGNOFF_FLAGS,
-# TRUNK_ECO_SIGNOFF_FLAGS and D48_SIGNOFF_FLAGS pass --record or --release to the sign-off of releases 1.0, 1.1, 1.2
-# and 2.0.
+# functional ECO of release 1.1 on its database, then the trunk rule ECO of release 1.2 on 1.1's, then releases 2.0
+# and 2.1 from their own RTL. Each release runs its sign-off configuration and the project's checks on its own
+# layout. Every step runs before the target fails, so one pass shows every miss. SIGNOFF_FLAGS,
+# FUNC_ECO_SIGNOFF_FLAGS, TRUNK_ECO_SIGNOFF_FLAGS, D48_SIGNOFF_FLAGS and D48_POWER_SIGNOFF_FLAGS pass --record or
+# --release to the sign-off of releases 1.0, 1.1, 1.2, 2.0 and 2.1.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release-signoff release-checks
@@ -108,6 +108,8 @@ signoff:
 	$(MAKE) func-eco-signoff || status=1; \
 	$(MAKE) trunk-eco-signoff || status=1; \
 	$(MAKE) d48-signoff || status=1; \
+	$(MAKE) d48-def-released || status=1; \
+	$(MAKE) d48-power-signoff || status=1; \
 	exit $$status
 
 release-signoff: handoff

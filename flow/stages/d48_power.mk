@@ -101,3 +101,17 @@ doc/layout_d48_power.png: $(D48_POWER_FLOW)/6_final.def flow/picture.tcl
 	BUILD_DIR=$(abspath $(D48_POWER_FLOW)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) \
 	  flow/picture.tcl 2>&1 | tee $(D48_POWER_FLOW)/logs/picture.log
 	$(IMAGE_CONVERT) $(D48_POWER_FLOW)/6_final.png -resize 50% -colors 32 -strip PNG8:$@
+
+# Compare release 2.0's rebuilt final DEF with the one built at its release commit 524d027 (run power_baseline)
+D48_RELEASED_DEF_SHA256 := 860e335b61245843f531aef6538093ad016d632cb1d6d9da2fedb55b77f6fe18
+
+.PHONY: d48-def-released
+
+d48-def-released: d48-layout
+	@sum=$$(sha256sum $(D48_FLOW)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(D48_RELEASED_DEF_SHA256)" ]; then \
+	  echo "d48-def-released: pass, $(D48_FLOW)/6_final.def is release 2.0's ($$sum)"; \
+	else \
+	  echo "d48-def-released: FAIL, $(D48_FLOW)/6_final.def has SHA-256 $$sum, release 2.0's is $(D48_RELEASED_DEF_SHA256)"; \
+	  exit 1; \
+	fi

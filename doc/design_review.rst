@@ -876,6 +876,96 @@ writes of words 0, 7 and 15 of a flit, 36 in all.
 
 
 
+Release 2.1 change (power recovery of the derivative)
+=====================================================
+
+A reviewer with no part in the change read the requirements, the plan with its
+release 2.1 section, and the released design where the plan leans on it (corner
+turn, interleaver and deinterleaver control, ring node, clock control, clock
+plan and its figures by region, flow settings, sign-off configuration, release
+1.0's idle-power record, the kit's Liberty tables for tree cells). Nothing was
+run. Each finding is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - P1
+     - A leakage stage that moves SLVT cells to LVT wherever setup keeps
+       +30 ps would also move the clock cells, which have no data path to
+       stop it. The tree cells, port buffers, core_clk mux and gates are
+       SLVT, LVT is about 20% slower at SS, and about 250 ps of the 336.1 ps
+       insertion is cell delay, so the tree would reach about 386 ps and move
+       the skew and the +8.2 ps hold at FF.
+     - high
+     - The recover round traces every cell that passes one of the four
+       clocks on from its port (port buffers, muxes, root, gates, tree and
+       delay cells) and every cell in front of a gate's enable or test
+       enable, keeps them and the flops as they are, counts the clock cells
+       that changed and stops on any. Hold at FF is repaired after it.
+     - The round's log on the final layout: 2,377 clock network cells and
+       367 enable path cells kept, 0 clock network cells changed. The clock
+       report at SS, TT and FF on the final layout (make d48-power-checks).
+   * - P2
+     - A gate on a bank that loads on a valid alone drops the bank's resets
+       and clears: the ring node's counters, gated by a pair's counts, would
+       keep their counts through a core reset and lose a clear in a cycle
+       with no pair ending.
+     - high
+     - Each gate's enable is its bank's whole load condition, resets and
+       clears included, and it is open while its domain is in reset. The
+       banks of lever 2 keep their own enable logic, so the gate takes away
+       only edges in which the bank holds.
+     - The resets run (each reset alone in mid-traffic, then traffic) and the
+       ring run (clears, snapshots, counts) on release 2.1's RTL and netlists
+       (sign-off's bench and gate-level checks), and the port trace
+       comparison of all twelve runs with release 2.0. No run reads COUNT
+       right after a core reset in mid-traffic, since the bench is locked.
+       The ring node's unit testbench has that case, but it is written for
+       release 1.0's ID and EVENTS and fails 15 of 544 checks on releases 2.0
+       and 2.1 alike, so it was not used.
+   * - P3
+     - The idle limit had no margin. With the idle power unchanged, a cut of
+       the load above 15.1% fails it, the corner turn gates act only under
+       load, and the flops that clock in L1 had no lever. The cut is judged
+       on sign-off's figure and the ratio on the project's script, whose
+       sustained figures differ.
+     - medium
+     - The baseline record derives an idle budget from each lever's
+       estimate. It showed the planned levers short by about 0.3 mW, and the
+       first placed layout confirmed it (15.73%). The registers that clock
+       in L1 and draw most of the idle power have no enable in the RTL, so
+       the one among them whose value is read only with a data word, the RX
+       write word, gets that as its load condition and a gate. The record
+       states how the two sustained figures convert (factor 1.016).
+     - Runs power_baseline and power_01; the idle-power check on the final
+       layout (make d48-power-checks): 4.52 of 44.03 mW, 10.27%, where the
+       budget expected about 12.5%. Sign-off's cut is 17.0% and the check's
+       16.7%.
+   * - P4
+     - The plan had each bench run write its port outputs for the trace
+       comparison, but the bench is locked and writes no files.
+     - low
+     - A harness beside the bench (scripts/port_trace.sv) writes each
+       clock's port outputs at its edges, with the cycle number, in each of
+       the twelve runs, and scripts/port_trace.py compares the two releases.
+       The failing case, each corner turn gate opened a cycle late
+       (tests/cases/late_gate.patch), runs through the same harness.
+     - make d48-power-trace (all twelve runs equal) and make
+       d48-power-trace-bad (all twelve differ), both in CI.
+
+Held on the reviewer's cases: the corner turns hold 3 x 1,024 flops per
+direction, 35.4% of the 17,373 core_clk flops, and each sub-block loads one
+cycle in three under load (2,856 of 8,568 cycles, make d48-bank-loads); the fine
+gates' enables come from registers; the corner cells have no reset; the test
+pins take scan_mode, so shift clocks every flop; the clock report counts flops
+behind the fine gates as gated; the SLVT share and IR drop can only improve.
+
 Points found while writing the specification
 ============================================
 

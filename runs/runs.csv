@@ -51,3 +51,11 @@ signoff_12,6e6b51d,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,161
 signoff_13,0b1a4ef,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,release 2.0 with --record: SIGNOFF PASS 29 passed; burst 192 bytes; IR 1.94%; idle power 12.74%,runs/signoff_13.rst
 signoff_14,559b791,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,make signoff on a clean clone: releases 1.0 1.1 1.2 and 2.0 rebuilt and SIGNOFF PASS with every record compared; 1.x final DEFs as released; every project check passed on each layout,runs/signoff_14.rst
 signoff_15,524d027,sign-off,95.5,0,+8.2 (FF func); +8.2 (FF shift),0,0,99430,16137.5,release run of 2.0: make signoff on a clean clone with --release for 2.0; all four releases SIGNOFF PASS with every record compared; die-area goal 47205.6 um2 met; lead check strict but for the idle-power netlist run; 2 h 36 min,runs/signoff_15.rst
+power_baseline,524d027,sign-off power check alone,n/a,n/a,n/a,n/a,n/a,99430,16137.5,release 2.0's final layout: 53.701 mW standard cells at TT (124.92 less 71.219); idle 6.73 of 52.86 mW on the project's check; final DEF SHA-256 860e335b...,runs/power_baseline.rst
+power_01,6b768aa,recover round,n/a,n/a,n/a,0,15,n/a,n/a,release 2.1 with sizes and buffers in the recover round: 15 M1 router markers,runs/power_01.rst
+power_02,6b768aa,recover round,36.1,0,n/a,0,25,n/a,n/a,recover round with cells held in place: 25 M1 markers that routing the named nets again left; thresholds alone left none,runs/power_01.rst
+power_03,6268eb7,global route,n/a,n/a,n/a,7,n/a,n/a,n/a,pins from release 2.0's abstract at density 0.62: 7 edges over under the deinterleave bank,runs/power_01.rst
+power_04,6268eb7,detailed route,n/a,n/a,n/a,0,0,n/a,n/a,density 0.56: no overflow but core_clk leaves to 393 ps on global routes,runs/power_01.rst
+power_05,6268eb7,global route,n/a,n/a,n/a,0,n/a,n/a,n/a,density 0.58 and 0.60: no overflow; 0.58 latest leaf 342 ps on global routes,runs/power_01.rst
+power_06,6268eb7,final,31.4,0,+8.1 (FF),0,0,88480,n/a,resizer's threshold recovery kept nothing; the stage's own rounds moved 4298 cells with no clock cell changed,runs/power_01.rst
+signoff_16,59285d8,sign-off,31.4,0,+8.0 (FF func); +8.0 (FF shift),0,0,88480,15468,release 2.1 with --record: SIGNOFF PASS 29 passed; standard-cell power 44.586 mW (goal 45.645); idle 10.27%; IR 1.93%,runs/signoff_16.rst

@@ -6,12 +6,14 @@ codewords per flit, interleaves 32 codewords and sends 128-bit words to the opti
 aligns on an in-band block marker, undoes the interleave, corrects up to four symbol errors per codeword and
 returns the flits to PIPE. It is one flat block, `ingot_rtmr`, on ASAP7 at 1.0625 GHz, with about 70,000 cells
 and ten SRAM macros. Release 2.0 is a second part, `ingot_rtmr_d48`, that interleaves 48 codewords, so it corrects
-fiber bursts of up to 192 bytes where release 1.x covers 128.
+fiber bursts of up to 192 bytes where release 1.x covers 128. Release 2.1 is the same part with clock gates on its
+holding registers and slower thresholds where timing allows, a drop-in for release 2.0 that draws less power.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="360">
 
 The picture is release 1.0's routed layout. Release 1.1 adds 159 cells to it and moves none, and release 1.2 routes
-the core_clk trunk again with a spacing rule, changing no cell. Release 2.0's layout is in doc/layout_d48.png.
+the core_clk trunk again with a spacing rule, changing no cell. Release 2.0's layout is in doc/layout_d48.png and
+release 2.1's in doc/layout_d48_power.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, doc/integration.rst tells a
 chip team how to place and close the block, and doc/trunk.rst is the core_clk trunk plan.
@@ -24,6 +26,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
+| 2.1 | not released | signoff_16 (runs/signoff_16.rst), SIGNOFF PASS | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -49,6 +52,14 @@ against a stream with no right phase finds a false one about every 40 ms (doc/pl
 are rtl/ with release 1.1's patch and its own patch in d48/, applied to copies by make, and its layout uses the
 flow of release 1.x with the settings of flow/settings_d48.tcl, so that make still rebuilds releases 1.0 to 1.2 as
 released.
+
+Release 2.1 is release 2.0's function with 16 clock gates more: one on each corner turn sub-block in place of its
+hold path, and one on each bank of the decoder and ring node that loads in under half the sustained cycles or
+clocks in L1, and on the RX write word, which in L1 fed the PIPE data to the RX FIFO's storage (doc/plan.rst,
+Release 2.1). After routing, a recover round moves logic cells to slower thresholds where setup at SS keeps 30 ps,
+and keeps every clock-network cell. Its sources are release 2.0's with the patch in d48_power/, its layout uses
+flow/settings_d48_power.tcl on release 2.0's outline and pins, and releases 1.0 to 2.0 rebuild as before (release
+2.0's final DEF is byte for byte the one built at its release commit, SHA-256 860e335b...).
 
 ## Targets and results
 
@@ -120,16 +131,54 @@ signoff_15 gave the same. Figures that rest on the typical-only SRAM views are e
 | Shift through all 16 chains; no control output unknown after reset | pass | pass (1,773 cycles), pass | signoff_15, make d48-checks |
 | Cells | 100,000 | 77,770 synthesized, 99,430 placed | signoff_15, size |
 
+### Release 2.1
+
+The table gives release 2.1 from run signoff_16, `signoff run signoff/ingot_rtmr_d48_power.toml --record` on the
+layout of `make d48-power-layout` at commit 59285d8, followed by release 2.0's project checks on the same
+layout (`make d48-power-checks`) and the idle-power check. Release 2.1 is not yet released: its release run, a clean
+clone's `make signoff` with `--release` for 2.1, is still to come. Figures that rest on the typical-only SRAM views
+are estimates.
+
+| Target | Limit | Release 2.1 | Release 2.0 | Source |
+|---|---|---|---|---|
+| Standard-cell power, TT, sustained window (power_mw less macro_power_mw) | 15% below 2.0's 53.70 mW, 45.645 mW or less | 44.59 mW, 17.0% below | 53.70 mW | signoff_16, power and goals (estimate) |
+| The same on the idle-power check's figure | (conversion factor 1.016) | 44.03 mW, 16.7% below | 52.86 mW | make d48-power-checks, idle power (estimate) |
+| Idle standard-cell power over full load, TT | 15% or less | 10.27% (4.52 of 44.03 mW) | 12.74% | make d48-power-checks, idle power (estimate) |
+| Setup at SS with 5% OCV, func and shift | 0 ps or more | +31.4 ps, +4.20 ns | +95.5 ps, +4.24 ns | signoff_16, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +20.5 / +13.2 / +8.0 ps | +26.2 / +14.5 / +8.2 ps | signoff_16, slack |
+| Threshold recovery's own bound at SS | +30 ps | +31.5 ps after the round (103.6 before), no clock cell changed (0 of 2,377) | | runs/power_01.rst |
+| core_clk insertion and skew, every corner | 350 ps, 80 ps | 323.4 / 256.6 / 222.9 ps; 55.0 / 45.6 / 44.2 ps | 336.1 ps; 57.2 ps (SS) | make d48-power-checks (clock report at SS, TT, FF) |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 81.8 to 87.6 ps, 5.8 ps (SS) | 93.2 to 94.5 ps, 1.4 ps | make d48-power-checks |
+| pclk insertion and skew | 350 ps, 80 ps | 267.7 ps, 29.8 ps (SS) | 251.3 ps, 17.8 ps | make d48-power-checks |
+| core_clk flops behind the regional gates | 90% or more | 96.7% | 96.7% | make d48-power-checks |
+| SLVT share of cells | 25% or less | 3.05% of 88,480 cells | 4.61% | make d48-power-checks, vt-mix |
+| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.64% | VDD 1.94%, VSS 1.64% | signoff_16, ir (estimate) |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | signoff_16, routing |
+| Throughput, decoder latency, burst corrected | 17 cycles per flit, 17 cycles, 192 bytes | 17, 15, 192 | 17, 15, 192 | signoff_16, bench |
+| Outline | 266.112 x 177.390 um, the die-area goal | 266.112 x 177.390 um (47,205.6 um2), pins equal to 2.0's | same | signoff_16, goals; make d48-power-pins |
+| Port outputs against release 2.0 | equal in every bench run | equal in all 12 runs | | make d48-power-trace |
+| Equivalence of the final netlist with release 2.1's RTL | full proof | EQUIVALENT | | make d48-power-checks |
+
+Release 2.1 fills 50.3% of release 2.0's core where release 2.0 filled 52.05%, because the outline is kept for the
+drop-in and the gated RTL has fewer cells; its outline check holds it to release 2.0's outline rather than to 52%.
+The recover round changes thresholds only: with sizes as well, the router left M1 faults it could not clear, so
+cells that the repair sized up keep their size (runs/power_01.rst).
+
 ## Status
 
-All four releases are signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
+Releases 1.0 to 2.0 are released and signed off, and release 2.1 is signed off (run signoff_16, SIGNOFF PASS) but
+not yet released. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
 (run signoff_10), release 1.2 is commit d5ee188 (run signoff_11) and release 2.0 is commit 524d027 (run signoff_15,
 runs/release_2.0.rst). rtl/ and tb/ are locked as released in 1.0, and releases 1.1, 1.2 and 2.0 are patches and
 scripts that make applies to copies. Run signoff_15, `make signoff` on a clean clone of 524d027, rebuilt and signed
 off all four releases in turn with every record compared and every project check passed, and the final DEFs of
 releases 1.0, 1.1 and 1.2 that it built are byte for byte those of their releases. Release 2.0's sign-off in that
-run was `--release`, with its die-area goal met, and the same command run on its own afterwards passed again. Commits after 524d027 add only records and documents.
-signoff/pending is empty.
+run was `--release`, with its die-area goal met, and the same command run on its own afterwards passed again. After
+524d027 the commits add release 2.1 (its sources, layout settings, checks and views) and records; the flow changes
+they make take effect only under release 2.1's settings. Release 2.0 rebuilt from this checkout gives the final DEF
+of its release commit (`make d48-def-released`); releases 1.0 to 1.2 were not rebuilt since, and the release run of
+2.1 compares their final DEFs with their releases'. Release 2.1's figures come from run signoff_16 at commit
+59285d8. signoff/pending is empty.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
 sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
@@ -138,6 +187,14 @@ one starvation bounds nothing (doc/design_review.rst, row M1; `make d48-lead-wid
 failing). Its resets run aims resets at the TX FIFO writes of words 0, 7 and 15 of a flit.
 
 What stays open or thin:
+
+- Release 2.1: its release run is still to come: a clean clone's `make signoff` that rebuilds releases 1.0 to 2.1,
+  with 2.1 signed off with `--release` and release 2.0's final DEF checked against the one built at its release
+  commit (`make d48-def-released`, which passes on this checkout's rebuild). The recover round changes thresholds
+  only, so cells that the placement's repair sized up are not downsized (runs/power_01.rst). No bench run reads
+  COUNT right after a core reset in mid-traffic on the gated counters, because the bench is locked, and the ring
+  node's unit testbench, which has that case, is written for release 1.0's identity (row P2). Its netlist fills
+  50.3% of release 2.0's core, below the specification's starting 52%, because the outline is kept for the drop-in.
 
 - Release 2.0: the same decoder mutant survives (29 of 30 and 20 of 20 caught, row V1). Its hunt takes a find as
   lock only after two more markers, so a hunt costs 27 flits more than in release 1.x (row L1), and a far end of
@@ -193,15 +250,23 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It runs `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, then makes the release
-1.1 sources and runs `signoff run signoff/ingot_rtmr_eco.toml --only lock,design,bench` and `signoff run
-signoff/ingot_rtmr_trunk.toml --only lock,design`, the failing case of
-the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the
-flow through placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and
-the floorplan checks. For release 2.0 it then runs `signoff run signoff/ingot_rtmr_d48.toml --only
-lock,design,bench,coverage,mutants`, the interleave unit tests on its RTL and their failing case, the two failing cases of its lead check, its flow through
-placement on its own outline, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF
-and its floorplan check. It ends with a line `N passed, N failed`.
+It makes the patched sources of releases 1.1, 2.0 and 2.1 and then runs three groups of steps side by side, each
+with four threads and its own build folders, and ends with a line `N passed, N failed`:
+
+- Releases 1.0 to 1.2: `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, `signoff run
+  signoff/ingot_rtmr_eco.toml --only lock,design,bench` and `signoff run signoff/ingot_rtmr_trunk.toml --only
+  lock,design`, the failing case of the equivalence job's clock gate fold, the resets run from a random start at
+  two seeds and its failing case, the flow through placement, the equivalence proof of the placed netlist, `signoff
+  run --early` on the placed DEF and the floorplan checks.
+- Release 2.0: `signoff run signoff/ingot_rtmr_d48.toml --only lock,design,bench,coverage,mutants`, the interleave
+  unit tests on its RTL and their failing case, the two failing cases of its lead check, its flow through placement
+  on its own outline, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF and its
+  floorplan check.
+- Release 2.1: `signoff run signoff/ingot_rtmr_d48_power.toml --only lock,design,bench,coverage,mutants`, the
+  interleave unit tests on its gated corner turn, the port trace comparison with release 2.0 over the twelve bench
+  runs and its failing case (a gate opened a cycle late), the failing case of the LEF pin comparison, its flow
+  through placement on release 2.0's outline and pins, the equivalence proof of its placed netlist, `signoff run
+  --early` on its placed DEF and its floorplan check.
 
 Other make targets:
 
@@ -212,7 +277,7 @@ Other make targets:
 | `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, functional Liberty at SS, TT and FF, shift-mode Liberty at SS and FF, SPEF, SDC and netlist |
 | `make release-views`, `make views-readback` | copy the LEF and Liberty models into views/; read each back with its tool (`VIEW_SOURCE`, `VIEW_DIR` and `VIEW_RELEASE` name another release's layout, view folder and release folder) |
 | `make shift-model-check`, `make shift-model-check-bad` | every scan port and functional output timed in the flow and in the shift models at SS and FF (`SHIFT_CHECK_SOURCE`, `SHIFT_CHECK_SPEF` and `SHIFT_CHECK_MODELS` name the layout, SPEF folder and model folder); `make views VIEW_SHIFT_PORTS=flow` writes shift models no port of which reads better than the flow |
-| `make signoff` | every release to GDS in turn (1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1, then 2.0 from its RTL), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `FUNC_ECO_SIGNOFF_FLAGS`, `TRUNK_ECO_SIGNOFF_FLAGS` and `D48_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 1.1, 1.2 and 2.0 |
+| `make signoff` | every release to GDS in turn (1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1, then 2.0 and 2.1 from their RTL), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `FUNC_ECO_SIGNOFF_FLAGS`, `TRUNK_ECO_SIGNOFF_FLAGS`, `D48_SIGNOFF_FLAGS` and `D48_POWER_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 1.1, 1.2, 2.0 and 2.1 |
 | `make release-signoff`, `make release-checks` | release 1.0 alone: its sign-off and checks; its checks alone |
 | `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |
 | `make scan-sim`, `make xcheck` | shift through every chain; four-state check of the control outputs after reset |
@@ -231,6 +296,10 @@ Other make targets:
 | `make d48-place`, `make d48-layout`, `make d48-picture` | release 2.0 through placement; to GDS and its six views in build/d48/flow; doc/layout_d48.png (a stage of the flow runs as `make d48-STAGE`, for example `make d48-cts`) |
 | `make d48-release-views`, `make d48-signoff`, `make d48-checks` | its views into views/release_2.0; its layout, `signoff run signoff/ingot_rtmr_d48.toml` and its checks (equivalence, clock figures, router log and trunk check, scan shift and X check, read-back, shift-model check, Vt mix, outline, idle power) |
 | `make d48-unit`, `make d48-unit-bad`, `make d48-lead-bad`, `make d48-lead-wide-bad`, `make d48-burst-d32` | the interleave unit tests on release 2.0's RTL and the false find on release 1.1's; the lead check failing with the depth-32 take lead, and on a write-lead window of 56 to 66 cycles unless `+wide_lead_window` is given; the burst figure of 128 bytes on release 1.1's RTL |
+| `make d48-power-sources`, `make d48-power-place`, `make d48-power-layout`, `make d48-power-picture` | release 2.1's RTL (d48_power/rtl.patch on release 2.0's copy, in build/d48_power); its flow through placement; to GDS and its six views; doc/layout_d48_power.png (a stage runs as `make d48-power-STAGE`, for example `make d48-power-recover`) |
+| `make d48-power-release-views`, `make d48-power-signoff`, `make d48-power-checks` | its views into views/release_2.1; its layout, `signoff run signoff/ingot_rtmr_d48_power.toml` and release 2.0's checks on its layout, with the LEF pins against release 2.0's |
+| `make d48-power-trace`, `make d48-power-trace-bad`, `make d48-power-unit`, `make d48-power-pins-bad` | the port outputs of release 2.1's RTL against release 2.0's, cycle by cycle in the twelve bench runs, and the same with each corner turn gate opened a cycle late; the interleave unit tests on the gated corner turn; the pin comparison failing on a moved pin |
+| `make d48-bank-loads`, `make power-breakdown` | the cycles in which each candidate bank of release 2.0 loads in the sustained window; sign-off's instance power summed by unit, cell class and threshold (`POWER_BREAKDOWN_RUN` names the sign-off folder) |
 | `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
 Each project check has a `-bad` target that shows it failing on a broken input from tests/cases/. build/ holds
@@ -243,10 +312,11 @@ every generated file and is not part of the repository.
 | rtl/, models/ | the RTL of release 1.0, one module per file, and behavioural models of the two kit macros |
 | eco/ | release 1.1: the RTL and testbench patches, its design file and the ECO's layout scripts; release 1.2: the trunk rule ECO's scripts |
 | d48/ | release 2.0: its RTL and testbench patches and its design file |
+| d48_power/ | release 2.1: its RTL patch, the unit testbench's patch and its design file |
 | tb/, tests/ | the top-level testbench and reference model; unit testbenches, cell models and test inputs |
 | constraints/ | func.sdc and shift.sdc |
-| flow/, scripts/ | the layout flow by stage (release 2.0's settings in flow/settings_d48.tcl), and the project's own checks |
-| views/ | the released abstract LEF and Liberty models of release 1.0, and of releases 1.1, 1.2 and 2.0 in views/release_1.1, views/release_1.2 and views/release_2.0 |
+| flow/, scripts/ | the layout flow by stage (release 2.0's settings in flow/settings_d48.tcl, release 2.1's in flow/settings_d48_power.tcl), and the project's own checks |
+| views/ | the released abstract LEF and Liberty models of release 1.0, and of releases 1.1, 1.2 and 2.0 in views/release_1.1, views/release_1.2, views/release_2.0 and views/release_2.1 |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configuration of each release, the specification's limits and the open items |
 | doc/, runs/ | documents; the table of runs and a record of each run that decided something |

@@ -1593,7 +1593,7 @@ shift mode clocks every flop.
    * - RX write word (pclk)
      - 129
      - a data word, or pclk reset
-     - 98%, none in L1
+     - most cycles under load, none in L1
 
 A corner turn sub-block's gate replaces the cells' hold path, so its cells load
 a row or a column whenever they are clocked. The other banks keep their own
@@ -1648,4 +1648,6 @@ put the levers at 10.2 mW under load and 0.2 mW in L1, which would have left
 the idle figure at about 15.3% of the load (run power_baseline). Gating the
 RX write word takes a further 1.3 mW off the idle figure, and the budget then
 leaves it near 12.5%, with more than two points of margin for the check's
-scatter between layouts.
+scatter between layouts. On the signed-off layout sign-off reads 44.59 mW
+(17.0% below release 2.0) and the idle-power check 4.52 of 44.03 mW, 10.27%
+(run signoff_16).

@@ -103,6 +103,41 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 
+# Give spare setup slack to smaller sizes, in a level that recovers power
+# This runs on the global routes, so that detailed routing then routes every net afresh: sizes changed on the routed
+# design left M1 faults that the router did not clear (trials power_01 and power_02). Thresholds stay for the round
+# after routing. The clock networks, the clock gates' enable paths and the flops are kept, and a changed clock cell
+# stops the stage.
+if {[info exists recover_size_setup_margin]} {
+  source $flow_dir/recover_keep.tcl
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -recover_power 100 -setup_margin $recover_size_setup_margin -skip_vt_swap
+  unset_dont_touch $kept
+  set size_counts [dict create resized 0 added 0 removed 0 clock 0]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      dict incr size_counts added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      dict incr size_counts [expr {[dict exists $clock_cells $name] ? "clock" : "resized"}]
+    }
+  }
+  dict for {name master} $masters_before {
+    if {[$block findInst $name] eq "NULL"} {
+      dict incr size_counts [expr {[dict exists $clock_cells $name] ? "clock" : "removed"}]
+    }
+  }
+  puts "route: size recovery: [dict get $size_counts resized] cells resized, [dict get $size_counts added] added,\
+        [dict get $size_counts removed] removed, [dict get $size_counts clock] clock network cells changed"
+  if {[dict get $size_counts clock]} {
+    error "route: size recovery changed [dict get $size_counts clock] clock network cells"
+  }
+  report_corner_slacks "route: sizes recovered" $corners $report_dir/5_route_recovered_slack.txt
+}
+
 # Legalize the repair cells and reroute the nets that moved
 global_route -start_incremental
 detailed_placement

@@ -27,6 +27,12 @@ set place_density 0.58
 set fine_gate_patterns {*u_corner_turn.g_sub*.u_gate.* *u_ring_node.u_gate_* *u_decoder.*u_gate_*
                         *u_rx_adapter.u_gate_write_word.*}
 
+# Power recovery on the global routes
+# Logic cells off the clock networks and off the clock gates' enable paths take a smaller size while the setup slack
+# at SS stays at this margin (ps) or more. It keeps 30 ps above the round after routing, because the SRAM enable path
+# read 26 ps worse once extracted than on the global routes.
+set recover_size_setup_margin 60.0
+
 # Power recovery after routing
 # Logic cells off the clock networks and off the clock gates' enable paths go to a slower threshold while the setup
 # slack at SS stays at this margin (ps) or more.

@@ -48,11 +48,11 @@ gds: $(FLOW)/6_final.gds
 views: $(VIEW_FILES)
 handoff: gds views
 
-$(FLOW)/5_route.odb: $(FLOW)/4_cts.odb flow/route.tcl $(ROUTE_DEPS)
+$(FLOW)/5_route.odb: $(FLOW)/4_cts.odb flow/route.tcl flow/recover_keep.tcl $(ROUTE_DEPS)
 	mkdir -p $(FLOW)/logs
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW)/logs/5_route.log
 
-$(FLOW)/5_recover.odb: $(FLOW)/5_route.odb flow/eco.tcl flow/recover.tcl $(ROUTE_DEPS)
+$(FLOW)/5_recover.odb: $(FLOW)/5_route.odb flow/eco.tcl flow/recover.tcl flow/recover_keep.tcl $(ROUTE_DEPS)
 	ECO_MODE=recover $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/5_recover.log
 
 $(FLOW)/5_eco_func.odb: $(FLOW)/$(ECO_SOURCE).odb flow/eco.tcl $(ROUTE_DEPS)

@@ -62,3 +62,48 @@ d48-power-unit: build/d48_power/rtl.stamp d48_power/unit.patch
 	  fi; \
 	done; \
 	exit $$status
+
+# Ring node unit testbench on release 2.1's gated counters and snapshot, with the bench's patch for release 2.x's ID,
+# the gates' test enable and the ordered-set event input, and the cases of design review row P2: COUNT read after a
+# core reset in mid-traffic and after a clear between two pairs
+D48_POWER_RING_DIR ?= build/d48_power/ring_unit
+D48_POWER_RING_FILES = $(addprefix $(1)/,ingot_pkg.sv ingot_sync.sv ingot_reset_sync.sv ingot_clock_gate.sv \
+  ingot_ring_node.sv) tests/cells/kit_cells.sv $(D48_POWER_RING_DIR)/tests/unit/ring_tb.sv
+RING_RUN = poppy sim --top ring_tb --timescale 1ns/1ps --threads 1 --seed 1
+
+.PHONY: d48-power-ring-unit d48-power-ring-unit-bad
+
+$(D48_POWER_RING_DIR)/tests/unit/ring_tb.sv: tests/unit/ring_tb.sv d48_power/ring_unit.patch
+	@rm -rf $(D48_POWER_RING_DIR)/tests
+	@mkdir -p $(D48_POWER_RING_DIR)/tests/unit
+	@cp tests/unit/ring_tb.sv $@
+	@patch -p1 -s -d $(D48_POWER_RING_DIR) --no-backup-if-mismatch < d48_power/ring_unit.patch
+
+# The test passes only on exit 0 with BENCH PASS last
+d48-power-ring-unit: build/d48_power/rtl.stamp $(D48_POWER_RING_DIR)/tests/unit/ring_tb.sv
+	@log=$(D48_POWER_RING_DIR)/ring.log; \
+	echo "d48-power-ring-unit: release 2.1's ring node (log $$log)"; \
+	if $(RING_RUN) $(call D48_POWER_RING_FILES,build/d48_power/rtl) > $$log 2>&1 \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  tail -n 2 $$log | head -n 1; echo "d48-power-ring-unit: PASS"; \
+	else \
+	  grep FAIL $$log | head -n 20; echo "d48-power-ring-unit: FAIL"; exit 1; \
+	fi
+
+# Show that the test fails when the counter and snapshot gates open on their loads alone
+d48-power-ring-unit-bad: build/d48_power/rtl.stamp $(D48_POWER_RING_DIR)/tests/unit/ring_tb.sv \
+    tests/cases/ring_gate_counts_only.patch
+	@rm -rf $(D48_POWER_RING_DIR)/bad
+	@mkdir -p $(D48_POWER_RING_DIR)/bad
+	@cp -r build/d48_power/rtl $(D48_POWER_RING_DIR)/bad/rtl
+	@patch -p1 -s -d $(D48_POWER_RING_DIR)/bad --no-backup-if-mismatch < tests/cases/ring_gate_counts_only.patch
+	@log=$(D48_POWER_RING_DIR)/ring_bad.log; \
+	echo "d48-power-ring-unit-bad: gates on the loads alone (log $$log)"; \
+	$(RING_RUN) $(call D48_POWER_RING_FILES,$(D48_POWER_RING_DIR)/bad/rtl) > $$log 2>&1; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  echo "d48-power-ring-unit-bad: FAIL, the test passed counters that keep their counts through a core reset"; \
+	  exit 1; \
+	fi; \
+	grep "FAIL CORRECTED after the core reset" $$log; \
+	grep "FAIL CORRECTED after a clear between pairs" $$log; \
+	echo "d48-power-ring-unit-bad: the test failed on the gates without the reset and the clear, as it must"

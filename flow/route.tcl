@@ -110,12 +110,28 @@ repair_timing -hold -hold_margin 10
 # stops the stage.
 if {[info exists recover_size_setup_margin]} {
   source $flow_dir/recover_keep.tcl
+  # Keep the cells on the ports' nets too: the recovery takes out buffers, and sign-off wants a buffer between every
+  # port and its logic (run signoff_17 found three ports bare)
+  set port_cells {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend port_cells [[$iterm getInst] getName]
+    }
+  }
+  set port_cells [lsort -unique $port_cells]
+  set_dont_touch $port_cells
+  puts "route: size recovery keeps [llength $port_cells] cells on the ports' nets"
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   repair_timing -recover_power 100 -setup_margin $recover_size_setup_margin -skip_vt_swap
   unset_dont_touch $kept
+  unset_dont_touch $port_cells
   set size_counts [dict create resized 0 added 0 removed 0 clock 0]
   foreach inst [$block getInsts] {
     set name [$inst getName]

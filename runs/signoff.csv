@@ -57,20 +57,20 @@ ingot_rtmr_d48_power,bench_slip_relock_cycles,139741
 ingot_rtmr_d48_power,bench_sustained_end_ns,10832
 ingot_rtmr_d48_power,bench_sustained_start_ns,2768
 ingot_rtmr_d48_power,bench_tx_fifo_peak_level,45
-ingot_rtmr_d48_power,cell_area_um2,15467.8
+ingot_rtmr_d48_power,cell_area_um2,15425.5
 ingot_rtmr_d48_power,core_area_um2,46727.8
 ingot_rtmr_d48_power,die_area_um2,47205.6
 ingot_rtmr_d48_power,excepted_endpoints,25800
 ingot_rtmr_d48_power,exceptions,27
-ingot_rtmr_d48_power,hold_slack_ns,0.008047
+ingot_rtmr_d48_power,hold_slack_ns,0.007683
 ingot_rtmr_d48_power,max_delays_ns,11.941
 ingot_rtmr_d48_power,period_ns,0.941176
-ingot_rtmr_d48_power,power_mw,115.673
-ingot_rtmr_d48_power,setup_slack_ns,0.031406
-ingot_rtmr_d48_power,standard_cell_power_mw,44.5861
+ingot_rtmr_d48_power,power_mw,115.369
+ingot_rtmr_d48_power,setup_slack_ns,0.031549
+ingot_rtmr_d48_power,standard_cell_power_mw,44.2836
 ingot_rtmr_d48_power,synth_cells,65857
 ingot_rtmr_d48_power,timed_endpoints,72364
-ingot_rtmr_d48_power,wire_length_um,607652
+ingot_rtmr_d48_power,wire_length_um,601434
 ingot_rtmr_eco,bench_cycles_per_flit,17
 ingot_rtmr_eco,bench_decoder_latency_cycles,15
 ingot_rtmr_eco,bench_hunt_lock_cycles,74606

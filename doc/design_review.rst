@@ -903,14 +903,16 @@ run. Each finding is fixed as below.
        insertion is cell delay, so the tree would reach about 386 ps and move
        the skew and the +8.2 ps hold at FF.
      - high
-     - The recover round traces every cell that passes one of the four
-       clocks on from its port (port buffers, muxes, root, gates, tree and
-       delay cells) and every cell in front of a gate's enable or test
-       enable, keeps them and the flops as they are, counts the clock cells
-       that changed and stops on any. Hold at FF is repaired after it.
-     - The round's log on the final layout: 2,377 clock network cells and
-       367 enable path cells kept, 0 clock network cells changed. The clock
-       report at SS, TT and FF on the final layout (make d48-power-checks).
+     - The size recovery on the global routes and the recover round after
+       routing trace every cell that passes one of the four clocks on from
+       its port (port buffers, muxes, root, gates, tree and delay cells) and
+       every cell in front of a gate's enable or test enable, keep them and
+       the flops as they are, count the clock cells that changed and stop on
+       any (flow/recover_keep.tcl). Hold at FF is repaired after the round.
+     - The logs of both steps on the final layout: 2,377 clock network cells
+       and 367 enable path cells kept, 0 clock network cells changed. The
+       clock report at SS, TT and FF on the final layout (make
+       d48-power-checks).
    * - P2
      - A gate on a bank that loads on a valid alone drops the bank's resets
        and clears: the ring node's counters, gated by a pair's counts, would
@@ -924,11 +926,17 @@ run. Each finding is fixed as below.
      - The resets run (each reset alone in mid-traffic, then traffic) and the
        ring run (clears, snapshots, counts) on release 2.1's RTL and netlists
        (sign-off's bench and gate-level checks), and the port trace
-       comparison of all twelve runs with release 2.0. No run reads COUNT
-       right after a core reset in mid-traffic, since the bench is locked.
-       The ring node's unit testbench has that case, but it is written for
-       release 1.0's ID and EVENTS and fails 15 of 544 checks on releases 2.0
-       and 2.1 alike, so it was not used.
+       comparison of all twelve runs with release 2.0. The bench is locked,
+       so COUNT after a core reset in mid-traffic is read by the ring node's
+       unit testbench on release 2.1's RTL, with d48_power/ring_unit.patch:
+       release 2.x's ID, the gates' test enable and the ordered-set input
+       tied (without which the testbench failed 15 of 544 checks on releases
+       2.0 and 2.1 alike), and two cases, a core reset between two pairs of
+       a stream of counts and a clear between two pairs. make
+       d48-power-ring-unit passes 592 of 592 checks; make
+       d48-power-ring-unit-bad, with the counter and snapshot gates opened on
+       their loads alone (tests/cases/ring_gate_counts_only.patch), fails
+       13, both cases among them. Both run in CI.
    * - P3
      - The idle limit had no margin. With the idle power unchanged, a cut of
        the load above 15.1% fails it, the corner turn gates act only under

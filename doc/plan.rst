@@ -1609,20 +1609,25 @@ of a buffer level. The enable is launched from a leaf and captured at the gate,
 which is earlier than the leaves by its own subtree, so the enable paths lose
 about a quarter of the cycle, as the regional gates' enables do.
 
-Power recovery after routing
-----------------------------
+Power recovery
+--------------
 
-A recover round runs on the routed design before the timing ECO. It moves logic
-cells from LVT to RVT and from SLVT to LVT wherever the setup slack at SS stays
-at 30 ps or more, and takes back every change on a path that ends under 30 ps.
-It keeps every cell on a clock network of the four clocks (port buffers, muxes,
-root, gates, tree and delay cells), every cell on a gate's enable or test enable
-path, and every flop, counts the clock-network cells that changed, and stops on
-any. Hold is repaired after it by the timing ECO. The round changes thresholds
-only. With sizes and buffers as well it changed about three times as many
-cells, but the router then left M1 faults among the nets that it routed again,
-in the same places after each further pass (runs power_01 and power_02), so
-cells that the placement's repair sized up stay as they are.
+Sizes are recovered on the global routes, in the routing stage, after its setup
+and hold repair: logic cells take smaller sizes, and buffers that the repair
+added come out, wherever the setup slack at SS stays at 60 ps or more. That is
+30 ps above the bound of the round after routing, because the SRAM enable path
+read 26 ps worse once extracted than on the global routes. Detailed routing then
+routes every net afresh. Sizes changed on the routed design had left M1 faults
+among the nets that the router routed again, in the same places after each
+further pass (runs power_01 and power_02).
+
+A recover round then runs on the routed design before the timing ECO. It moves
+logic cells from LVT to RVT and from SLVT to LVT wherever the setup slack at SS
+stays at 30 ps or more, and takes back every change on a path that ends under
+30 ps. Both steps keep every cell on a clock network of the four clocks (port
+buffers, muxes, root, gates, tree and delay cells), every cell on a gate's
+enable or test enable path, and every flop, count the clock-network cells that
+changed, and stop on any. Hold is repaired after the round by the timing ECO.
 
 Layout
 ------

@@ -83,3 +83,45 @@ Density      Overflow   core_clk leaves on global routes (ps)  Trial
 ============ ========== ====================================== ==============
 
 At 0.56 the deinterleave region spread and its leaves came out 50 ps later. The layout takes 0.58.
+
+Trials size_01 and size_02: sizes on the global routes
+------------------------------------------------------
+
+Sizes changed on the routed design left M1 faults that the router did not clear (trials power_01 and power_02), so
+the size recovery moved ahead of detailed routing: the routing stage, after its setup and hold repair on the global
+routes, runs ``repair_timing -recover_power 100 -setup_margin 60 -skip_vt_swap`` with the clock networks, the gates'
+enable paths and the flops kept (flow/recover_keep.tcl, the same set as the threshold round's), and detailed routing
+then routes every net afresh. The margin is 30 ps above the threshold round's, because the SRAM enable path read 26
+ps worse once extracted than on the global routes. ``make d48-power-layout THREADS=8`` at commit 49236dc
+(size_01)::
+
+    recover: 2377 clock network cells and 367 enable path cells kept
+    [INFO RSZ-0059] Removed 417 buffers.
+    [INFO RSZ-0040] Inserted 207 buffers.
+    [INFO RSZ-0051] Resized 1557 instances: 646 up, 0 up match, 911 down, 0 VT
+    route: size recovery: 1520 cells resized, 325 added, 623 removed, 0 clock network cells changed
+    route: sizes recovered: ss setup all       WNS      76.8 ps  u_encoder.remainder_b[14]$_DFFE_PP_/D
+    route: sizes recovered: ff hold  all       WNS      10.0 ps  u_tx_adapter.u_fifo.g_entry[40].word[5]$_DFF_P_/SI
+    route: 0 router DRC markers
+
+The recovery also rebuilt 99 cones of logic, which the equivalence check of the final netlist then proved. Setup
+at SS on the global routes read 76.9 ps after the repair (89.3 ps on the layout of run signoff_16), hold at SS and
+FF did not move, and the cell area fell by 0.1%. The threshold round after routing then took 1,636 cells from LVT
+to RVT and 2,406 from SLVT to LVT (1,714 and 2,584 on signoff_16's layout), with no clock-network cell changed.
+``signoff run signoff/ingot_rtmr_d48_power.toml --only power -j 8`` on the result, in its own folder (the power
+check took 535 s), read 115.37 mW with the macros at 71.08 mW: 44.29 mW of standard cells against 44.59 mW on
+signoff_16's layout.
+
+The whole sign-off on that layout, run signoff_17, then failed one item of 13 in its electrical check: the
+recovery had taken out the buffers that the routing stage puts between three ports and their logic
+(ring_node_id[2], scan_in[12] and scan_in[15]). The recovery now also keeps every cell on a port's net (649
+cells). Trial size_02, at the commit that adds this::
+
+    route: size recovery keeps 649 cells on the ports' nets
+    [INFO RSZ-0059] Removed 411 buffers.
+    [INFO RSZ-0040] Inserted 204 buffers.
+    [INFO RSZ-0051] Resized 1554 instances: 650 up, 0 up match, 904 down, 0 VT
+    route: size recovery: 1519 cells resized, 322 added, 617 removed, 0 clock network cells changed
+    route: sizes recovered: ss setup all       WNS      76.8 ps  u_encoder.remainder_b[14]$_DFFE_PP_/D
+
+Run signoff_18 signed off that layout.

@@ -56,8 +56,8 @@ released.
 Release 2.1 is release 2.0's function with 16 clock gates more: one on each corner turn sub-block in place of its
 hold path, and one on each bank of the decoder and ring node that loads in under half the sustained cycles or
 clocks in L1, and on the RX write word, which in L1 fed the PIPE data to the RX FIFO's storage (doc/plan.rst,
-Release 2.1). After routing, a recover round moves logic cells to slower thresholds where setup at SS keeps 30 ps,
-and keeps every clock-network cell. Its sources are release 2.0's with the patch in d48_power/, its layout uses
+Release 2.1). On the global routes, logic cells take smaller sizes where setup at SS keeps 60 ps, and after
+routing a recover round moves them to slower thresholds where it keeps 30 ps; both keep every clock-network cell. Its sources are release 2.0's with the patch in d48_power/, its layout uses
 flow/settings_d48_power.tcl on release 2.0's outline and pins, and releases 1.0 to 2.0 rebuild as before (release
 2.0's final DEF is byte for byte the one built at its release commit, SHA-256 860e335b...).
 
@@ -263,7 +263,8 @@ with four threads and its own build folders, and ends with a line `N passed, N f
   on its own outline, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF and its
   floorplan check.
 - Release 2.1: `signoff run signoff/ingot_rtmr_d48_power.toml --only lock,design,bench,coverage,mutants`, the
-  interleave unit tests on its gated corner turn, the port trace comparison with release 2.0 over the twelve bench
+  interleave unit tests on its gated corner turn, the ring node unit testbench on its gated counters and its failing
+  case (gates without the reset and the clear), the port trace comparison with release 2.0 over the twelve bench
   runs and its failing case (a gate opened a cycle late), the failing case of the LEF pin comparison, its flow
   through placement on release 2.0's outline and pins, the equivalence proof of its placed netlist, `signoff run
   --early` on its placed DEF and its floorplan check.
@@ -301,6 +302,7 @@ Other make targets:
 | `make d48-power-sources`, `make d48-power-place`, `make d48-power-layout`, `make d48-power-picture` | release 2.1's RTL (d48_power/rtl.patch on release 2.0's copy, in build/d48_power); its flow through placement; to GDS and its six views; doc/layout_d48_power.png (a stage runs as `make d48-power-STAGE`, for example `make d48-power-recover`) |
 | `make d48-power-release-views`, `make d48-power-signoff`, `make d48-power-checks` | its views into views/release_2.1; its layout, `signoff run signoff/ingot_rtmr_d48_power.toml` and release 2.0's checks on its layout, with the LEF pins against release 2.0's |
 | `make d48-power-trace`, `make d48-power-trace-bad`, `make d48-power-unit`, `make d48-power-pins-bad` | the port outputs of release 2.1's RTL against release 2.0's, cycle by cycle in the twelve bench runs, and the same with each corner turn gate opened a cycle late; the interleave unit tests on the gated corner turn; the pin comparison failing on a moved pin |
+| `make d48-power-ring-unit`, `make d48-power-ring-unit-bad` | the ring node unit testbench on release 2.1's RTL with d48_power/ring_unit.patch (release 2.x's ID, COUNT after a core reset in mid-traffic and after a clear between pairs); the same failing with the counter and snapshot gates opened on their loads alone |
 | `make d48-bank-loads`, `make power-breakdown` | the cycles in which each candidate bank of release 2.0 loads in the sustained window; sign-off's instance power summed by unit, cell class and threshold (`POWER_BREAKDOWN_RUN` names the sign-off folder) |
 | `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
@@ -314,7 +316,7 @@ every generated file and is not part of the repository.
 | rtl/, models/ | the RTL of release 1.0, one module per file, and behavioural models of the two kit macros |
 | eco/ | release 1.1: the RTL and testbench patches, its design file and the ECO's layout scripts; release 1.2: the trunk rule ECO's scripts |
 | d48/ | release 2.0: its RTL and testbench patches and its design file |
-| d48_power/ | release 2.1: its RTL patch, the unit testbench's patch and its design file |
+| d48_power/ | release 2.1: its RTL patch, the interleave and ring node unit testbenches' patches and its design file |
 | tb/, tests/ | the top-level testbench and reference model; unit testbenches, cell models and test inputs |
 | constraints/ | func.sdc and shift.sdc |
 | flow/, scripts/ | the layout flow by stage (release 2.0's settings in flow/settings_d48.tcl, release 2.1's in flow/settings_d48_power.tcl), and the project's own checks |

@@ -952,9 +952,9 @@ run. Each finding is fixed as below.
        write word, gets that as its load condition and a gate. The record
        states how the two sustained figures convert (factor 1.016).
      - Runs power_baseline and power_01; the idle-power check on the final
-       layout (make d48-power-checks): 4.52 of 44.03 mW, 10.27%, where the
-       budget expected about 12.5%. Sign-off's cut is 17.0% and the check's
-       16.7%.
+       layout (make d48-power-checks, run signoff_18): 4.52 of 43.73 mW,
+       10.34%, where the budget expected about 12.5%. Sign-off's cut is
+       17.5% and the check's 17.3%.
    * - P4
      - The plan had each bench run write its port outputs for the trace
        comparison, but the bench is locked and writes no files.

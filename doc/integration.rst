@@ -602,24 +602,24 @@ Release 2.1 is a drop-in for release 2.0: the same part, ``ingot_rtmr_d48``, wit
 outline, macros, bumps, clocks, modes, constraints and port budgets, and less standard-cell power. Its abstract has
 every pin of release 2.0's in the same place (``make d48-power-pins`` compares the two LEF files pin by pin), so a
 chip that holds release 2.0 takes release 2.1 without a change to its floorplan or its routing to the block. The
-sections on release 2.0 hold for it except as given here. Release 2.1 is signed off by run signoff_16 and is not
+sections on release 2.0 hold for it except as given here. Release 2.1 is signed off by run signoff_18 and is not
 yet released: its release run, which rebuilds every release from one checkout, is still to come.
 
 Power
 -----
 
-Sign-off's power check reads 115.67 mW at TT under the sustained workload (44.59 mW of standard cells, against
-53.70 mW in release 2.0, 17.0% less), with the ten macros at 71.22 mW as before. With both links in
-L1 the standard cells draw 4.52 mW against 44.03 mW under the sustained workload on the project's idle-power check,
-10.27% (12.74% in release 2.0). The static drop is 1.93% on VDD and 1.64% on VSS. Every figure rests on the typical-only SRAM views and is
-an estimate.
+Sign-off's power check reads 115.37 mW at TT under the sustained workload (44.28 mW of standard cells, against
+53.70 mW in release 2.0, 17.5% less), with the ten macros at 71.08 mW (71.22 mW in release 2.0). With both links
+in L1 the standard cells draw 4.52 mW against 43.73 mW under the sustained workload on the project's idle-power
+check, 10.34% (12.74% in release 2.0). The static drop is 1.93% on VDD and 1.64% on VSS. Every figure rests on the
+typical-only SRAM views and is an estimate.
 
 Clocks and timing
 -----------------
 
 Sixteen clock gates stand below the regional gates and on the pclk and ring_clk trees, each at the centroid of its
 registers. They change nothing at the ports. The figures were measured on the final layout with its extracted
-parasitics (make d48-power-checks, run signoff_16):
+parasitics (make d48-power-checks, run signoff_18):
 
 .. list-table::
    :header-rows: 1
@@ -630,20 +630,22 @@ parasitics (make d48-power-checks, run signoff_16):
      - TT
      - FF
    * - core_clk insertion, skew
-     - 323.4, 55.0 ps
-     - 256.6, 45.6 ps
-     - 222.9, 44.2 ps
+     - 326.3, 57.5 ps
+     - 259.3, 47.8 ps
+     - 225.5, 46.9 ps
    * - port to the four regional gates, spread
-     - 81.8 to 87.6, 5.8 ps
-     - 64.8 to 71.0, 6.2 ps
-     - 56.4 to 63.1, 6.7 ps
+     - 81.8 to 87.7, 5.9 ps
+     - 64.9 to 71.2, 6.3 ps
+     - 56.5 to 63.3, 6.8 ps
    * - pclk insertion, skew
-     - 267.7, 29.8 ps
-     - 205.8, 23.6 ps
-     - 172.9, 20.3 ps
+     - 268.0, 30.9 ps
+     - 205.9, 24.6 ps
+     - 173.8, 22.1 ps
 
 96.7% of the core_clk flops are behind the regional gates, counting those behind the fine gates. Logic cells off
-the clock networks moved to slower thresholds where setup at SS kept 30 ps, and 3.05% of the 88,480 cells are SLVT.
+the clock networks took smaller sizes where setup at SS kept 60 ps on the global routes, and slower thresholds where
+it kept 30 ps after routing; 3.11% of the 88,010 cells are SLVT. Inside the block, setup at SS is +31.5 ps and hold
+at FF +7.7 ps (+95.5 and +8.2 ps in release 2.0).
 
 Scan and views
 --------------

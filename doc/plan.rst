@@ -1653,6 +1653,6 @@ put the levers at 10.2 mW under load and 0.2 mW in L1, which would have left
 the idle figure at about 15.3% of the load (run power_baseline). Gating the
 RX write word takes a further 1.3 mW off the idle figure, and the budget then
 leaves it near 12.5%, with more than two points of margin for the check's
-scatter between layouts. On the signed-off layout sign-off reads 44.59 mW
-(17.0% below release 2.0) and the idle-power check 4.52 of 44.03 mW, 10.27%
-(run signoff_16).
+scatter between layouts. On the signed-off layout sign-off reads 44.28 mW
+(17.5% below release 2.0) and the idle-power check 4.52 of 43.73 mW, 10.34%
+(run signoff_18).

@@ -59,3 +59,7 @@ power_04,6268eb7,detailed route,n/a,n/a,n/a,0,0,n/a,n/a,density 0.56: no overflo
 power_05,6268eb7,global route,n/a,n/a,n/a,0,n/a,n/a,n/a,density 0.58 and 0.60: no overflow; 0.58 latest leaf 342 ps on global routes,runs/power_01.rst
 power_06,6268eb7,final,31.4,0,+8.1 (FF),0,0,88480,n/a,resizer's threshold recovery kept nothing; the stage's own rounds moved 4298 cells with no clock cell changed,runs/power_01.rst
 signoff_16,59285d8,sign-off,31.4,0,+8.0 (FF func); +8.0 (FF shift),0,0,88480,15468,release 2.1 with --record: SIGNOFF PASS 29 passed; standard-cell power 44.586 mW (goal 45.645); idle 10.27%; IR 1.93%,runs/signoff_16.rst
+size_01,49236dc,final,n/a,n/a,n/a,0,0,n/a,15425,sizes recovered on the global routes at 60 ps (911 down and 646 up; 417 buffers out and 207 in); sign-off's power check 44.287 mW,runs/power_01.rst
+signoff_17,49236dc,sign-off,31.2,0,+8.1 (FF),0,0,88008,15425,release 2.1 size_01 with --record: SIGNOFF FAIL 28 passed; electrical: three ports bare of their buffers,runs/signoff_18.rst
+size_02,b2bb11b,final,n/a,n/a,n/a,0,0,88010,15426,as size_01 with every cell on a port's net kept (649 cells),runs/power_01.rst
+signoff_18,b2bb11b,sign-off,31.5,0,+7.7 (FF func); +8.0 (FF shift),0,0,88010,15426,release 2.1 with --record: SIGNOFF PASS 29 passed; standard-cell power 44.284 mW (goal 45.645); idle 10.34%; IR 1.93%,runs/signoff_18.rst

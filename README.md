@@ -26,7 +26,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
-| 2.1 | not released | signoff_16 (runs/signoff_16.rst), SIGNOFF PASS | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
+| 2.1 | not released | signoff_18 (runs/signoff_18.rst), SIGNOFF PASS | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -133,40 +133,43 @@ signoff_15 gave the same. Figures that rest on the typical-only SRAM views are e
 
 ### Release 2.1
 
-The table gives release 2.1 from run signoff_16, `signoff run signoff/ingot_rtmr_d48_power.toml --record` on the
-layout of `make d48-power-layout` at commit 59285d8, followed by release 2.0's project checks on the same
-layout (`make d48-power-checks`) and the idle-power check. Release 2.1 is not yet released: its release run, a clean
+The table gives release 2.1 from run signoff_18, `signoff run signoff/ingot_rtmr_d48_power.toml --record` on the
+layout of `make d48-power-layout` at commit b2bb11b, with release 2.0's project checks on the same layout (`make
+d48-power-checks`), the idle-power check among them. Release 2.1 is not yet released: its release run, a clean
 clone's `make signoff` with `--release` for 2.1, is still to come. Figures that rest on the typical-only SRAM views
 are estimates.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Standard-cell power, TT, sustained window (power_mw less macro_power_mw) | 15% below 2.0's 53.70 mW, 45.645 mW or less | 44.59 mW, 17.0% below | 53.70 mW | signoff_16, power and goals (estimate) |
-| The same on the idle-power check's figure | (conversion factor 1.016) | 44.03 mW, 16.7% below | 52.86 mW | make d48-power-checks, idle power (estimate) |
-| Idle standard-cell power over full load, TT | 15% or less | 10.27% (4.52 of 44.03 mW) | 12.74% | make d48-power-checks, idle power (estimate) |
-| Setup at SS with 5% OCV, func and shift | 0 ps or more | +31.4 ps, +4.20 ns | +95.5 ps, +4.24 ns | signoff_16, slack |
-| Hold at SS, TT and FF, func and shift | 0 ps or more | +20.5 / +13.2 / +8.0 ps | +26.2 / +14.5 / +8.2 ps | signoff_16, slack |
-| Threshold recovery's own bound at SS | +30 ps | +31.5 ps after the round (103.6 before), no clock cell changed (0 of 2,377) | | runs/power_01.rst |
-| core_clk insertion and skew, every corner | 350 ps, 80 ps | 323.4 / 256.6 / 222.9 ps; 55.0 / 45.6 / 44.2 ps | 336.1 ps; 57.2 ps (SS) | make d48-power-checks (clock report at SS, TT, FF) |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 81.8 to 87.6 ps, 5.8 ps (SS) | 93.2 to 94.5 ps, 1.4 ps | make d48-power-checks |
-| pclk insertion and skew | 350 ps, 80 ps | 267.7 ps, 29.8 ps (SS) | 251.3 ps, 17.8 ps | make d48-power-checks |
+| Standard-cell power, TT, sustained window (power_mw less macro_power_mw) | 15% below 2.0's 53.70 mW, 45.645 mW or less | 44.28 mW, 17.5% below | 53.70 mW | signoff_18, power and goals (estimate) |
+| The same on the idle-power check's figure | (conversion factor 1.016 on 2.0, 1.013 on 2.1) | 43.73 mW, 17.3% below | 52.86 mW | make d48-power-checks, idle power (estimate) |
+| Idle standard-cell power over full load, TT | 15% or less | 10.34% (4.52 of 43.73 mW) | 12.74% | make d48-power-checks, idle power (estimate) |
+| Setup at SS with 5% OCV, func and shift | 0 ps or more | +31.5 ps, +4.20 ns | +95.5 ps, +4.24 ns | signoff_18, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +21.6 / +13.8 / +7.7 ps | +26.2 / +14.5 / +8.2 ps | signoff_18, slack |
+| Recovery's own bounds at SS | +60 ps on global routes for sizes, +30 ps after routing for thresholds | +76.8 ps after the sizes; +30.8 ps after the thresholds (94.4 before); no clock cell changed (0 of 2,377) in either | | runs/power_01.rst, runs/signoff_18.rst |
+| core_clk insertion and skew, every corner | 350 ps, 80 ps | 326.3 / 259.3 / 225.5 ps; 57.5 / 47.8 / 46.9 ps | 336.1 ps; 57.2 ps (SS) | make d48-power-checks (clock report at SS, TT, FF) |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 81.8 to 87.7 ps, 5.9 ps (SS) | 93.2 to 94.5 ps, 1.4 ps | make d48-power-checks |
+| pclk insertion and skew | 350 ps, 80 ps | 268.0 ps, 30.9 ps (SS) | 251.3 ps, 17.8 ps | make d48-power-checks |
 | core_clk flops behind the regional gates | 90% or more | 96.7% | 96.7% | make d48-power-checks |
-| SLVT share of cells | 25% or less | 3.05% of 88,480 cells | 4.61% | make d48-power-checks, vt-mix |
-| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.64% | VDD 1.94%, VSS 1.64% | signoff_16, ir (estimate) |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | signoff_16, routing |
-| Throughput, decoder latency, burst corrected | 17 cycles per flit, 17 cycles, 192 bytes | 17, 15, 192 | 17, 15, 192 | signoff_16, bench |
-| Outline | 266.112 x 177.390 um, the die-area goal | 266.112 x 177.390 um (47,205.6 um2), pins equal to 2.0's | same | signoff_16, goals; make d48-power-pins |
+| SLVT share of cells | 25% or less | 3.11% of 88,010 cells | 4.61% | make d48-power-checks, vt-mix |
+| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.64% | VDD 1.94%, VSS 1.64% | signoff_18, ir (estimate) |
+| Signal layers | M1 to M7 | M2 to M7 used | M1 to M7 | signoff_18, routing |
+| Throughput, decoder latency, burst corrected | 17 cycles per flit, 17 cycles, 192 bytes | 17, 15, 192 | 17, 15, 192 | signoff_18, bench |
+| Outline | 266.112 x 177.390 um, the die-area goal | 266.112 x 177.390 um (47,205.6 um2), pins equal to 2.0's | same | signoff_18, goals; make d48-power-pins |
 | Port outputs against release 2.0 | equal in every bench run | equal in all 12 runs | | make d48-power-trace |
 | Equivalence of the final netlist with release 2.1's RTL | full proof | EQUIVALENT | | make d48-power-checks |
+| Ring node counters: COUNT after a core reset in mid-traffic, and after a clear between pairs | pass | 592 of 592 checks; the failing case fails 13 | | make d48-power-ring-unit, make d48-power-ring-unit-bad |
 
 Release 2.1 fills 50.3% of release 2.0's core where release 2.0 filled 52.05%, because the outline is kept for the
 drop-in and the gated RTL has fewer cells; its outline check holds it to release 2.0's outline rather than to 52%.
-The recover round changes thresholds only: with sizes as well, the router left M1 faults it could not clear, so
-cells that the repair sized up keep their size (runs/power_01.rst).
+Sizes are recovered on the global routes, before detailed routing: on the routed design the router left M1 faults
+among the nets it routed again (runs/power_01.rst). The recovery took 904 cells to a smaller size and 650 to a
+larger one, took out 411 buffers and put in 204, and cut the standard-cell power by 0.30 mW against thresholds alone
+(run signoff_16).
 
 ## Status
 
-Releases 1.0 to 2.0 are released and signed off, and release 2.1 is signed off (run signoff_16, SIGNOFF PASS) but
+Releases 1.0 to 2.0 are released and signed off, and release 2.1 is signed off (run signoff_18, SIGNOFF PASS) but
 not yet released. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
 (run signoff_10), release 1.2 is commit d5ee188 (run signoff_11) and release 2.0 is commit 524d027 (run signoff_15,
 runs/release_2.0.rst). rtl/ and tb/ are locked as released in 1.0, and releases 1.1, 1.2 and 2.0 are patches and
@@ -177,8 +180,8 @@ run was `--release`, with its die-area goal met, and the same command run on its
 524d027 the commits add release 2.1 (its sources, layout settings, checks and views) and records; the flow changes
 they make take effect only under release 2.1's settings. Release 2.0 rebuilt from this checkout gives the final DEF
 of its release commit (`make d48-def-released`); releases 1.0 to 1.2 were not rebuilt since, and the release run of
-2.1 compares their final DEFs with their releases'. Release 2.1's figures come from run signoff_16 at commit
-59285d8. signoff/pending is empty.
+2.1 compares their final DEFs with their releases'. Release 2.1's figures come from run signoff_18 at commit
+b2bb11b. signoff/pending is empty.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
 sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
@@ -190,11 +193,9 @@ What stays open or thin:
 
 - Release 2.1: its release run is still to come: a clean clone's `make signoff` that rebuilds releases 1.0 to 2.1,
   with 2.1 signed off with `--release` and release 2.0's final DEF checked against the one built at its release
-  commit (`make d48-def-released`, which passes on this checkout's rebuild). The recover round changes thresholds
-  only, so cells that the placement's repair sized up are not downsized (runs/power_01.rst). No bench run reads
-  COUNT right after a core reset in mid-traffic on the gated counters, because the bench is locked, and the ring
-  node's unit testbench, which has that case, is written for release 1.0's identity (row P2). Its netlist fills
-  50.3% of release 2.0's core, below the specification's starting 52%, because the outline is kept for the drop-in.
+  commit (`make d48-def-released`). Its netlist fills 50.3% of release 2.0's core, below the specification's
+  starting 52%, because the outline is kept for the drop-in. COUNT after a core reset in mid-traffic is read by the
+  ring node's unit testbench with release 2.x's ID patched in, not by the locked top-level bench (row P2).
 
 - Release 2.0: the same decoder mutant survives (29 of 30 and 20 of 20 caught, row V1). Its hunt takes a find as
   lock only after two more markers, so a hunt costs 27 flits more than in release 1.x (row L1), and a far end of

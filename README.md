@@ -270,7 +270,7 @@ with four threads and its own build folders, and ends with a line `N passed, N f
   through placement on release 2.0's outline and pins, the equivalence proof of its placed netlist, `signoff run
   --early` on its placed DEF and its floorplan check.
 
-A trial on a clean clone of commit 19cdc17 with an empty HOME passed all 31 steps in 931 s.
+A trial on a clean clone of commit f56fb0c with an empty HOME passed all 33 steps in 825 s.
 
 Other make targets:
 

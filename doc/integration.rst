@@ -602,8 +602,8 @@ Release 2.1 is a drop-in for release 2.0: the same part, ``ingot_rtmr_d48``, wit
 outline, macros, bumps, clocks, modes, constraints and port budgets, and less standard-cell power. Its abstract has
 every pin of release 2.0's in the same place (``make d48-power-pins`` compares the two LEF files pin by pin), so a
 chip that holds release 2.0 takes release 2.1 without a change to its floorplan or its routing to the block. The
-sections on release 2.0 hold for it except as given here. Release 2.1 is signed off by run signoff_18 and is not
-yet released: its release run, which rebuilds every release from one checkout, is still to come.
+sections on release 2.0 hold for it except as given here. Release 2.1 is commit f56fb0c, signed off by run
+signoff_18 and released by run signoff_19, which rebuilt every release from one checkout (runs/release_2.1.rst).
 
 Power
 -----

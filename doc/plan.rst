@@ -1533,6 +1533,9 @@ goal on standard-cell power. make applies release 2.0's patches and then the
 patch in d48_power/ to a copy of rtl/. The testbench is release 2.0's,
 unchanged, so the workload that sets the activity is the same.
 
+Release 2.1 is released as commit f56fb0c, signed off by run signoff_18 and
+rebuilt with every earlier release by run signoff_19.
+
 Where the power goes
 --------------------
 

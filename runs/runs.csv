@@ -63,3 +63,4 @@ size_01,49236dc,final,n/a,n/a,n/a,0,0,n/a,15425,sizes recovered on the global ro
 signoff_17,49236dc,sign-off,31.2,0,+8.1 (FF),0,0,88008,15425,release 2.1 size_01 with --record: SIGNOFF FAIL 28 passed; electrical: three ports bare of their buffers,runs/signoff_18.rst
 size_02,b2bb11b,final,n/a,n/a,n/a,0,0,88010,15426,as size_01 with every cell on a port's net kept (649 cells),runs/power_01.rst
 signoff_18,b2bb11b,sign-off,31.5,0,+7.7 (FF func); +8.0 (FF shift),0,0,88010,15426,release 2.1 with --record: SIGNOFF PASS 29 passed; standard-cell power 44.284 mW (goal 45.645); idle 10.34%; IR 1.93%,runs/signoff_18.rst
+signoff_19,f56fb0c,sign-off,31.5,0,+7.7 (FF func); +8.0 (FF shift),0,0,88010,15426,release run of 2.1: make signoff on a clean clone; 1.0 to 2.0 signed off with records compared and DEFs as released; 2.1 --release SIGNOFF PASS 30 passed (record 27 of 27),runs/release_2.1.rst

@@ -26,7 +26,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.1 | 67da7ec | signoff_10 (runs/release_1.1.rst) | a functional ECO on release 1.0's routed database |
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
-| 2.1 | not released | signoff_18 (runs/signoff_18.rst), SIGNOFF PASS | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
+| 2.1 | f56fb0c | signoff_19 (runs/release_2.1.rst) | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -133,11 +133,11 @@ signoff_15 gave the same. Figures that rest on the typical-only SRAM views are e
 
 ### Release 2.1
 
-The table gives release 2.1 from run signoff_18, `signoff run signoff/ingot_rtmr_d48_power.toml --record` on the
-layout of `make d48-power-layout` at commit b2bb11b, with release 2.0's project checks on the same layout (`make
-d48-power-checks`), the idle-power check among them. Release 2.1 is not yet released: its release run, a clean
-clone's `make signoff` with `--release` for 2.1, is still to come. Figures that rest on the typical-only SRAM views
-are estimates.
+The table gives release 2.1, commit f56fb0c, from run signoff_18, `signoff run signoff/ingot_rtmr_d48_power.toml
+--record` on the layout of `make d48-power-layout` at commit b2bb11b, with release 2.0's project checks on the same
+layout (`make d48-power-checks`), the idle-power check among them. Its release run signoff_19, a clean clone's `make
+signoff` with `--release` for 2.1, rebuilt the same layout byte for byte and gave the same figures
+(runs/release_2.1.rst). Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
@@ -169,19 +169,16 @@ larger one, took out 411 buffers and put in 204, and cut the standard-cell power
 
 ## Status
 
-Releases 1.0 to 2.0 are released and signed off, and release 2.1 is signed off (run signoff_18, SIGNOFF PASS) but
-not yet released. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is commit 67da7ec
-(run signoff_10), release 1.2 is commit d5ee188 (run signoff_11) and release 2.0 is commit 524d027 (run signoff_15,
-runs/release_2.0.rst). rtl/ and tb/ are locked as released in 1.0, and releases 1.1, 1.2 and 2.0 are patches and
-scripts that make applies to copies. Run signoff_15, `make signoff` on a clean clone of 524d027, rebuilt and signed
-off all four releases in turn with every record compared and every project check passed, and the final DEFs of
-releases 1.0, 1.1 and 1.2 that it built are byte for byte those of their releases. Release 2.0's sign-off in that
-run was `--release`, with its die-area goal met, and the same command run on its own afterwards passed again. After
-524d027 the commits add release 2.1 (its sources, layout settings, checks and views) and records; the flow changes
-they make take effect only under release 2.1's settings. Release 2.0 rebuilt from this checkout gives the final DEF
-of its release commit (`make d48-def-released`); releases 1.0 to 1.2 were not rebuilt since, and the release run of
-2.1 compares their final DEFs with their releases'. Release 2.1's figures come from run signoff_18 at commit
-b2bb11b. signoff/pending is empty.
+Releases 1.0 to 2.1 are released and signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is
+commit 67da7ec (run signoff_10), release 1.2 is commit d5ee188 (run signoff_11), release 2.0 is commit 524d027 (run
+signoff_15, runs/release_2.0.rst) and release 2.1 is commit f56fb0c (run signoff_19, runs/release_2.1.rst). rtl/
+and tb/ are locked as released in 1.0, and releases 1.1 to 2.1 are patches, settings and scripts that make applies
+to copies. Run signoff_19, `make signoff` on a clean clone of f56fb0c, rebuilt and signed off all five releases in
+turn with every record compared and every project check passed; the final DEFs of releases 1.0, 1.1 and 1.2 that
+it built are byte for byte those of their releases, release 2.0's has the SHA-256 of the one built at its release
+commit, and release 2.1's sign-off was `--release`. Release 2.1's figures come from run signoff_18 at commit
+b2bb11b, which the release run gave again. The commits after f56fb0c add records and documents only.
+signoff/pending is empty.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
 sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
@@ -191,11 +188,10 @@ failing). Its resets run aims resets at the TX FIFO writes of words 0, 7 and 15 
 
 What stays open or thin:
 
-- Release 2.1: its release run is still to come: a clean clone's `make signoff` that rebuilds releases 1.0 to 2.1,
-  with 2.1 signed off with `--release` and release 2.0's final DEF checked against the one built at its release
-  commit (`make d48-def-released`). Its netlist fills 50.3% of release 2.0's core, below the specification's
-  starting 52%, because the outline is kept for the drop-in. COUNT after a core reset in mid-traffic is read by the
-  ring node's unit testbench with release 2.x's ID patched in, not by the locked top-level bench (row P2).
+- Release 2.1: its netlist fills 50.3% of release 2.0's core, below the specification's starting 52%, because the
+  outline is kept for the drop-in. COUNT after a core reset in mid-traffic is read by the ring node's unit
+  testbench with release 2.x's ID patched in, not by the locked top-level bench (row P2). Setup at SS keeps +31.5 ps
+  where release 2.0 kept +95.5 ps, because the recovery gave the rest to slower thresholds and smaller sizes.
 
 - Release 2.0: the same decoder mutant survives (29 of 30 and 20 of 20 caught, row V1). Its hunt takes a find as
   lock only after two more markers, so a hunt costs 27 flits more than in release 1.x (row L1), and a far end of

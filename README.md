@@ -266,7 +266,7 @@ with four threads and its own build folders, and ends with a line `N passed, N f
   through placement on release 2.0's outline and pins, the equivalence proof of its placed netlist, `signoff run
   --early` on its placed DEF and its floorplan check.
 
-A trial on a clean clone of commit f56fb0c with an empty HOME passed all 33 steps in 825 s.
+A trial on a clean clone of commit 538ed1f with an empty HOME passed all 33 steps in 843 s (825 s on the release commit f56fb0c).
 
 Other make targets:
 

@@ -72,8 +72,9 @@ set_output_delay {*}$outside -max 5000 $ring_out
 set_output_delay {*}$outside -min 0 $ring_out
 
 # Scan ports, idle in this mode
-# Time the chain ports against ring_clk, the slowest clock. The scan chains start and end on ring_clk registers,
-# so these paths stay inside one domain.
+# Time the chain ports against ring_clk, the slowest clock. The chains are stitched by clock domain, so the ports of
+# a core_clk or pclk chain meet registers of that clock, and their paths are timed as crossings from ring_clk. The
+# ports carry nothing in this mode.
 set scan_in [get_ports {scan_in[*] scan_en}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 5000 $scan_in

@@ -79,6 +79,29 @@ proc take_back {} {
         }
       }
     }
+    # Take back the loads of the path's nets when no cell on the path changed, because a slower threshold can
+    # change a load's pin capacitance and so the delay of an unchanged driver
+    if {!$count} {
+      foreach path_end $ends {
+        foreach point [[$path_end path] pins] {
+          set iterm [sta::sta_to_db_pin $point]
+          if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {![dict exists $::before [$inst getName]]} {
+              continue
+            }
+            set old [lindex [dict get $::before [$inst getName]] 0]
+            if {$old ne [[$inst getMaster] getName]} {
+              $inst swapMaster [[ord::get_db] findMaster $old]
+              incr count
+            }
+          }
+        }
+      }
+    }
     incr undone $count
     if {!$count} {
       break
@@ -114,6 +137,17 @@ foreach floor [list 200 150 110 80 60 45 [expr {$recover_setup_margin + $recover
   puts [format "recover: cells with %.0f ps or more, %d swapped, %d taken back" $floor $swapped $undone]
 }
 set ends [setup_ends_under $recover_setup_margin]
+foreach path_end $ends {
+  puts [format "recover: end %s at %.1f ps" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  report_checks -path_delay max -to [$path_end pin] -fields {cap slew input_pins} -digits 1
+  foreach point [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $point]
+    if {$iterm ne "" && $iterm ne "NULL"} {
+      set inst [$iterm getInst]
+      puts "recover: on path [$inst getName] [lindex [dict get $::before [$inst getName]] 0] now [[$inst getMaster] getName]"
+    }
+  }
+}
 if {[llength $ends]} {
   error "recover: [llength $ends] ends under $recover_setup_margin ps at SS after the rounds"
 }

@@ -200,7 +200,7 @@ switch $view {
       extract_to_spef [file rootname $source].def $spef
     }
     read_spef $spef
-    read_sdc $repo_dir/constraints/$view.sdc
+    read_sdc [expr {$view eq "func" ? $sdc_file : "$repo_dir/constraints/$view.sdc"}]
     read_spef $spef
     report_corner_slacks "views: $view" [list $corner] $report_dir/${stage}_${view}_${corner}_slack.txt
     report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/${stage}_${view}_${corner}_setup.rpt
@@ -221,7 +221,7 @@ switch $view {
       error "views: VIEW_MODE must be func or shift, not $mode"
     }
     set sdc_copy $view_dir/${mode}_no_driver_$corner.sdc
-    set source_handle [open $repo_dir/constraints/$mode.sdc]
+    set source_handle [open [expr {$mode eq "func" ? $sdc_file : "$repo_dir/constraints/$mode.sdc"}]]
     set copy_handle [open $sdc_copy w]
     foreach line [split [read $source_handle] \n] {
       if {![string match "set_driving_cell*" [string trimleft $line]]} {

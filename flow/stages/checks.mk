@@ -84,3 +84,29 @@ idle-power-bad:
 	grep -q "^FAIL idle-power: idle standard-cell power is 33.33% of full load" $(CHECKS)/idle_power_bad.txt
 	grep -q "^FAIL idle-power: .*idle_power_truncated.rpt has no .*Macro" $(CHECKS)/idle_power_bad.txt
 	@echo "idle-power-bad: the check failed on the forged and the cut-off reports, as it must"
+
+# Ring node crossing bounds at SS, on the final layout's extracted wires or, before routing, on estimated ones
+RING_BOUND_DIR ?= $(CHECKS)/ring_bound
+RING_BOUND_STAGE ?= 6_final
+RING_BOUND_SPEF ?= $(if $(filter 6_final,$(RING_BOUND_STAGE)),$(abspath $(VIEW_DIR))/6_final_ss.spef)
+
+.PHONY: ring-bound ring-bound-bad
+
+ring-bound:
+	@mkdir -p $(RING_BOUND_DIR)
+	RING_BOUND_DB=$(abspath $(FLOW))/$(RING_BOUND_STAGE).odb RING_BOUND_SPEF=$(RING_BOUND_SPEF) \
+	  $(PNR_RUN) scripts/ring_bound.tcl 2>&1 | tee $(RING_BOUND_DIR)/ring_bound_$(RING_BOUND_STAGE).txt
+
+# Show that the check fails on the placed layout under the functional constraints alone, which bound these paths to
+# a ring_clk period
+ring-bound-bad:
+	@mkdir -p $(RING_BOUND_DIR)
+	@if RING_BOUND_DB=$(abspath $(FLOW))/3_place.odb SDC_FILE=constraints/func.sdc $(PNR_RUN) scripts/ring_bound.tcl \
+	    > $(RING_BOUND_DIR)/ring_bound_bad.txt 2>&1; then \
+	  cat $(RING_BOUND_DIR)/ring_bound_bad.txt; echo "ring-bound-bad: the check passed paths bounded to 10 ns"; exit 1; \
+	fi
+	@grep "ring_bound:" $(RING_BOUND_DIR)/ring_bound_bad.txt
+	grep -q "FAIL requests: bound 10000.0 ps is not under 941.2 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
+	grep -q "FAIL settings: bound 10000.0 ps is not under 941.2 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
+	grep -q "FAIL reset: bound 10000.0 ps is not under 6000.0 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
+	@echo "ring-bound-bad: the check failed on the constraints without the ring node's bounds, as it must"

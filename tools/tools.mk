@@ -49,7 +49,10 @@ SIM_RUN = poppy sim
 EQUIV_NETLIST ?= $(or $(FLOW),build/flow)/3_place.v
 EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 300
-EQUIV_RUN = THREADS=$(THREADS) LIB_DIR=$(ASAP7_LIB_DIR) EQUIV_TOP=$(DESIGN_TOP) tools/equiv/run.sh
+# The repaired parts' TX FIFO has 64 words, so its read index never leaves the array and is no x source there
+EQUIV_X_FINDINGS ?= tools/equiv/x_findings.txt
+EQUIV_RUN = THREADS=$(THREADS) LIB_DIR=$(ASAP7_LIB_DIR) EQUIV_TOP=$(DESIGN_TOP) EQUIV_X_FINDINGS=$(abspath $(EQUIV_X_FINDINGS)) \
+  tools/equiv/run.sh
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(RTL_FILES)
@@ -117,3 +120,4 @@ include tools/unit.mk
 # Testbench checks of the derivative at depth 48
 include tools/bench_d48.mk
 include tools/trace_d48_power.mk
+include tools/bench_repair.mk

@@ -11,6 +11,7 @@ lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 threads=${THREADS:-4}
 wall=${EQUIV_WALL_S:-300}
 top=${EQUIV_TOP:-ingot_rtmr}
+x_reviewed=${EQUIV_X_FINDINGS:-$here/x_findings.txt}
 
 verdict() {
   echo "equiv: $1 $netlist: $2"
@@ -55,8 +56,8 @@ fi
 # Check that the x sources of the RTL are the reviewed ones, read with the top module's name as TOP
 grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt" | sed "s/ in $top\$/ in TOP/" | sort \
   > "$work/x_findings.txt"
-if ! diff -u "$here/x_findings.txt" "$work/x_findings.txt"; then
-  verdict FAIL "the RTL's x sources differ from tools/equiv/x_findings.txt" 4
+if ! diff -u "$x_reviewed" "$work/x_findings.txt"; then
+  verdict FAIL "the RTL's x sources differ from $x_reviewed" 4
 fi
 
 # Copy the netlist with scan_out turned into an inner wire

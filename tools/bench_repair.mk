@@ -1,0 +1,40 @@
+# The repair's testbench runs on the released RTL of each part: every one must fail there
+
+REPAIR_RELEASED_DIR ?= build/repair/released
+D48_REPAIR_RELEASED_DIR ?= build/d48_repair/released
+REPAIR_RELEASED_RUN = $(SIM_RUN) --top ingot_rtmr_tb --timescale 1ns/1ps --threads 2
+
+# Runs as test:seed, the same as in the parts' design files. loopback_full_rate is not among them, because it
+# passes on the released RTL as well.
+REPAIR_NEW_RUNS ?= reset_power_on:13 l1_last_flit:14 rx_elec_idle_short:14 loopback_ppm:16 flush_block0:13 \
+  fall_flags:14 search_timeout:15
+D48_REPAIR_NEW_RUNS ?= $(REPAIR_NEW_RUNS) confirm_fall:16
+
+# Run each test of $(4) with the testbench in $(3) on the RTL files $(2), logs in $(5). A run counts as failing only
+# with BENCH FAIL and an ERROR line, and without BENCH PASS, so that a build error is no catch.
+define run_on_released
+	@mkdir -p $(5)
+	@status=0; \
+	for run in $(4); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(5)/$$test.log; \
+	  echo "$(1): $$test on the released RTL (log $$log)"; \
+	  $(REPAIR_RELEASED_RUN) $(D48_BENCH_CELLS) $(2) $(3)/ingot_model_pkg.sv $(3)/ingot_rtmr_tb.sv \
+	    +test=$$test +seed=$$seed +period_ns=0.941176 > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log || ! grep -q " ERROR " $$log; then \
+	    tail -n 3 $$log; echo "$(1): FAIL, $$test did not fail on the released RTL"; status=1; \
+	  else \
+	    grep -m 1 " ERROR " $$log; echo "$(1): $$test failed on the released RTL, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: repair-released d48-repair-released
+
+# Release 1.3's new runs on release 1.1's RTL
+repair-released: repair-sources func-eco-sources
+	$(call run_on_released,repair-released,$(FUNC_ECO_RTL_FILES),build/repair/tb,$(REPAIR_NEW_RUNS),$(REPAIR_RELEASED_DIR))
+
+# Release 2.2's new runs on release 2.1's RTL
+d48-repair-released: d48-repair-sources d48-power-sources
+	$(call run_on_released,d48-repair-released,$(D48_POWER_RTL_FILES),build/d48_repair/tb,$(D48_REPAIR_NEW_RUNS),$(D48_REPAIR_RELEASED_DIR))

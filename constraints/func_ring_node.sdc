@@ -12,7 +12,12 @@ set_max_delay 600 -ignore_clock_latency -from $ring_node_requests -to [get_clock
 set_max_delay 600 -ignore_clock_latency -from $ring_node_settings -to [get_clocks core_clk]
 
 # Ring reset into the core side of the ring node
-# Bound ring_rst_n to one core_clk period on its way to the core-side synchronizer, where the reset inputs allow a
-# ring_clk period. That synchronizer holds the core copies of bypass and PREAMBLE_LEN at their reset values, and it
-# must act before a core reset released 6 ns after ring_rst_n falls has ended.
-set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_node.u_reset_sync_ring_core.*]
+# Bound ring_rst_n to one core_clk period on its way to the ring reset synchronizer, and that synchronizer's output
+# to one core_clk period on its way to the ring node's core-side synchronizer, where the reset inputs and the ring
+# crossing allow a ring_clk period each. The core-side synchronizer holds the core copies of bypass and
+# PREAMBLE_LEN at their reset values, and its assertion must arrive before a core reset released 6 ns after
+# ring_rst_n falls has ended.
+set ring_reset_pins [get_pins -of_objects [get_cells u_reset_sync_ring.*] -filter "direction==input"]
+set ring_reset_core_pins [get_pins -of_objects [get_cells u_ring_node.u_reset_sync_ring_core.*] -filter "direction==input"]
+set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_pins
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_reset_sync_ring.rst_n_out*] -to $ring_reset_core_pins

@@ -23,11 +23,15 @@ puts "ring_bound: $database at SS, constraints $sdc_file, parasitics [expr {$spe
 foreach {group from_patterns to_patterns bound_limit} {
   requests {u_ring_node.request_toggle* u_ring_node.request_clear*} {} 941.176
   settings {u_ring_node.control_bypass* u_ring_node.preamble_words*} {} 941.176
-  reset ring_rst_n {u_ring_node.u_reset_sync_ring_core.*} 6000.0
+  reset_in ring_rst_n {u_reset_sync_ring.*} 941.176
+  reset_core {u_reset_sync_ring.rst_n_out*} {u_ring_node.u_reset_sync_ring_core.*} 941.176
 } {
-  if {$group eq "reset"} {
+  if {$group eq "reset_in"} {
     set from [get_ports -quiet $from_patterns]
-    set to [get_cells -quiet $to_patterns]
+    set to [get_pins -quiet -of_objects [get_cells -quiet $to_patterns] -filter "direction==input"]
+  } elseif {$group eq "reset_core"} {
+    set from [get_cells -quiet $from_patterns]
+    set to [get_pins -quiet -of_objects [get_cells -quiet $to_patterns] -filter "direction==input"]
   } else {
     set from [get_cells -quiet $from_patterns]
     set to [get_clocks core_clk]
@@ -56,7 +60,7 @@ foreach {group from_patterns to_patterns bound_limit} {
     set worst_slack [expr {min($worst_slack, $slack)}]
     set loosest [expr {max($loosest, $bound)}]
   }
-  puts [format "ring_bound: %-8s %3d paths, latest arrival %6.1f ps, bound %6.1f ps, worst slack %6.1f ps" \
+  puts [format "ring_bound: %-10s %3d paths, latest arrival %6.1f ps, bound %6.1f ps, worst slack %6.1f ps" \
     $group [llength $ends] $latest $loosest $worst_slack]
   if {$loosest >= $bound_limit} {
     lappend failures [format "%s: bound %.1f ps is not under %.1f ps" $group $loosest $bound_limit]

@@ -108,5 +108,6 @@ ring-bound-bad:
 	@grep "ring_bound:" $(RING_BOUND_DIR)/ring_bound_bad.txt
 	grep -q "FAIL requests: bound 10000.0 ps is not under 941.2 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
 	grep -q "FAIL settings: bound 10000.0 ps is not under 941.2 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
-	grep -q "FAIL reset: bound 10000.0 ps is not under 6000.0 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
+	grep -q "FAIL reset_in: bound 10000.0 ps is not under 941.2 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
+	grep -q "FAIL reset_core: bound 10000.0 ps is not under 941.2 ps" $(RING_BOUND_DIR)/ring_bound_bad.txt
 	@echo "ring-bound-bad: the check failed on the constraints without the ring node's bounds, as it must"

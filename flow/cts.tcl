@@ -341,7 +341,7 @@ puts "cts: gate arrivals on global routes: $arrivals"
 # The FIFO is placed by bit, so each entry's 129 flops span the whole TX FIFO (about 48 x 140 um), and one gate
 # needed four levels of tree behind it, which made these the latest core_clk sinks. Copies of the gate on the same
 # clock, enable and test enable each take a band of the flops, sorted by height.
-set entry_bands 4
+set entry_bands $tx_entry_bands
 set split_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

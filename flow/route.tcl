@@ -60,9 +60,9 @@ global_connect
 
 # Route globally
 # M2 and M3 carry the cells' pin access and the rails' vias, so they get less of their capacity than the upper layers.
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+foreach {layers share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
 set congestion_report $report_dir/5_route_congestion.rpt
 if {[catch {tee -variable route_messages \
               [list global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose]} \

@@ -123,9 +123,15 @@ set place_density 0.62
 set clock_wire_layer M5
 set place_repair_setup 0
 
+# Routing
+# Share of each layer's capacity that global routing leaves to the detailed router
+set route_layer_adjustment {M2 0.40 M3 0.30 M4-M7 0.20}
+
 # Clock tree
 # The core_clk trunk's routing rule on M6 and M7, as create_ndr options
 set trunk_rule {-width {M6:M7 *2} -spacing {M6:M7 *2}}
+# Bands of each TX FIFO entry's flops, each with its own copy of the entry's clock gate
+set tx_entry_bands 4
 
 # Settings of a derivative, which take the place of those above
 set flow_variant [env_or FLOW_VARIANT ""]

@@ -40,7 +40,7 @@ D48_REPAIR_LAYOUT_VARS := DESIGN_JSON=d48_repair/design.json DESIGN_TOP=ingot_rt
   VIEW_SOURCE=$(D48_REPAIR_FLOW)/6_final.odb VIEW_DIR=$(D48_REPAIR_FLOW)/views VIEW_RELEASE=views/release_2.2 \
   RANDOM_START_DIR=$(D48_REPAIR)/random_start SCAN_OUT=$(D48_REPAIR)/scan POWER_BENCH=$(D48_REPAIR)/tb \
   BUMPS_TOML=$(abspath signoff/ingot_rtmr_d48.bumps.toml) POWER_WORKLOAD_PLUSARGS=+wide_lead_window \
-  ECO_SOURCE=5_recover RING_BOUND_DIR=$(D48_REPAIR)/checks/ring_bound
+  ECO_SOURCE=5_recover RING_BOUND_DIR=$(D48_REPAIR)/checks/ring_bound EQUIV_X_FINDINGS=tools/equiv/x_findings_fifo64.txt
 D48_REPAIR_MAKE = $(MAKE) --no-print-directory $(D48_REPAIR_LAYOUT_VARS)
 
 D48_REPAIR_STEPS := synth floorplan pdn scan place check-floorplan equiv cts route recover finish gds views handoff \

@@ -38,7 +38,8 @@ REPAIR_LAYOUT_VARS := DESIGN_JSON=repair/design.json DESIGN_TOP=ingot_rtmr SYNTH
   FLOW_VARIANT=repair SETTINGS="flow/settings.tcl flow/settings_repair.tcl" SDC_FILE=$(REPAIR)/func.sdc \
   CHECKS=$(REPAIR)/checks EQUIV_DIR=$(REPAIR)/equiv VIEW_SOURCE=$(REPAIR_FLOW)/6_final.odb VIEW_DIR=$(REPAIR_FLOW)/views \
   VIEW_RELEASE=views/release_1.3 RANDOM_START_DIR=$(REPAIR)/random_start SCAN_OUT=$(REPAIR)/scan POWER_BENCH=$(REPAIR)/tb \
-  BUMPS_TOML=$(abspath signoff/ingot_rtmr.bumps.toml) RING_BOUND_DIR=$(REPAIR)/checks/ring_bound
+  BUMPS_TOML=$(abspath signoff/ingot_rtmr.bumps.toml) RING_BOUND_DIR=$(REPAIR)/checks/ring_bound \
+  EQUIV_X_FINDINGS=tools/equiv/x_findings_fifo64.txt
 REPAIR_MAKE = $(MAKE) --no-print-directory $(REPAIR_LAYOUT_VARS)
 
 REPAIR_STEPS := synth floorplan pdn scan place check-floorplan equiv cts route finish gds views handoff release-views \

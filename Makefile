@@ -92,12 +92,13 @@ flow-clean:
 # Later stages and project checks, one include each
 -include flow/stages/*.mk
 
-# Rebuild every release from the checkout to GDS and the views, and sign each one off: release 1.0, then the
-# functional ECO of release 1.1 on its database, then the trunk rule ECO of release 1.2 on 1.1's, then releases 2.0
-# and 2.1 from their own RTL. Each release runs its sign-off configuration and the project's checks on its own
-# layout. Every step runs before the target fails, so one pass shows every miss. SIGNOFF_FLAGS,
-# FUNC_ECO_SIGNOFF_FLAGS, TRUNK_ECO_SIGNOFF_FLAGS, D48_SIGNOFF_FLAGS and D48_POWER_SIGNOFF_FLAGS pass --record or
-# --release to the sign-off of releases 1.0, 1.1, 1.2, 2.0 and 2.1.
+# Rebuild every release that is laid out from RTL, from the checkout to GDS and the views, and sign each one off:
+# releases 1.0, 2.0 and 2.1, then the repaired parts, releases 1.3 and 2.2. Each release runs its sign-off
+# configuration and the project's checks on its own layout. Every step runs before the target fails, so one pass
+# shows every miss. SIGNOFF_FLAGS, D48_SIGNOFF_FLAGS, D48_POWER_SIGNOFF_FLAGS, REPAIR_SIGNOFF_FLAGS and
+# D48_REPAIR_SIGNOFF_FLAGS pass --record or --release to the sign-off of releases 1.0, 2.0, 2.1, 1.3 and 2.2.
+# The ECOs of releases 1.1 and 1.2 (make func-eco-signoff and trunk-eco-signoff) stay in the tree but are not run,
+# because release 1.3 lays out their function and the trunk rule from RTL.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release-signoff release-checks
@@ -105,11 +106,11 @@ SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) release-signoff || status=1; \
-	$(MAKE) func-eco-signoff || status=1; \
-	$(MAKE) trunk-eco-signoff || status=1; \
 	$(MAKE) d48-signoff || status=1; \
 	$(MAKE) d48-def-released || status=1; \
 	$(MAKE) d48-power-signoff || status=1; \
+	$(MAKE) repair-signoff || status=1; \
+	$(MAKE) d48-repair-signoff || status=1; \
 	exit $$status
 
 release-signoff: handoff

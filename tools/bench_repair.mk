@@ -1,4 +1,4 @@
-# The repair's testbench runs on the released RTL of each part: every one must fail there
+# The repair's testbench runs, on the released RTL of each part, where each must fail, and on the repaired RTL
 
 REPAIR_RELEASED_DIR ?= build/repair/released
 D48_REPAIR_RELEASED_DIR ?= build/d48_repair/released
@@ -38,3 +38,36 @@ repair-released: repair-sources func-eco-sources
 # Release 2.2's new runs on release 2.1's RTL
 d48-repair-released: d48-repair-sources d48-power-sources
 	$(call run_on_released,d48-repair-released,$(D48_POWER_RTL_FILES),build/d48_repair/tb,$(D48_REPAIR_NEW_RUNS),$(D48_REPAIR_RELEASED_DIR))
+
+# The same runs on the repaired RTL, loopback_full_rate among them: every one must pass
+REPAIR_NEW_DIR ?= build/repair/new
+D48_REPAIR_NEW_DIR ?= build/d48_repair/new
+REPAIR_ALL_RUNS := $(REPAIR_NEW_RUNS) loopback_full_rate:15
+D48_REPAIR_ALL_RUNS := $(D48_REPAIR_NEW_RUNS) loopback_full_rate:15
+
+# Run each test of $(4) with the testbench in $(3) on the RTL files $(2), logs in $(5); a run passes on exit 0 with
+# BENCH PASS and no BENCH FAIL
+define run_on_repaired
+	@mkdir -p $(5)
+	@status=0; \
+	for run in $(4); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(5)/$$test.log; \
+	  echo "$(1): $$test (log $$log)"; \
+	  if $(REPAIR_RELEASED_RUN) $(D48_BENCH_CELLS) $(2) $(3)/ingot_model_pkg.sv $(3)/ingot_rtmr_tb.sv \
+	      +test=$$test +seed=$$seed +period_ns=0.941176 > $$log 2>&1 \
+	      && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	    echo "$(1): $$test BENCH PASS"; \
+	  else \
+	    grep -m 3 " ERROR " $$log; tail -n 2 $$log; echo "$(1): $$test FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: repair-new d48-repair-new
+
+repair-new: repair-sources
+	$(call run_on_repaired,repair-new,$(REPAIR_RTL_FILES),build/repair/tb,$(REPAIR_ALL_RUNS),$(REPAIR_NEW_DIR))
+
+d48-repair-new: d48-repair-sources
+	$(call run_on_repaired,d48-repair-new,$(D48_REPAIR_RTL_FILES),build/d48_repair/tb,$(D48_REPAIR_ALL_RUNS),$(D48_REPAIR_NEW_DIR))

@@ -85,16 +85,7 @@
       "+test=align_hunt +seed=9",
       "+test=ring +seed=10",
       "+test=scan +seed=11",
-      "+test=align_worst +seed=12",
-      "+test=reset_power_on +seed=13",
-      "+test=l1_last_flit +seed=14",
-      "+test=rx_elec_idle_short +seed=14",
-      "+test=loopback_full_rate +seed=15",
-      "+test=loopback_ppm +seed=16",
-      "+test=flush_block0 +seed=13",
-      "+test=fall_flags +seed=14",
-      "+test=search_timeout +seed=15",
-      "+test=confirm_fall +seed=16"
+      "+test=align_worst +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

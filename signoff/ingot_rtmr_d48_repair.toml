@@ -120,6 +120,15 @@ scheme = "qualified"
 from = ["u_ring_node.snap_corrected", "u_ring_node.snap_uncorrectable", "u_ring_node.snap_latency"]
 reason = "counter snapshots, read on ring_clk once the acknowledge is back"
 
+# The repair's runs. The bench holds twelve runs at most, so the runs of the repaired cases form a second bench of
+# the same testbench, which coverage and mutants count; make d48-repair-new runs them for pass or fail.
+[[extra_bench]]
+top = "ingot_rtmr_tb"
+files = ["build/d48_repair/tb/ingot_model_pkg.sv", "build/d48_repair/tb/ingot_rtmr_tb.sv"]
+plusargs = ["+test=reset_power_on +seed=13", "+test=l1_last_flit +seed=14", "+test=rx_elec_idle_short +seed=14",
+  "+test=loopback_full_rate +seed=15", "+test=loopback_ppm +seed=16", "+test=flush_block0 +seed=13",
+  "+test=fall_flags +seed=14", "+test=search_timeout +seed=15", "+test=confirm_fall +seed=16"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -286,7 +286,7 @@ proc gate_arrival {region} {
 # instead at the farthest point on the way there that keeps it within the budget and near the other pair. Global
 # routes price the trunk about 16 ps slower than its extracted wire (run cts_04), so the budget leaves room under
 # the 120 ps limit.
-set trunk_budget 110.0
+set trunk_budget $trunk_arrival_budget
 set trunk_spread 10.0
 lassign [dict get $taps $far_tap] far_x far_y far_distance far_regions
 set near_tap [lindex [dict keys $taps] [expr {[lsearch [dict keys $taps] $far_tap] == 0 ? 1 : 0}]]

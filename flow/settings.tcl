@@ -132,6 +132,8 @@ set route_layer_adjustment {M2 0.40 M3 0.30 M4-M7 0.20}
 set trunk_rule {-width {M6:M7 *2} -spacing {M6:M7 *2}}
 # Bands of each TX FIFO entry's flops, each with its own copy of the entry's clock gate
 set tx_entry_bands 4
+# Latest arrival at the far pair of regional gates that the trunk may give, at the tree stage (ps)
+set trunk_arrival_budget 110.0
 
 # Settings of a derivative, which take the place of those above
 set flow_variant [env_or FLOW_VARIANT ""]

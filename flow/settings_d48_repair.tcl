@@ -4,7 +4,10 @@
 source $flow_dir/settings_d48_power.tcl
 
 # Clock tree
-# The TX FIFO has 64 entries where release 2.1 had 48, so each entry's flops spread over a taller FIFO. With four
-# bands the host branch, which holds the TX FIFO, reached 351.7 ps at SS (run d48_repair_01), over the 350 ps limit,
-# so each entry's gate is split into six bands.
-set tx_entry_bands 6
+# The TX FIFO has 64 entries where release 2.1 had 48, and the host branch, which holds it, reached 351.7 ps at SS
+# with release 2.1's trunk budget of 110 ps (run d48_repair_01). The far pair of regional gates stands east of its
+# regions, so the regional trees cover the rest of the way with buffers, which are faster than the trunk's unbuffered
+# wire. With the far pair pulled in to 90 ps of trunk, the latest host leaf at the tree stage came 19 ps earlier
+# than at 110 or 100 ps (trials cts_05a to cts_05c), and the near pair at 100 ps stays within the 15 ps spread.
+# Six bands for each TX FIFO entry gained nothing there and left an M2 edge over at global route.
+set trunk_arrival_budget 90.0

@@ -45,14 +45,32 @@ Clocks
 The three functional clocks are asynchronous to each other, and every path
 between them inside the block goes through a synchronizer or a crossing FIFO.
 The fiber link must be frequency-locked to core_clk, because the block does no
-rate matching on the fiber side. The interleave depth is 32, so the fiber
+rate matching on the fiber side, and core_clk must be within ±300 ppm of
+1.0625 GHz, the range over which the TX FIFO is sized (*Ingot-RTMR
+specification*, Rate budget). The interleave depth is 32, so the fiber
 segment's error bursts must stay within 128 bytes (8 words) for the code to
-correct them. pclk may differ from the far host's pclk by up
-to ±300 ppm. All timing is on the rising edge. scan_clk is used only in shift
-mode and need not run in functional mode. From release 1.1 the ring_clk period
+correct them. Each host's pclk must be within ±300 ppm of 1 GHz, so the
+pclk of the two hosts on a fiber may be 600 ppm apart, as PCIe allows. All
+timing is on the rising edge. scan_clk is used only in shift mode and need not
+run in functional mode. From release 1.1 the ring_clk period
 must not exceed 10.1 ns, with jitter within its 300 ps of uncertainty, because
 the event hold-off is sized for it (*Ingot-RTMR specification*, Event
 hold-off).
+
+The block's constraints bound each crossing to one period of its source clock.
+Releases 1.3 and 2.2 read a second functional constraints file after the
+first, which bounds the ring node's request paths (toggle and clear) and its
+settings paths (bypass and PREAMBLE_LEN) into core_clk to 600 ps with
+set_max_delay, in place of the ring_clk period. The core side reads the clear
+two core_clk cycles after it sees the toggle, and takes PREAMBLE_LEN only once
+two successive samples agree, so every bit launched at one ring_clk edge must
+reach its synchronizer within one core_clk period (941 ps) of the others. The
+600 ps leave room for the core_clk skew between the synchronizers and their
+capture window. The same file bounds ring_rst_n to its reset synchronizer,
+and that synchronizer's output to the ring node's reset synchronizer on
+core_clk, to one core_clk period each, because the core side must see a ring
+reset before a core reset released 6 ns after it has ended. If you time the
+block again in your own constraints, keep these bounds.
 
 Each clock port feeds a buffer and a clock mux beside the port, and then its
 own tree. The insertion delays below were measured on the final layout of run
@@ -198,7 +216,10 @@ applies each reset at exactly these lengths. The resets may be asserted and
 released in any order and one at a time. A reset of one domain alone does not
 stop the others, and what it does to them is given in the same section.
 
-The host need not retrain its PIPE link for a core reset alone, because the
+After pclk_rst_n rises, your PHY must start its first flit at the fourth pclk
+edge or later, because PIPE RX words are ignored until the release has passed
+the block's pclk reset synchronizer (*Ingot-RTMR interface*, Receive). The
+host need not retrain its PIPE link for a core reset alone, because the
 block keeps its RX flit framing through it. A pclk reset loses the flits in
 both crossing FIFOs, and the flit that was leaving for the fiber is completed
 with zero words. The host's link layer must recover those flits.
@@ -653,3 +674,18 @@ Scan and views
 The chains are stitched on release 2.1's placement and have release 2.0's lengths (table above). The six views are
 written as release 2.0's by ``make d48-power-layout`` and copied into views/release_2.1 by ``make
 d48-power-release-views``.
+
+Releases 1.3 and 2.2
+====================
+
+Release 1.3 follows release 1.2 of ``ingot_rtmr``, and release 2.2 follows release 2.1 of ``ingot_rtmr_d48``, each
+with a repair of the RTL. Each keeps the ports, registers, clocks, modes and port budgets of the release it follows,
+and is laid out again on that release's outline with every pin where its abstract has it. The behaviour that the repair changes is listed in
+*Ingot-RTMR specification*, Releases 1.3 and 2.2: repair. For your chip the following hold from these releases:
+
+- The TX FIFO has 64 entries and holds against a far end that is an Ingot-RTMR of the same depth whose host keeps
+  the PIPE receive rule, with each host's pclk within ±300 ppm and core_clk within ±300 ppm (see Clocks).
+- The ring node's request and settings paths into core_clk are bounded to 600 ps, and the ring reset's way to the
+  ring node's core side to one core_clk period (see Clocks).
+- ring_rst_n also reaches a reset synchronizer on core_clk, which holds the core copies of bypass and PREAMBLE_LEN
+  at their reset values. It asserts at once, so the minimum low times above do not change.

@@ -202,13 +202,37 @@ far end's decoder does not flag it. The next flit is framed correctly. Release
 1.0 sets no EVENTS bit for such a flit. Release 1.1 sends the flit in exactly
 the same way and sets EVENTS bit 3 (see Ordered sets in a row).
 
-The first data word after pclk reset release, or after pipe_rx_elec_idle
-falls, is word 0 of a flit, and each following group of 16 data words is the
-next flit. Your PIPE framing runs on through a core reset alone, and the block
-keeps its own framing in step with it, so writing resumes at the next word 0
-after the release. A flit whose word 0 bits [15:0] are zero is an idle flit.
-PIPE RX words are ignored while pclk_rst_n or core_rst_n is active. A flit
-left incomplete when the host enters electrical idle is discarded.
+The first data word taken after pclk reset release, or after
+pipe_rx_elec_idle falls, is word 0 of a flit, and each following group of 16
+data words is the next flit. A flit whose word 0 bits [15:0] are zero is an
+idle flit. PIPE RX words are ignored while pclk_rst_n or core_rst_n is active.
+
+After pclk_rst_n rises, PIPE RX words are taken from the third pclk edge, or
+from the fourth when the rise falls in the capture window of the first edge.
+Your PHY must start its first flit at the fourth pclk edge after the rise or
+later. A flit whose word 0 comes earlier loses that word, framing then starts
+at the next data block, and every later flit leaves misframed, with its parity
+computed over the shifted words.
+
+Your PIPE framing runs on through a core reset alone, and the block keeps its
+own framing in step with it. Writing resumes with the first flit whose word 0
+comes at the fifth pclk edge after core_rst_n rises or later. At some phases
+of the clocks an earlier flit is written too, but a flit whose word 0 comes
+before the fifth edge can be lost whole.
+
+PIPE cannot be stalled, so your host must send no data flit after
+pipe_rx_elec_idle falls until the first slot that can carry it. A link that is
+still stopping must first send its last block, go idle and start again. The
+first slot then comes at most 284 ns after the fall in release 1.3 and at most
+419 ns after it in release 2.2, with PREAMBLE_LEN up to 294 (438 in release
+2.2). Data flits sent earlier overflow the RX FIFO (EVENTS bit 1). A PCIe
+link leaving L1 trains for longer than this.
+
+A flit left incomplete when the host enters electrical idle is discarded if
+fewer than 12 of its words have reached the block once electrical idle has
+been seen for 7 core_clk cycles. Otherwise it leaves on the fiber with zero
+words in place of its missing words. This also happens to a flit with fewer
+words when pipe_rx_elec_idle falls again before those 7 cycles have passed.
 
 A pclk reset flushes the RX FIFO. A flit that was already leaving for the
 fiber when its remaining words were flushed is completed with zero words, so
@@ -259,11 +283,15 @@ valid cycles) and the cycles with pipe_rx_valid low inside it do not matter.
 
 pclk_rst_n clears the flit count and the row. pipe_rx_elec_idle passes a
 two-flop synchronizer on pclk, and at the end of every pclk cycle in which its
-output is high the flit count and the row are cleared. A block start judged in
-the first such cycle is judged on the state before it and is not remembered.
-After pclk reset release, and once the synchronizer output has fallen, no flit
-is open and no ordered set block follows another, so no event can arise until
-data flows again.
+output is high the row is cleared. The flit count is cleared too, until such a
+cycle takes a data word. From releases 1.3 and 2.2 the first data block start
+judged while the output is high is word 0 of a new flit, and the count then
+runs on as it does once the output has fallen, so a flit that your PHY starts
+at the first pclk edge after pipe_rx_elec_idle falls is framed correctly. An
+ordered set block start judged in such a cycle is judged on the state before
+it and is not remembered. After pclk reset release or electrical idle, no flit
+is open and no ordered set block follows another until a data block has been
+taken, so no event can arise until data flows again.
 
 The flit itself is handled as in release 1.0, so bit 3 tells you that the rule
 was broken, not that the flit was damaged. The words of a flit with a pair in
@@ -273,9 +301,12 @@ Transmit
 --------
 
 The block sends data blocks (pipe_tx_sync_header 2'b10, four words) and drops
-pipe_tx_valid for one cycle in every 65. A SKP ordered set (2'b01) is inserted
-at the first flit boundary after 370 data blocks. Each lane of the SKP carries
-0x99 bytes and ends with E1 00 00 00. Its length follows the TX FIFO level.
+pipe_tx_valid for one cycle in every 65. This pattern restarts when
+pipe_tx_elec_idle falls, and the first drop comes after 64 valid cycles. A SKP
+ordered set (2'b01) is inserted at the first flit boundary after 370 data
+blocks. The count of data blocks runs on through electrical idle and restarts
+only at a SKP or a pclk reset. Each lane of the SKP carries 0x99 bytes and
+ends with E1 00 00 00. Its length follows the TX FIFO level.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +335,10 @@ first pair-0 answer (the first 3 of the block) reach PIPE out of step, and
 nothing more is delivered until alignment is found again. See *Ingot-RTMR
 specification*, Marker check.
 
-pipe_tx_elec_idle is high after pclk reset. It falls when the F2H link locks,
-and the TX side then sends idle flits until data arrives. After lock falls it
+pipe_tx_elec_idle is high after pclk reset. It falls once the TX side sees
+the F2H path active, which is when the F2H link locks, or after a pclk reset
+during a hunt that followed a loss of alignment with fiber_rx_valid high. The
+TX side then sends idle flits until data arrives. After lock falls it
 stays low until the deinterleaver and the decoder are empty, and it rises at
 the first flit boundary after that with no word visible in the TX FIFO. Every
 complete block received before fiber_rx_valid fell therefore reaches PIPE
@@ -337,7 +370,11 @@ carrying idle flits, and fiber_tx_valid falls after its last word.
 fiber_tx_data is zero while fiber_tx_valid is low.
 
 fiber_rx words are taken only while fiber_rx_valid is high and core_rst_n is
-inactive. A fall of fiber_rx_valid at any word discards the partial block.
+inactive. After core_rst_n rises they are taken from the third core_clk edge,
+or from the fourth when the rise falls in the capture window of the first
+edge. The preamble search counts its 272 valid words from the first word
+taken after core reset release or after fiber_rx_valid rises. A fall of
+fiber_rx_valid at any word discards the partial block.
 Complete blocks already received are still delivered. The interleave spreads
 a burst of up to 128 bytes (8 consecutive fiber words) so that no codeword
 takes more than four errors from it.
@@ -353,6 +390,12 @@ word. A header is the first valid word after an idle cycle or after the data
 word of the previous frame, so frames may follow each other with no gap. A
 header followed by an idle cycle ends its frame, and the next valid word is a
 new header.
+
+After ring_rst_n rises, ring input words are taken from the third ring_clk
+edge, or from the fourth when the rise falls in the capture window of the
+first edge. A frame must not start before the fourth edge. Words at the
+earlier edges are dropped, and a frame whose header is dropped has its data
+word taken as a header.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +450,10 @@ Registers
      - PREAMBLE_LEN
      - RW
      - 64
-     - [15:0] preamble words, below 32 counts as 32
+     - [15:0] preamble words, below 32 counts as 32. Above 294 (438 in
+       release 2.x) the extra words delay the first slot of a link start,
+       and host data flits sent in that time can overflow the RX FIFO
+       (EVENTS bit 1).
    * - 0x03
      - STATUS
      - RO
@@ -444,7 +490,10 @@ Registers
 
 Unused bits read zero. The reset values of CONTROL, PREAMBLE_LEN, EVENTS and
 the snapshot copies come from ring_rst_n. The counters behind 0x05 to 0x07 are
-reset by core_rst_n.
+reset by core_rst_n. The core copies of CONTROL bit 0 and PREAMBLE_LEN hold 0
+and 64 while either core_rst_n or ring_rst_n is active, and follow the ring
+registers once both are released, so the first link start after power-up
+sends a preamble of 64 words.
 
 ID reads the same value in releases 1.0 and 1.1, so it does not tell you
 whether EVENTS bit 3 is implemented. Release 2.0 reads 32'h494E3438 ("IN48"),
@@ -681,13 +730,18 @@ as below.
        transfer while the logic behind it is in reset: PIPE RX words are
        dropped while pclk or core reset is active, fiber_rx words while core
        reset is active, and ring input words while ring reset is active (when
-       ring_out_valid is 0).
+       ring_out_valid is 0), each also at the first edges after the release
+       (see Receive, Fiber side and Frame).
    * - event raised by a core reset
      - Not reported. The ring side ignores event toggles from the assertion of
        core_rst_n until two ring_clk cycles after its synchronizer releases. An
        event raised in those two cycles is lost.
    * - snapshot request during a core reset
      - Acknowledged at once with zero values.
+   * - core reset against a snapshot in flight
+     - A core reset that comes after the core side has taken the request,
+       within three ring_clk cycles of the request's data word, leaves either
+       the snapshot or zero in 0x05 to 0x07.
    * - ring reset with a snapshot request pending
      - The request is abandoned. The reset of the request toggle may reach the
        core as one more request, which is answered as a snapshot, never a

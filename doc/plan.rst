@@ -189,11 +189,18 @@ Release 1.1).
 
 Flit framing starts at the first data word after pclk reset release or after
 pipe_rx_elec_idle falls, and every 16 data words after it form the next flit.
-Framing restarts only on those two events. A host keeps its PIPE framing
+Framing restarts only on those two events. The two-flop synchronized
+electrical idle clears the framing at the end of every pclk cycle in which it
+is high. In releases 1.3 and 2.2 it stops doing so once a data word has been
+taken while it is high, and the first data block start taken then is word 0
+of a new flit, because your PHY may present one at the first pclk edge after
+pipe_rx_elec_idle falls. A host keeps its PIPE framing
 through a core reset, because it cannot see one, so the block keeps its
 framing too and writing resumes at the next word 0. A flit left incomplete when
-the host enters electrical idle is discarded once electrical idle has been
-seen for 7 core_clk cycles with fewer than 12 of its words visible.
+the host enters electrical idle is discarded once electrical idle has been seen
+for 7 core_clk cycles with fewer than 12 of its words visible. A flit with 12
+or more words visible, or one whose electrical idle ends before those 7
+cycles, is started at a slot as usual and completed with zero words.
 
 Data words go into the RX crossing FIFO (32 entries of 129 bits, the word and
 a flit-first flag), written and stored on pclk with one clock gate per entry.
@@ -205,9 +212,10 @@ Crossing FIFOs
 
 Both crossing FIFOs (``ingot_async_fifo``) keep each pointer as an entry index,
 a binary count and a registered Gray code. The codes run over 2·DEPTH values
-taken from the middle of the reflected Gray sequence (16 to 111 in 7 bits for
-48 entries, 0 to 63 for 32), so the wrap also changes exactly one bit. Each
-Gray pointer crosses through two flops on the always-on side. The head word is
+taken from the middle of the reflected Gray sequence, so the wrap also changes
+exactly one bit. The TX FIFO's 64 entries take all 128 codes of 7 bits (16 to
+111 for the 48 entries of releases before 1.3 and 2.2), and the RX FIFO's 32
+entries take 0 to 63. Each Gray pointer crosses through two flops on the always-on side. The head word is
 read through a register per group of eight entries and a group select, and an
 entry becomes readable only on an edge that also reloads its group register,
 so a stale word is never taken when a gate opens.
@@ -228,10 +236,11 @@ the next 15 cycles. In each of those cycles the word at the head of the FIFO
 is sent if it is visible, and a zero word is sent otherwise. A late word
 therefore leaves in a later cycle, and the words that no longer fit in the
 slot are discarded before the next flit's word 0. A word carrying the
-flit-first flag is never taken inside a flit. Within the PIPE receive rule
-(one ordered set inside a flit) every word is visible in time, so a flit is
-completed with zero words only when a pclk reset has flushed its remaining
-words.
+flit-first flag is never taken inside a flit. Within the PIPE receive rule (at
+most one ordered set block between two data blocks, as *Ingot-RTMR interface*,
+Receive, gives it) every word is visible in time, so a flit is completed with
+zero words only when a pclk reset has flushed its remaining words or
+electrical idle has cut it (see RX adapter).
 A slot_start that arrives while a slot is still being sent is ignored.
 
 The encoder has one register stage. Word k leaves one cycle after it enters,
@@ -257,9 +266,10 @@ side waits. The figures below are worst cases at pclk +300 ppm.
   still lets the slot start, because both words pass the same synchronizer
   and are taken on the same clock. That leaves 3.1 ns when both synchronizers
   resolve at their first edge, and about 2.2 ns when the one for word 15
-  resolves an edge late. The margin holds for one ordered set inside a flit,
-  which is what the PIPE receive rule allows. Two in a row before word 12 can
-  add up to 12 cycles and are outside the rule.
+  resolves an edge late. Only the block boundary before word 12 lies in this
+  gap, so the margin holds for one ordered set block at every boundary of a
+  flit, which is what the PIPE receive rule allows. Two in a row before word
+  12 can add up to 12 cycles and are outside the rule.
 - In sustained traffic the level seen at a host word 0 stays below one flit
   plus the pointer lag (20). The idle-flit drop level of 24 is above that, so
   host idle flits are kept in normal flow and dropped only after an idle slot
@@ -333,13 +343,19 @@ Flits then leave back to back, 17 words each, with the marker removed from
 flit 0 and each flit tagged as deliverable when it belongs to a locked block
 and delivery is not held (see Marker check).
 
-When fiber_rx_valid falls the receiver returns at once to preamble search and
-locked falls, while complete blocks may still be leaving. The partial block is
-dropped. If it was still in its first group, the last group of the previous
-block is flushed out of the corner turn (at most D/2 = 16 cycles) and that
-block is delivered. If a new block starts during the flush, which can only
-happen when a preamble lock completes within 16 words of fiber_rx_valid
-rising, the flush is abandoned and the previous block is lost.
+When fiber_rx_valid falls the receiver returns at once to preamble search,
+and the lock and hunting flags (STATUS bits 0 and 1) follow one cycle later,
+while complete blocks may still be leaving. The deinterleave gate stays open
+for that cycle because the deinterleaver counts as busy whenever it is out of
+preamble search. The partial block is dropped. If it was still in its first
+group, the last group of the previous block is flushed out of the corner turn
+(at most D/2 = 16 cycles) and that block is delivered. A preamble lock can
+complete during the flush only when it completes within 16 words of
+fiber_rx_valid rising. The flush is then abandoned at the lock word and the
+previous block is lost, unless the lock word is the flush's last step, which
+completes it. Block 0 starts on the first group of the corner turn, and it and
+every later block are delivered. A pair-0 answer that comes back after the
+fall is ignored (see Marker check).
 
 Decoder
 -------
@@ -362,7 +378,11 @@ stamped into the pair's 17 words in cycle 1, as nonzero syndromes and not
 bypass, and the XOR is applied only when it and the Chien error-valid are both
 set.
 
-A codeword whose locator degree exceeds 4 is not corrected. A codeword whose
+The locator degree is the Berlekamp-Massey length L that the solver returns,
+not the index of the highest nonzero coefficient. A codeword whose locator
+polynomial has a lower degree than L finds fewer than L roots and is
+uncorrectable. A codeword whose locator degree exceeds 4 is not corrected. A
+codeword whose
 Chien root count over positions 0 to 135 differs from its degree is known to
 be uncorrectable only at the end of its search. The corrections at the roots
 already found have then been applied, at most three symbols, because the root
@@ -435,9 +455,9 @@ TX adapter
 ----------
 
 Only flits marked deliverable with a nonzero header (word 0 bits [15:0]) are
-written into the TX crossing FIFO (48 entries of 129 bits, written and stored
-on core_clk with one clock gate per entry, read at pclk). Idle flits from the
-fiber are never written. At every flit boundary the PIPE side starts a data
+written into the TX crossing FIFO (64 entries of 129 bits from releases 1.3
+and 2.2, 48 before, written and stored on core_clk with one clock gate per
+entry, read at pclk). Idle flits from the fiber are never written. At every flit boundary the PIPE side starts a data
 flit when 8 of its words are visible with word 0 at the head, and otherwise
 sends an all-zero idle flit. It sends data blocks (header 2'b10, four words),
 drops pipe_tx_valid one cycle in every 65, and inserts a SKP ordered set
@@ -466,8 +486,10 @@ pclk -300 ppm before the rule was changed.
 Every SKP byte is 0x99 except the last 4 bytes of each lane (the last word),
 which are E1 00 00 00.
 
-pipe_tx_elec_idle is high after pclk reset. It falls when the F2H link locks.
-A flag on the always-on core_clk branch (f2h_draining in ``ingot_rtmr``) is
+pipe_tx_elec_idle is high after pclk reset. It falls once the TX side sees the
+flag below set, which happens when the F2H link locks, or after a pclk reset
+during a hunt that followed a loss of alignment. A flag on the always-on
+core_clk branch (f2h_draining in ``ingot_rtmr``) is
 set by the lock and cleared only once lock has fallen and the deinterleaver
 and the decoder are empty. The TX side sees it through a synchronizer on pclk,
 and pipe_tx_elec_idle rises at the first flit boundary after it clears with no
@@ -492,15 +514,65 @@ TX FIFO size and thresholds
   372 data blocks (1,488 words, 93 flits) moves 672 ppm, which covers the
   600 ppm between two hosts at ±300 ppm.
 
+The size follows from the longest run of data slots that a far Ingot-RTMR
+sends (see Rate budget), 72 slots between two idle slots. Idle flits from the
+fiber are never written, so a far idle slot is the only time in which the TX
+FIFO is written nothing for a whole slot. Over a run the fiber writes 16 words
+every 17 core_clk cycles, while PIPE TX at -300 ppm reads 16 words in 16.25
+pclk cycles and gives up 3 to 5 cycles to each SKP, so the FIFO gains 0.28 to
+0.30 words a slot. The largest fill comes when the TX side starts the first
+data flit of the longest run as late as the start rule allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Term
+     - Words
+   * - start level, visible words needed at a flit boundary
+     - 8
+   * - written while the PIPE side waits. The 8th word is seen and registered
+       within 4 pclk cycles, and if that just misses a boundary the next one
+       comes after an idle flit (16 cycles), a valid drop (1) and a due SKP of
+       4 cycles, because the level is above the low mark.
+     - 25
+   * - true level at the first read
+     - 33
+   * - gain over the other 71 slots of the run, with 1,136 words written in
+       1,136 ns and at least 1,113 read in 1,135 pclk cycles less 18 valid
+       drops and one 4-cycle SKP
+     - 23
+   * - peak true level
+     - 56
+   * - reads not yet seen by the writer, two synchronizer flops, or three when
+       one resolves an edge late
+     - 3
+   * - peak of the writer's view, which sets full
+     - 59
+
+64 entries hold this with 5 to spare, with every term at its bound together.
+The pointer scheme needs a multiple of 8 entries, and 56 would not hold the
+sum.
+
+The marks stay at 40 and 8. With the far host's pclk at +300 ppm and the local
+one at -300 ppm, PIPE TX keeps up only with 3-cycle SKPs, so the level settles
+where its peaks reach the high mark in most SKP intervals. A peak can stand
+above the last one that stayed under the mark by the spread of the level at
+the end of a run (8), one far host SKP (4), one local 4-cycle SKP with a valid
+drop (4) and the extra word of a 4-cycle interval (1). With the high mark at
+40 that is 39 + 17 = 56 true and 59 in the writer's view, the same as the
+worst case above, so a higher mark would set a larger size. At or below the
+low mark of 8 the PIPE side is about to send idle flits, and a 5-cycle SKP
+costs nothing.
+
 Runs ppm_fast and ppm_slow step the fiber's idle flits through every 16 ns slot
 of the PIPE TX SKP interval (95 slots) at the full-load rate, and read the
-writer's view of the level from the ports at every step. It peaked at 45 of 48
-entries in both runs (FIGURE tx_fifo_peak_level, commit ff54ab2), with the
-true level at 44, which leaves a margin of 3 entries. At -300 ppm every slot
-gave 34 to 45, and at +300 ppm the peak ranged from 27 to 45 by slot. The far
-end's idle flits were 48 to 63 slots apart in these runs. No document bounds
-that spacing, and the peak rises when it is less even, so the 48 entries rest
-on testbench peaks, not on a closed bound.
+writer's view of the level from the ports at every step. It peaked at 45 in
+both runs (FIGURE tx_fifo_peak_level, commit ff54ab2), with the true level at
+44. At -300 ppm every slot gave 34 to 45, and at +300 ppm the peak ranged from
+27 to 45 by slot. The far end's idle flits were 48 to 63 slots apart in these
+runs, well inside the longest run, so these runs do not reach the worst case
+above.
 
 Rate budget
 ===========
@@ -525,11 +597,59 @@ Rate budget
      - 125.7 Gb/s
 
 The host delivers at most 125.7 Gb/s against 128 Gb/s of slots, so at least
-1.8% of the slots are idle flits, which is at least one slot in 56. The far
-end's H2F side sends them by construction, the RX FIFO start threshold turns
-them into idle slots, and the TX adapter drops them to make room. The
+1.8% of the slots are idle flits, which is at least one slot in 56 on average.
+The far end's H2F side sends them by construction, the RX FIFO start threshold
+turns them into idle slots, and the TX adapter drops them to make room. The
 throughput figure therefore counts slots at the fiber ports, data or idle
 (cycles_per_flit, 17 at full rate), with no data flit lost.
+
+The far end is an Ingot-RTMR of the same depth, whose host keeps the PIPE
+receive rule (*Ingot-RTMR interface*, Receive). Its idle slots do not come
+evenly, and the TX FIFO must hold against the longest run of data slots
+between two of them. The far RX adapter makes an idle slot only when fewer
+than 12 words are visible at a slot start, so the slot before a run saw at
+most 11. Slot k of the run starts only while 11 + A(k) - 16(k - 1) is 12 or
+more, where A(k) is the number of words that can become visible between the
+two samples. That span is 17k + 1 core_clk cycles, the extra cycle for a
+synchronizer that resolves one edge late. The far host can write in
+n = floor((17k + 1)·Tcore / Tpclk) + 1 pclk cycles of it, and at least
+floor(n / 65) of them carry nothing. A host SKP inside a run only shortens it.
+Each host's pclk is within ±300 ppm of 1 GHz, and this derivation takes
+core_clk within ±300 ppm of 1.0625 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Far host's pclk
+     - core_clk -300 ppm
+     - core_clk nominal
+     - core_clk +300 ppm
+   * - +300 ppm
+     - 72 slots
+     - 72 slots
+     - 68 slots
+   * - nominal
+     - 72 slots
+     - 68 slots
+     - 68 slots
+   * - -300 ppm
+     - 68 slots
+     - 68 slots
+     - 68 slots
+
+The longest run is therefore 72 data slots at either depth, because the slot
+timing and the adapters do not depend on D. With every synchronizer resolving
+at its first edge it is 68. The TX FIFO is sized for 72 in releases 1.3 and 2.2
+(see TX FIFO size and thresholds).
+
+An idle flit whose pair is uncorrectable and whose header bytes were hit
+reaches the TX adapter with a nonzero header and is delivered as a data flit.
+The local host receives a false flit, which its link layer must reject, and
+the flit takes the place of a far idle slot. Inside the longest run at the
+worst fill above, its 16 words exceed the 5 spare entries, so the TX FIFO can
+overflow (EVENTS bit 2) and a later data flit can reach PIPE with words
+missing, for the host's link layer to recover. Such an error needs more than
+four symbol errors in a codeword, beyond what the code corrects.
 
 Alignment
 =========
@@ -547,9 +667,9 @@ value is its count). The receiver keeps one candidate, whose count it
 decrements every word, qualifying or not, and drops once the count passes 0.
 A qualifying word whose count equals the candidate's current value agrees with
 it, and any other qualifying word starts a new candidate with its own count.
-The third agreeing word, counting the one that started the candidate, locks
-the receiver. The lock flag (STATUS bit 0, and the source of the TX side's
-flag) is a register that follows the alignment state by one cycle, so it
+A fall of fiber_rx_valid drops the candidate. The third agreeing word,
+counting the one that started the candidate, locks the receiver. The lock flag
+(STATUS bit 0, and the source of the TX side's flag) is a register that follows the alignment state by one cycle, so it
 rises three cycles after that word was received. Block 0 starts with the word
 after the one whose count is 0.
 
@@ -560,8 +680,11 @@ agreeing words lock. The countdown carries the receiver to block 0 even when
 the burst hits the last words. The minimum also holds for the 12-word burst of
 D = 48, which leaves at least 10 good words on one side.
 
-If 17·D/2 valid words (272) pass without a preamble lock, the receiver hunts,
-and the next word starts the first attempt.
+The search counts valid words from the first one after it is entered. If 17·D/2
+valid words (272) pass without a preamble lock, the receiver hunts, and the
+next word starts the first attempt. The third agreeing word may be the 272nd
+word itself, and any other word there ends the search, whether it qualifies
+or not.
 
 Marker check
 ------------
@@ -584,6 +707,8 @@ boundary, and every later block is read out held until one of these occurs:
 - a hunt finds the marker, and the block after it is the first one delivered,
 - a new preamble lock is taken.
 
+An answer that comes back after fiber_rx_valid has fallen is ignored. It
+neither holds nor releases delivery, so the rest of that block is delivered.
 Held blocks are still decoded and counted, and they count towards the four
 missing markers in a row, so the loss rule and the hunt are as before. The
 cost is one block of flits when pair 0 alone is uncorrectable from noise: the
@@ -708,8 +833,9 @@ removal times of the synchronizer flops and pclk at -300 ppm.
      - 4.71 ns (core_clk)
      - 6 ns, set by core_clk
    * - ring_rst_n
-     - ring_clk: synchronizer 2, ring node flops 1 (3 edges). No other clock
-       sees it.
+     - ring_clk: synchronizer 2, ring node flops 1 (3 edges). core_clk: the
+       ring node's synchronizer for the core copies asserts at once and holds
+       them after release, so it adds no low time.
      - 30 ns (ring_clk)
      - 30 ns, set by ring_clk
 
@@ -736,8 +862,9 @@ core_rst_n alone
    the TX side finishes no flit from the FIFO. The host's PIPE framing runs on
    through the reset, and the block keeps its RX flit framing too, so writing
    resumes at the next word 0 after release. The ring keeps CONTROL
-   and PREAMBLE_LEN, and the core copy of PREAMBLE_LEN holds 64 during the
-   reset and then follows the ring register again. A snapshot request made
+   and PREAMBLE_LEN. The core copies of CONTROL bit 0 and PREAMBLE_LEN hold 0
+   and 64 during the reset and then follow the ring registers again, once the
+   ring reset has been released as well. A snapshot request made
    during the reset is acknowledged at once with zeroes. The reset sets no
    EVENTS bit, and an event in the two ring_clk cycles after the ring side
    sees the release is lost. After release with the host active, H2F starts
@@ -752,14 +879,23 @@ pclk_rst_n alone
    core_clk edges after the core side sees the release. The interleaver keeps
    running and fills its slots with idle flits, and the deinterleaver stays
    locked. Flits from the fiber are dropped at the TX FIFO until the reset
-   ends. pipe_tx_elec_idle is high after the reset until the next lock is
-   seen, and the first data word after release is word 0 of a flit.
+   ends. pipe_tx_elec_idle is high after the reset and falls once the TX
+   side sees the F2H path active, either locked or hunting after a loss of
+   alignment with fiber_rx_valid high. PIPE RX words are taken only once the
+   release has passed the pclk reset synchronizer, and the first data word
+   taken is word 0 of a flit. *Ingot-RTMR interface*, Receive, gives the pclk
+   edge from which your PHY may start its first flit.
 ring_rst_n alone
    ring_out_valid is 0 and ring input words are dropped, so frames passing
    through this node are lost. CONTROL returns to 0 (bypass off), PREAMBLE_LEN
    to 64, and EVENTS, the frame state and the ring copy of the snapshot to
-   zero. Bypass reaches the core within 4 cycles and takes effect at the next
-   flit, and PREAMBLE_LEN at the next link start. The counters keep counting.
+   zero. The core copies of bypass and PREAMBLE_LEN take 0 and 64 at the first
+   core_clk edge after ring_rst_n falls, through a reset synchronizer of the
+   ring node on core_clk, and hold them until two core_clk edges after the
+   ring reset synchronizer releases. They never pass a value that the ring
+   registers held before their reset, so the first link start after power-up
+   sends a preamble of 64 words. Bypass takes effect at the next flit, and
+   PREAMBLE_LEN at the next link start. The counters keep counting.
    The reset of the request toggle can look like one more snapshot request to
    the core, which is answered as a snapshot, never a clear, and the ring copy
    reads zero until a later snapshot completes. Traffic in both directions is
@@ -777,7 +913,13 @@ H2F exit
    When pipe_rx_elec_idle falls, the host and interleave gates wake, the
    interleaver sends the preamble with fiber_tx_valid high, and block 0
    follows. A link that is still stopping restarts only after the interleaver
-   has gone idle.
+   has gone idle. It sends its last block first, so the first slot that can
+   carry a host data flit comes up to one block period, one corner turn group
+   and 13 core_clk cycles after the fall. In releases 1.3 and 2.2 that is 301
+   cycles at D = 32 and 445 cycles at D = 48, with PREAMBLE_LEN up to 18·D/2 + 6
+   and a missed capture edge in the electrical idle synchronizer. PIPE cannot
+   be stalled, so the host sends no data flit before that slot, and
+   *Ingot-RTMR interface*, Receive, gives the bound.
 F2H entry
    When fiber_rx_valid falls, at whatever word the far SerDes loses lock, F2H
    discards the partial block and delivers the complete ones (see Input stage
@@ -823,18 +965,19 @@ scan_mode on its test enable. Each enable is registered in
      - core side of both adapters, TX FIFO storage, encoder
      - RX FIFO not empty or either of its sides in reset, host active (out of
        electrical idle or RX FIFO not empty), interleaver busy, always-on
-       fiber RX valid (stage 1), deinterleaver busy, decoder output valid, TX
-       FIFO not empty or either of its sides in reset, core reset, pclk reset
-       seen on core_clk
+       fiber RX valid (stage 1), deinterleaver busy, any word in the delay
+       line or decoder output pending (decoder output valid before releases
+       1.3 and 2.2), TX FIFO not empty or either of its sides in reset, core
+       reset, pclk reset seen on core_clk
    * - u_gate_interleave
      - interleaver and its SRAMs, fiber TX registers
      - host active, interleaver busy (not idle, or fiber_tx_valid high), core
        reset
    * - u_gate_deinterleave
      - deinterleaver and its SRAMs, syndromes, delay line, correction
-     - always-on fiber RX valid (stage 1), deinterleaver busy, any word in the
-       delay line or decoder output pending, solver or Chien and Forney busy,
-       core reset
+     - always-on fiber RX valid (stage 1), deinterleaver busy (out of preamble
+       search, or a word or block in progress), any word in the delay line or
+       decoder output pending, solver or Chien and Forney busy, core reset
    * - u_gate_decoder
      - both solvers, Chien and Forney
      - partial nonzero-syndrome ORs, solver load pending, solver or Chien and
@@ -853,7 +996,12 @@ the limit.
 The deinterleave gate stays open while the decoder is busy because the
 correction stage in its region takes the Chien and Forney outputs, and while
 any word is in the delay line so that no pulse flop (syndrome valid, partial
-ORs, output valid, count valid) can freeze high behind a closed gate.
+ORs, output valid, count valid) can freeze high behind a closed gate. The host
+gate takes the same delay-line term, which is high in the cycle before every
+decoder output word. With decoder output valid alone its registered enable
+opens one edge late for word 0 after the parity word's gap, and with nothing
+else holding the gate open (fiber_rx_valid low, the deinterleaver done, the TX
+FIFO empty) the TX adapter would lose that flit.
 
 The enable flops are leaves of the always-on branch placed beside their gates.
 The hop from an enable flop to its gate is launched at leaf time and captured
@@ -907,7 +1055,7 @@ gates are SLVT, and the gates see 91.7 to 94.8 ps at SS on the extracted wires.
 The regional trees carry the rest of the distance.
 
 The TX FIFO is placed by bit, so the 129 flops of each entry span the whole
-FIFO. The clock tree stage splits each of its 48 entry gates into four copies on
+FIFO. The clock tree stage splits each of its entry gates into four copies on
 the same clock, enable and test enable, each driving a quarter of the entry's
 flops, sorted by height. The TX and RX entry gates get their trees before the
 regional trees, so the tree builder balances each region's directly driven
@@ -1490,9 +1638,10 @@ blocks on the phase found, as in Hunt, but delivery is held and STATUS keeps
 bit 0 clear and bit 1 set. The answer for pair 0 of the first block after the
 find counts one marker, and the answer for the second block releases delivery
 from the next flit boundary of that block and shows lock (STATUS bit 0, and
-the TX side's flag for pipe_tx_elec_idle). A missing marker while the receiver
-waits starts the count of two again, and it also counts towards the four
-missing markers of the loss rule, so a wrong phase is left as in Marker check.
+the TX side's flag for pipe_tx_elec_idle). An answer that comes back after
+fiber_rx_valid has fallen neither counts nor releases, as in Marker check. A
+missing marker while the receiver waits starts the count of two again, and it
+also counts towards the four missing markers of the loss rule, so a wrong phase is left as in Marker check.
 A preamble lock needs no confirmation.
 
 Each block's answer comes while the next block is assembled, so lock shows
@@ -1659,3 +1808,53 @@ leaves it near 12.5%, with more than two points of margin for the check's
 scatter between layouts. On the signed-off layout sign-off reads 44.28 mW
 (17.5% below release 2.0) and the idle-power check 4.52 of 43.73 mW, 10.34%
 (run signoff_18).
+
+Releases 1.3 and 2.2: repair
+============================
+
+Release 1.3 is release 1.1's function in ``ingot_rtmr`` (D = 32), and release
+2.2 is release 2.1's in ``ingot_rtmr_d48`` (D = 48), each with the same repair
+of the RTL. make applies the patch in repair/ to a copy of release 1.1's
+sources, and the patch in d48_repair/ to a copy of release 2.1's, so rtl/, tb/
+and the released patches stay as released. Each part is laid out again from
+its RTL. Ports, registers, the throughput of one flit per 17 core_clk cycles
+and the decoder latency of 15 cycles do not change. The behaviour is given in
+the sections above, and the table lists what the repair changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Change
+     - Section
+   * - TX FIFO of 64 entries, sized for the longest run of far data slots
+     - TX FIFO size and thresholds, Rate budget
+   * - a data block start taken while the synchronized electrical idle is
+       still high is word 0 of a flit
+     - RX adapter
+   * - a preamble lock inside the corner turn flush starts block 0 on the
+       first group
+     - Input stage and deinterleaver
+   * - the lock and hunting flags follow a fall of fiber_rx_valid
+     - Input stage and deinterleaver, Clock gating
+   * - the search ends at its 272nd valid word, whether or not that word
+       qualifies
+     - Preamble countdown
+   * - a pair-0 answer after a fall of fiber_rx_valid is ignored
+     - Marker check, Hunt confirmation
+   * - the core copies of bypass and PREAMBLE_LEN are held through a ring
+       reset
+     - Reset of one domain alone, Minimum reset length
+   * - the host gate's enable takes the delay-line term
+     - Clock gating
+   * - the ring node's request and settings paths into core_clk are bounded
+       to 600 ps, and the ring reset's way to its core side to one core_clk
+       period
+     - *Ingot-RTMR integration notes*, Clocks
+
+In u_rx_adapter the synchronized electrical idle still clears
+ordered_set_last in every cycle in which it is high, as in Release 1.1. It
+clears word_index and in_data_block only until a data word is taken while it
+is high, which a new flop, idle_word_taken, records. The ring node's new reset synchronizer on core_clk, u_reset_sync_ring_core,
+takes the synchronized ring reset and is not scanned, like the other reset
+synchronizers.

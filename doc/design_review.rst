@@ -209,7 +209,8 @@ exercises only part of it, and not covered when no run does.
      - workload, ppm_fast and ppm_slow: TX overflow (EVENTS bit 2) never set,
        every F2H data flit checked in order. ppm_fast and ppm_slow step the
        fiber's idle flits through every slot of the SKP interval.
-     - covered, peak 45 of 48 on testbench idle spacing (see V4)
+     - covered, peak 45 of 48 on testbench idle spacing (see V4); 64
+       entries from releases 1.3 and 2.2 (row Q8)
    * - S4
      - A fixed preamble word gives no count, so a burst that hits the preamble
        end leaves the receiver without the block 0 position, and it falls
@@ -277,7 +278,8 @@ exercises only part of it, and not covered when no run does.
        interval. The peak depends on how evenly the far end spaces its idle
        flits, which no document bounds.
      - medium
-     - none. No closed bound for the TX level exists.
+     - none in releases 1.0 to 2.1. Releases 1.3 and 2.2 bound the far end's
+       longest run of data slots and size the FIFO from it (row Q8).
      - ppm_fast and ppm_slow: the far end's idle flits, at the full-load rate
        and moved by up to 3 slots, step through all 95 slots of the SKP
        interval (101 and 124 steps, 48 to 63 slots apart). The writer's view
@@ -973,6 +975,96 @@ cycle in three under load (2,856 of 8,568 cycles, make d48-bank-loads); the fine
 gates' enables come from registers; the corner cells have no reset; the test
 pins take scan_mode, so shift clocks every flop; the clock report counts flops
 behind the fine gates as gated; the SLVT share and IR drop can only improve.
+
+Releases 1.3 and 2.2 (repair)
+=============================
+
+Each row below is one of nine cases that inputs within the documents could reach in releases 1.1, 1.2, 2.0 and
+2.1, each worked through the RTL to its cause. The repair is one RTL patch for each part (repair/ and d48_repair/),
+and each case has a testbench run that fails on the released RTL and passes on the repaired one (runs/repair_01.rst).
+No reader without a part in the repair read it as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - Q1
+     - All three resets at their minimum lengths from power-up: the core copies of PREAMBLE_LEN and bypass took
+       the ring registers' power-up values once the core reset ended, before a ring_clk edge had reset them, so the
+       first preamble had a random length and overflowed the RX FIFO.
+     - high
+     - A reset synchronizer on core_clk in the ring node holds both copies at their reset values from the ring
+       reset's assertion until two core_clk edges after its release; constraints/func_ring_node.sdc bounds the ring
+       reset's way there to one core_clk period.
+     - reset_power_on; make ring-bound on each final layout.
+   * - Q2
+     - A preamble lock inside the corner-turn flush placed block 0 at the flush's group, line and sub, so its flits
+       left misframed and no flit of the new link was delivered until a hunt.
+     - high
+     - The lock abandons the flush and sets group, line and sub to 0; only the previous block is lost.
+     - flush_block0.
+   * - Q3
+     - locked and hunting, registered on the gated deinterleave clock, kept their values after a fall when no block
+       was active, so STATUS read locked and pipe_tx_elec_idle never rose.
+     - high
+     - The deinterleave gate stays enabled while the state is not preamble search, so the edge after a fall
+       passes.
+     - fall_flags.
+   * - Q4
+     - The host gate's registered enable took the decoder output valid, one edge late for word 0 after the parity
+       gap, so with nothing else holding the gate the last data flit before F2H L1 entry was dropped.
+     - high
+     - The enable also takes the decoder's pipe busy, a cycle ahead of its output. No other gate of either part
+       lags its data.
+     - l1_last_flit.
+   * - Q5
+     - A data block start taken while the synchronized electrical idle was still high was written as word 0 and
+       then cleared, so every later flit left four words late with its parity over the shifted words.
+     - medium
+     - The idle clears the framing only until a data word is taken, and a block start taken in that window is
+       word 0.
+     - rx_elec_idle_short.
+   * - Q6
+     - The search timeout was tested only in the last branch of the qualify chain, so a preamble could still lock
+       at valid words 272 and 273 (408 and 409 at D = 48, counted from 0) and, without a lock, the hunt could start
+       up to 1,024 words late.
+     - medium
+     - The timeout is tested right after the lock, ahead of the chain.
+     - search_timeout.
+   * - Q7
+     - Release 2.x: a fall in the cycle of the confirming answer released delivery into a TX FIFO that PIPE did
+       not read, which overflowed and left old flits for the next link.
+     - high
+     - A pair-0 answer is taken only while the block's words are valid, in both parts.
+     - confirm_fall (D = 48).
+   * - Q8
+     - A far end of the same design at full host rate sends runs of up to 68 data slots between idle slots, and
+       at -300 ppm against +300 ppm the 48-word TX FIFO overflowed.
+     - high
+     - A TX FIFO of 64 words, sized from the longest run of 72 slots at the ppm extremes (*Ingot-RTMR
+       specification*, TX FIFO size), and core_clk within ±300 ppm stated in the integration notes.
+     - loopback_ppm; loopback_full_rate, which does not fail on the released RTL (runs/repair_01.rst).
+   * - Q9
+     - The ring node's request and settings paths into core_clk were bounded to a ring_clk period, where the RTL
+       needs the bits of one ring_clk edge within one core_clk period of each other.
+     - medium
+     - constraints/func_ring_node.sdc bounds them to 600 ps with the reason beside it.
+     - make ring-bound on each final layout; make ring-bound-bad fails under func.sdc alone.
+
+Weaknesses of releases 1.3 and 2.2 found by reasoning and left in the design:
+
+- After a fall, blocks still being read out get their pair-0 answers after the state is back in search, so a block
+  whose pair 0 is uncorrectable delivers the rest of its flits unless delivery was already held.
+- An idle flit whose pair is uncorrectable with its header bytes hit reaches the host as a data flit; at the far
+  host's full rate it can overflow the TX FIFO and damage a later data flit (*Ingot-RTMR specification*, Rate
+  budget).
+- The TX FIFO sizing keeps 5 words to spare when every term is at its worst at once; the 72-slot run and the worst
+  start case were derived and not forced in a run.
 
 Points found while writing the specification
 ============================================

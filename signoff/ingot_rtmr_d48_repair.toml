@@ -58,7 +58,7 @@ reason = "the tester holds the resets inactive while it shifts, and scan_clk the
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_sync_pclk.rst_n_out", "u_reset_sync_core.rst_n_out"]
+from = ["u_reset_sync_pclk.rst_n_out", "u_reset_sync_core.rst_n_out", "u_reset_sync_ring.rst_n_out"]
 modes = ["func"]
 reason = "a synchronized reset that another domain sees through a reset synchronizer of its own"
 

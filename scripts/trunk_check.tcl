@@ -244,6 +244,7 @@ dict for {name net} $ruled {
         under the specified $required nm"
     }
   }
+  set ruled_shapes 0
   foreach layer_rule $spaced {
     set spacing [$layer_rule getSpacing]
     set layer [[$layer_rule getLayer] getName]
@@ -254,10 +255,13 @@ dict for {name net} $ruled {
     }]]
     puts "trunk_check: $name $layer rule [$rule getName] spacing $spacing nm, [llength $own] shapes,\
       [microns $length] um of wire"
+    # Note a ruled layer that the trunk does not use, and fail only when it uses none, so that an empty check of the
+    # wrong net cannot pass
     if {![llength $own]} {
-      fail run "$name has no shapes on $layer to check"
+      puts "trunk_check: $name uses no $layer, so the rule there has nothing to hold"
       continue
     }
+    incr ruled_shapes [llength $own]
 
     # Keep each neighbour's nearest own shape, the longest run among equal gaps
     set reach [expr {max($spacing, $near_range)}]
@@ -292,6 +296,9 @@ dict for {name net} $ruled {
         run [microns [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]]] um,\
         nets [join [lsort -unique [lmap entry $entries {lindex $entry 1}]] {, }]"
     }
+  }
+  if {!$ruled_shapes} {
+    fail run "$name has no shapes on any layer of its rule to check"
   }
 }
 

@@ -39,7 +39,7 @@ Router markers                0            0
 ============================ ============ ============
 
 Release 2.2: runs d48_repair_01 to d48_repair_04 and trial cts_05
-----------------------------------------------------------------
+-----------------------------------------------------------------
 
 Run d48_repair_01, with release 2.1's settings, routed with no marker and gave +32.0 ps of setup after the
 threshold round and +8.1 ps of hold at FF, but the host branch reached 351.7 ps at SS (min 324.2, mean 338.3 over
@@ -57,3 +57,17 @@ way. At 90 ps the near pair, at 100 ps, stays within the gates' 15 ps spread.
 Run d48_repair_03 (four bands, budget 90 ps) left two M6 edges over at the top west corner of the decoder's delay
 regfile, (77.5 to 78.7, 11.4) um, capacity 3, the same place as release 1.3's, and run d48_repair_04 keeps 15% of
 M6 back as release 1.3 does (flow/settings_d48_repair.tcl).
+
+Release 2.2: the power goal, runs d48_repair_05 and d48_repair_06
+-----------------------------------------------------------------
+
+Run signoff_21 on layout d48_repair_04 read 46.226 mW of standard-cell power against release 2.1's goal of 45.645
+mW (runs/signoff_21.rst). The TX FIFO's eight read group registers, 1,032 flops on pclk that load on every edge,
+drew 2.0 mW, and only the group of the next read index is ever taken, so run d48_repair_05 clocked each group
+register, in both crossing FIFOs, through a clock gate of its own. The tree stage built no tree below the new gates,
+each of which drove its 129 flops directly, and the regional trees were balanced to them: core_clk insertion read
+442.3 ps at SS and skew 118.8 ps. Run d48_repair_06 gave the group gates trees of their own first, as the fine
+gates have. Insertion came to 346.1 ps, but the trunk's merge topology changed with the host region's new sinks:
+the host gate stood alone as the far tap at 82.7 ps and the other three gates at 101.7 to 102.2 ps, 19.5 ps apart
+against the 15 ps limit. The power of that layout was not measured. Release 2.2 went back to layout d48_repair_04,
+rebuilt from the same sources, and the power goal stands open in signoff/pending.

@@ -64,3 +64,20 @@ signoff_17,49236dc,sign-off,31.2,0,+8.1 (FF),0,0,88008,15425,release 2.1 size_01
 size_02,b2bb11b,final,n/a,n/a,n/a,0,0,88010,15426,as size_01 with every cell on a port's net kept (649 cells),runs/power_01.rst
 signoff_18,b2bb11b,sign-off,31.5,0,+7.7 (FF func); +8.0 (FF shift),0,0,88010,15426,release 2.1 with --record: SIGNOFF PASS 29 passed; standard-cell power 44.284 mW (goal 45.645); idle 10.34%; IR 1.93%,runs/signoff_18.rst
 signoff_19,f56fb0c,sign-off,31.5,0,+7.7 (FF func); +8.0 (FF shift),0,0,88010,15426,release run of 2.1: make signoff on a clean clone; 1.0 to 2.0 signed off with records compared and DEFs as released; 2.1 --release SIGNOFF PASS 30 passed (record 27 of 27),runs/release_2.1.rst
+route_05a,b0a2d4e,global route,n/a,n/a,n/a,1,n/a,n/a,n/a,release 1.3 at placement density 0.62: one edge a track over at (97.5; 82.7) um,runs/layout_repair.rst
+route_05b,b0a2d4e,global route,n/a,n/a,n/a,2,n/a,n/a,n/a,release 1.3 at 0.60: two M6 edges a track over at the decoder regfile's top west corner,runs/layout_repair.rst
+route_05c,4859f36,global route,n/a,n/a,n/a,0,n/a,n/a,n/a,release 1.3 at 0.60 with 15% of M6 kept back: no overflow,runs/layout_repair.rst
+route_05d,b0a2d4e,global route,n/a,n/a,n/a,1,n/a,n/a,n/a,release 1.3 at 0.60 with 15% of M4 to M7 kept back: one edge over,runs/layout_repair.rst
+repair_01,4859f36,final,+129.2,0,+8.1 (FF),0,0,n/a,n/a,release 1.3 with four TX FIFO entry bands: core_clk insertion 345.0 ps at SS,runs/layout_repair.rst
+repair_02,0b005fc,final,+108.7,0,+7.2 (FF),0,0,96726,n/a,release 1.3 with six entry bands: insertion 339.9 ps at SS; idle 14.17%,runs/layout_repair.rst
+d48_repair_01,ddb1637,final,+32.0,0,+8.1 (FF),0,0,n/a,n/a,release 2.2 with release 2.1's settings: insertion 351.7 ps at SS (over 350),runs/layout_repair.rst
+d48_repair_02,4859f36,global route,n/a,n/a,n/a,1,n/a,n/a,n/a,release 2.2 with six entry bands: one M2 edge over among the added gates,runs/layout_repair.rst
+cts_05a,ae0c380,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release 2.2 trunk budget 110 ps: latest host leaf 370.3 ps late at the tree stage,runs/layout_repair.rst
+cts_05b,ae0c380,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trunk budget 100 ps: 369.6 ps,runs/layout_repair.rst
+cts_05c,ae0c380,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trunk budget 90 ps: 351.3 ps,runs/layout_repair.rst
+d48_repair_03,ae0c380,global route,n/a,n/a,n/a,2,n/a,n/a,n/a,release 2.2 at budget 90 ps: two M6 edges over at the decoder regfile's top west corner,runs/layout_repair.rst
+d48_repair_04,b0e98f6,final,+33.5,0,+8.1 (FF),0,0,93927,16764,release 2.2 with 15% of M6 kept back: insertion 337.9 ps at SS; standard-cell power 46.226 mW over the goal,runs/signoff_21.rst
+signoff_20,668aeba,sign-off,+108.7,0,+7.2 (FF),0,0,96726,n/a,release 1.3 repair_02 with --record: crossings failed (ring reset synchronizer output unlisted); stopped after it,runs/signoff_22.rst
+signoff_21,b0e98f6,sign-off,+33.5,0,+8.1 (FF),0,0,93927,16764,release 2.2 d48_repair_04 with --record: SIGNOFF FAIL 28 passed; goals: standard-cell power 46.226 mW over 45.645,runs/signoff_21.rst
+d48_repair_05,6016fb1,final,+30.0,0,+7.5 (FF),0,0,n/a,n/a,release 2.2 with each FIFO read group register gated: core_clk insertion 442.3 ps and skew 118.8 ps at SS (the gates had no tree),runs/layout_repair.rst
+d48_repair_06,6016fb1 with fine gate trees,final,n/a,n/a,n/a,0,0,n/a,n/a,as d48_repair_05 with trees for the group gates: insertion 346.1 ps but the regional gates 19.5 ps apart (limit 15),runs/layout_repair.rst

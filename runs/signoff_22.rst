@@ -19,7 +19,8 @@ now lists it with the other synchronized resets that another domain sees through
 check, the read-back of the views, Vt mix, outline, idle power, the router log, the trunk check, the shift-model
 check, the ring node's bounds and the LEF pins (636 pins where release 1.2 has them). The trunk check failed on its
 first pass because release 1.3's trunk uses no M7; it now notes a ruled layer that the trunk does not use and fails
-only when the trunk uses none (commit 0b005fc).
+only when the trunk uses none (commit 0b005fc), and a second ``make repair-checks`` at commit b0e98f6 passed every
+check.
 
 =========================================== ======================= ======================= ==============
 Figure                                      Release 1.3             Release 1.2             Limit

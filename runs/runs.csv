@@ -81,3 +81,5 @@ signoff_20,668aeba,sign-off,+108.7,0,+7.2 (FF),0,0,96726,n/a,release 1.3 repair_
 signoff_21,b0e98f6,sign-off,+33.5,0,+8.1 (FF),0,0,93927,16764,release 2.2 d48_repair_04 with --record: SIGNOFF FAIL 28 passed; goals: standard-cell power 46.226 mW over 45.645,runs/signoff_21.rst
 d48_repair_05,6016fb1,final,+30.0,0,+7.5 (FF),0,0,n/a,n/a,release 2.2 with each FIFO read group register gated: core_clk insertion 442.3 ps and skew 118.8 ps at SS (the gates had no tree),runs/layout_repair.rst
 d48_repair_06,6016fb1 with fine gate trees,final,n/a,n/a,n/a,0,0,n/a,n/a,as d48_repair_05 with trees for the group gates: insertion 346.1 ps but the regional gates 19.5 ps apart (limit 15),runs/layout_repair.rst
+signoff_22,b0e98f6,sign-off,+109.7,0,+5.9 (FF),0,0,96726,16132,release 1.3 repair_02 with --record: SIGNOFF PASS 29 passed; idle 14.17%; IR 1.97%,runs/signoff_22.rst
+signoff_23,ae744df,sign-off,+33.5,0,+8.1 (FF),0,0,93927,16764,release 2.2 d48_repair_04 rebuilt byte for byte with --record: SIGNOFF OPEN 28 passed; goals open (standard-cell power 46.226 mW in signoff/pending),runs/signoff_21.rst

@@ -71,6 +71,31 @@ ingot_rtmr_d48_power,standard_cell_power_mw,44.2836
 ingot_rtmr_d48_power,synth_cells,65857
 ingot_rtmr_d48_power,timed_endpoints,72364
 ingot_rtmr_d48_power,wire_length_um,601434
+ingot_rtmr_d48_repair,bench_burst_bytes_corrected,192
+ingot_rtmr_d48_repair,bench_cycles_per_flit,17
+ingot_rtmr_d48_repair,bench_decoder_latency_cycles,15
+ingot_rtmr_d48_repair,bench_hunt_lock_cycles,168588
+ingot_rtmr_d48_repair,bench_idle_end_ns,8810
+ingot_rtmr_d48_repair,bench_idle_start_ns,3614
+ingot_rtmr_d48_repair,bench_rx_start_margin_ns,3.141
+ingot_rtmr_d48_repair,bench_slip_relock_cycles,139741
+ingot_rtmr_d48_repair,bench_sustained_end_ns,10832
+ingot_rtmr_d48_repair,bench_sustained_start_ns,2768
+ingot_rtmr_d48_repair,bench_tx_fifo_peak_level,45
+ingot_rtmr_d48_repair,cell_area_um2,16764.3
+ingot_rtmr_d48_repair,core_area_um2,46727.8
+ingot_rtmr_d48_repair,die_area_um2,47205.6
+ingot_rtmr_d48_repair,excepted_endpoints,28668
+ingot_rtmr_d48_repair,exceptions,31
+ingot_rtmr_d48_repair,hold_slack_ns,0.008075
+ingot_rtmr_d48_repair,max_delays_ns,12.541
+ingot_rtmr_d48_repair,period_ns,0.941176
+ingot_rtmr_d48_repair,power_mw,117.368
+ingot_rtmr_d48_repair,setup_slack_ns,0.033462
+ingot_rtmr_d48_repair,standard_cell_power_mw,46.2262
+ingot_rtmr_d48_repair,synth_cells,69365
+ingot_rtmr_d48_repair,timed_endpoints,79467
+ingot_rtmr_d48_repair,wire_length_um,656295
 ingot_rtmr_eco,bench_cycles_per_flit,17
 ingot_rtmr_eco,bench_decoder_latency_cycles,15
 ingot_rtmr_eco,bench_hunt_lock_cycles,74606
@@ -94,6 +119,29 @@ ingot_rtmr_eco,setup_slack_ns,0.134966
 ingot_rtmr_eco,synth_cells,70088
 ingot_rtmr_eco,timed_endpoints,66161
 ingot_rtmr_eco,wire_length_um,596213
+ingot_rtmr_repair,bench_cycles_per_flit,17
+ingot_rtmr_repair,bench_decoder_latency_cycles,15
+ingot_rtmr_repair,bench_hunt_lock_cycles,74606
+ingot_rtmr_repair,bench_idle_end_ns,7890
+ingot_rtmr_repair,bench_idle_start_ns,2692
+ingot_rtmr_repair,bench_rx_start_margin_ns,3.283
+ingot_rtmr_repair,bench_slip_relock_cycles,57638
+ingot_rtmr_repair,bench_sustained_end_ns,7496
+ingot_rtmr_repair,bench_sustained_start_ns,2120
+ingot_rtmr_repair,bench_tx_fifo_peak_level,45
+ingot_rtmr_repair,cell_area_um2,16131.7
+ingot_rtmr_repair,core_area_um2,44612.6
+ingot_rtmr_repair,die_area_um2,45079.5
+ingot_rtmr_repair,excepted_endpoints,26611
+ingot_rtmr_repair,exceptions,31
+ingot_rtmr_repair,hold_slack_ns,0.005933
+ingot_rtmr_repair,max_delays_ns,12.541
+ingot_rtmr_repair,period_ns,0.941176
+ingot_rtmr_repair,power_mw,123.74
+ingot_rtmr_repair,setup_slack_ns,0.109731
+ingot_rtmr_repair,synth_cells,73793
+ingot_rtmr_repair,timed_endpoints,73520
+ingot_rtmr_repair,wire_length_um,641311
 ingot_rtmr_trunk,bench_cycles_per_flit,17
 ingot_rtmr_trunk,bench_decoder_latency_cycles,15
 ingot_rtmr_trunk,bench_hunt_lock_cycles,74606

@@ -8,12 +8,15 @@ returns the flits to PIPE. It is one flat block, `ingot_rtmr`, on ASAP7 at 1.062
 and ten SRAM macros. Release 2.0 is a second part, `ingot_rtmr_d48`, that interleaves 48 codewords, so it corrects
 fiber bursts of up to 192 bytes where release 1.x covers 128. Release 2.1 is the same part with clock gates on its
 holding registers and slower thresholds where timing allows, a drop-in for release 2.0 that draws less power.
+Releases 1.3 and 2.2 are the two parts with one repair each, laid out again from RTL on the outline and pins of the
+release they replace: no flit is lost or misframed at a reset, a flush, an electrical idle or a fall of the fiber,
+the lock flags follow the fiber, and the TX FIFO holds against a far end of the same design.
 
-<img src="doc/layout.png" alt="Routed layout of release 1.0" width="360">
+<img src="doc/layout_repair.png" alt="Routed layout of release 1.3" width="360">
 
-The picture is release 1.0's routed layout. Release 1.1 adds 159 cells to it and moves none, and release 1.2 routes
-the core_clk trunk again with a spacing rule, changing no cell. Release 2.0's layout is in doc/layout_d48.png and
-release 2.1's in doc/layout_d48_power.png.
+The picture is release 1.3's routed layout. Release 1.0's is in doc/layout.png (release 1.1 adds 159 cells to it and
+release 1.2 routes its core_clk trunk again), release 2.0's in doc/layout_d48.png, release 2.1's in
+doc/layout_d48_power.png and release 2.2's in doc/layout_d48_repair.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, doc/integration.rst tells a
 chip team how to place and close the block, and doc/trunk.rst is the core_clk trunk plan.
@@ -27,6 +30,8 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
 | 2.1 | f56fb0c | signoff_19 (runs/release_2.1.rst) | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
+| 1.3 | b0e98f6, signed off, no release run yet | signoff_22 (runs/signoff_22.rst) | the repair of release 1.1's function, a drop-in for 1.2, laid out from RTL |
+| 2.2 | not signed off: its standard-cell power misses release 2.1's goal | signoff_21, signoff_23 (runs/signoff_21.rst) | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -60,6 +65,25 @@ Release 2.1). On the global routes, logic cells take smaller sizes where setup a
 routing a recover round moves them to slower thresholds where it keeps 30 ps; both keep every clock-network cell. Its sources are release 2.0's with the patch in d48_power/, its layout uses
 flow/settings_d48_power.tcl on release 2.0's outline and pins, and releases 1.0 to 2.0 rebuild as before (release
 2.0's final DEF is byte for byte the one built at its release commit, SHA-256 860e335b...).
+
+Releases 1.3 and 2.2 repair nine faults that inputs within the documents could reach in both parts: a first
+preamble of random length after a power-on reset at minimum lengths, a block 0 deinterleaved from the wrong word
+when a lock ends a corner-turn flush, lock and hunting flags that kept their values after fiber_rx_valid fell, the
+last data flit before F2H L1 entry lost behind an idle flit, a data block half written when the synchronized
+electrical idle was still high, a preamble that could lock after the search timeout, a fall in the cycle of the
+confirming answer that overflowed the TX FIFO (release 2.x), a TX FIFO that a far end of the same design at full
+host rate could overflow, and ring node crossings bounded to a ring_clk period where the RTL needs less than a
+core_clk period (doc/plan.rst, Releases 1.3 and 2.2: repair). Each part's repair is one patch on the released
+sources (repair/ on release 1.1's, d48_repair/ on release 2.1's), with a testbench patch that adds one run for each
+case; each run but loopback_full_rate fails on the released RTL, and all pass on the repaired one
+(runs/repair_01.rst). The TX FIFO has 64
+words where it had 48, sized from the longest run of data slots that a far Ingot-RTMR sends (doc/plan.rst, TX FIFO
+size), and constraints/func_ring_node.sdc bounds the ring node's request, settings and reset paths inside one
+core_clk period. Both parts are laid out again from RTL, release 1.3 with release 1.2's trunk rule on release 1.x's
+outline and pins, and release 2.2 with release 2.1's flow on release 2.0's outline and pins (runs/layout_repair.rst).
+The ECOs that made releases 1.1 and 1.2 (eco/*.tcl, eco/cones.py, eco/trunk_*, flow/stages/func_eco.mk and
+trunk_eco.mk) stay in the tree, but neither `make signoff` nor CI runs them any more; they last ran at commit
+538ed1f, in release run signoff_19.
 
 ## Targets and results
 
@@ -167,6 +191,32 @@ among the nets it routed again (runs/power_01.rst). The recovery took 904 cells 
 larger one, took out 411 buffers and put in 204, and cut the standard-cell power by 0.30 mW against thresholds alone
 (run signoff_16).
 
+### Releases 1.3 and 2.2
+
+The table gives release 1.3 from run signoff_22, `signoff run signoff/ingot_rtmr_repair.toml --record` on the layout
+of `make repair-layout` at commit b0e98f6, with `make repair-checks` on the same layout (runs/signoff_22.rst), and
+release 2.2 from run signoff_21 on the layout of `make d48-repair-layout` at commit b0e98f6 (run d48_repair_04), with `make d48-repair-checks` on the same layout, and from run signoff_23 on the same layout rebuilt from the sources of commit ae744df (runs/signoff_21.rst). Figures that rest on the typical-only SRAM views are estimates.
+
+| Target | Limit | Release 1.3 | Release 2.2 | Source |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func and shift | 0 ps or more | +109.7 ps, +4.13 ns | +33.5 ps, +4.04 ns | sign-off, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +25.0 / +13.4 / +5.9 ps | +24.3 / +13.8 / +8.1 ps | sign-off, slack |
+| Throughput, decoder latency | 17 cycles per flit, 17 cycles | 17, 15 | 17, 15 | sign-off, bench |
+| Repaired cases: each run fails on the released RTL and passes on the repaired one | pass | 7 of 7 fail, 8 of 8 pass | 8 of 8 fail, 9 of 9 pass | make repair-released, repair-new (and d48-) |
+| core_clk insertion and skew at SS / TT / FF | 350 ps, 80 ps | 339.9 / 271.7 / 238.1 ps; 56.0 / 46.8 / 43.4 ps | 337.9 / 269.5 / 235.6 ps; 55.4 / 46.5 / 45.1 ps | make repair-checks, d48-repair-checks (clock report) |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.1 to 93.2 ps, 2.1 ps (SS) | 83.0 to 89.9 ps, 6.9 ps (SS) | clock report |
+| pclk insertion and skew | 350 ps, 80 ps | 272.6 ps, 21.9 ps (SS) | 309.6 ps, 27.8 ps (SS) | clock report |
+| core_clk flops behind the regional gates | 90% or more | 96.7% | 97.0% | clock report |
+| Idle standard-cell power over full load, TT | 15% or less | 14.17% (7.37 of 52.04 mW) | 11.16% (5.09 of 45.58 mW) | idle power (estimate) |
+| Standard-cell power, TT (release 2.1's goal) | 45.645 mW or less | | 46.226 mW, missed (signoff/pending); release 2.1: 44.284 mW | sign-off, power and goals (estimate) |
+| SLVT share of cells | 25% or less | 5.25% of 96,726 | 3.49% of 93,927 | vt-mix |
+| Outline | the part's die-area goal, pins of the release replaced | 260.064 x 173.340 um, 53.83%; 636 pins as release 1.2's | 266.112 x 177.390 um, 52.19%; 636 pins as release 2.0's | sign-off goals; outline; LEF pins |
+| Static IR drop, worst rail | 3% | 1.97% | 1.96% | sign-off, ir (estimate) |
+| Ring node bounds at SS: request, settings, ring reset in, ring reset to the core side | 600, 600, 941, 941 ps | 103.4, 269.2, 26.5, 203.5 ps | 104.7, 419.8, 34.3, 319.5 ps | make ring-bound |
+| Trunk rule | no other net within 96 nm on M6 and M7 | 0 violations (the trunk uses M6 only) | 0 violations | trunk check |
+| Equivalence, scan shift, X check | full proof, pass | EQUIVALENT; 16 chains, 1,773 cycles; pass | EQUIVALENT; 16 chains, 1,960 cycles; pass | equiv, scan-sim, xcheck |
+| Cells | 100,000 | 96,726 placed | 93,927 placed | sign-off, size |
+
 ## Status
 
 Releases 1.0 to 2.1 are released and signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is
@@ -177,8 +227,17 @@ to copies. Run signoff_19, `make signoff` on a clean clone of f56fb0c, rebuilt a
 turn with every record compared and every project check passed; the final DEFs of releases 1.0, 1.1 and 1.2 that
 it built are byte for byte those of their releases, release 2.0's has the SHA-256 of the one built at its release
 commit, and release 2.1's sign-off was `--release`. Release 2.1's figures come from run signoff_18 at commit
-b2bb11b, which the release run gave again. The commits after f56fb0c add records and documents only.
-signoff/pending is empty.
+b2bb11b, which the release run gave again.
+
+Release 1.3 is signed off: run signoff_22, `signoff run --record` on the layout of `make repair-layout` at commit
+b0e98f6, gave SIGNOFF PASS, and every project check passed on the same layout (`make repair-checks`). Run
+signoff_20, the first on that layout, failed its crossing check on the ring reset synchronizer's output, which the
+configuration now lists. Release 2.2 is not signed off: every check of run signoff_21 passed but its power goal,
+release 2.1's standard-cell power of 45.645 mW or less, which read 46.226 mW, because the TX FIFO grew from 48 to
+64 words. That goal stands in signoff/pending, so run signoff_23 on the same layout read SIGNOFF OPEN, and every
+project check passed on it (`make d48-repair-checks`). Gating the FIFOs' read group registers, which drew 2.0 mW
+of it, broke the clock tree's limits in two layouts and was taken back (runs/layout_repair.rst). No release run,
+`make signoff` on a clean clone, has been made for releases 1.3 and 2.2, so their commits are not release commits.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
 sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
@@ -188,6 +247,26 @@ failing). Its resets run aims resets at the TX FIFO writes of words 0, 7 and 15 
 
 What stays open or thin:
 
+- Release 2.2 misses release 2.1's power goal: 46.226 mW of standard-cell power against 45.645 mW (signoff/pending),
+  1.94 mW more than release 2.1, from the 16 TX FIFO words that the repair adds. The TX FIFO's read group registers
+  load on every pclk edge and drew 2.0 mW; a gate on each that kept the clock tree within its limits was not found
+  in this work.
+- Releases 1.3 and 2.2: no release run yet. Release 1.3's netlist fills 53.8% of release 1.x's core and release
+  2.2's 52.2% of release 2.0's, where the specification starts at 52%, because the outlines are kept for the
+  drop-in and the TX FIFO has 16 words more. Release 1.3's idle power is 14.17% of full load, against 15%.
+- The repair's runs (runs/repair_01.rst): loopback_full_rate, the far end as this block at full host rate, passes
+  on the released RTL too, since its runs never passed 64 data slots. loopback_ppm shows the overflow with a model
+  of the far end's start rule at a start delay found by a sweep on the released RTL. reset_power_on shows case 1 from
+  a start with PREAMBLE_LEN at 1000; its power-up part fails on the released RTL only from the simulator's
+  two-state random start, which sign-off's bench does not use. No reader without a part in the repair reviewed it
+  (doc/design_review.rst, rows Q1 to Q9).
+- The TX FIFO of releases 1.3 and 2.2 keeps 5 words to spare with every term at its worst at once, and the 72-slot
+  run and the worst start case are derived, not forced in a run. The sizing assumes core_clk within ±300 ppm, which
+  the integration notes now state as a requirement.
+- After a fall of fiber_rx_valid, blocks still being read out are not checked by their pair-0 answer, so a block
+  whose pair 0 is uncorrectable delivers the rest of its flits unless delivery was already held.
+- The ECOs of releases 1.1 and 1.2 last ran at commit 538ed1f (release run signoff_19); the flow files that they
+  share with the other releases have changed since, without a run of them.
 - Release 2.1: its netlist fills 50.3% of release 2.0's core, below the specification's starting 52%, because the
   outline is kept for the drop-in. COUNT after a core reset in mid-traffic is read by the ring node's unit
   testbench with release 2.x's ID patched in, not by the locked top-level bench (row P2). Setup at SS keeps +31.5 ps
@@ -208,8 +287,9 @@ What stays open or thin:
 - A host that sends two ordered sets in a row inside a flit breaks the PIPE receive rule, and that flit can leave
   with shifted or missing words. Release 1.0 raises nothing; releases 1.1 and 1.2 set EVENTS bit 3 (rows V3, E1,
   F1).
-- The TX FIFO peaks at 45 of 48 entries at both ppm extremes, and the margin depends on how evenly the far end
-  spaces its idle flits, which no document bounds (row V4).
+- Releases 1.0 to 2.1: the TX FIFO peaks at 45 of 48 entries at both ppm extremes, and the margin depends on how
+  evenly the far end spaces its idle flits, which no document bounds for them (row V4; releases 1.3 and 2.2 bound
+  it, row Q8).
 - Hold at FF has 6.5 ps to spare in release 1.2 (6.4 ps in 1.1, 8.1 ps in 1.0), on an always-on scan hop of the
   ring node that the trunk does not touch. The figures that touch the SRAMs rest on
   typical-only views.
@@ -234,7 +314,8 @@ What is done: the specification and reference model, the RTL of every unit, the 
 twelve runs (doc/design_review.rst gives what each checks), coverage and mutation checks, a random-start run of
 the resets run, trial synthesis (depth 32 chosen), constraints for both modes, the flow from synthesis through
 scan, clock tree, routing, ECO and GDS to the hand-off views, two ECO releases, a derivative laid out from RTL,
-the sign-off configuration of each release, and the project's own checks. The review of the plan and of its later changes is in
+its power recovery, the repair of both parts with a testbench run for each repaired case, the sign-off
+configuration of each release, and the project's own checks. The review of the plan and of its later changes is in
 doc/design_review.rst, and runs/ records every run that decided something (runs/release_1.*.rst for the releases).
 
 ## Using the repository
@@ -247,14 +328,13 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It makes the patched sources of releases 1.1, 2.0 and 2.1 and then runs three groups of steps side by side, each
-with four threads and its own build folders, and ends with a line `N passed, N failed`:
+It makes the patched sources of releases 1.1, 2.0, 2.1, 1.3 and 2.2 and then runs five groups of steps side by
+side, each with four threads and its own build folders, and ends with a line `N passed, N failed`:
 
-- Releases 1.0 to 1.2: `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, `signoff run
-  signoff/ingot_rtmr_eco.toml --only lock,design,bench` and `signoff run signoff/ingot_rtmr_trunk.toml --only
-  lock,design`, the failing case of the equivalence job's clock gate fold, the resets run from a random start at
-  two seeds and its failing case, the flow through placement, the equivalence proof of the placed netlist, `signoff
-  run --early` on the placed DEF and the floorplan checks.
+- Release 1.0: `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, the failing case of
+  the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the
+  flow through placement, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF and
+  the floorplan checks.
 - Release 2.0: `signoff run signoff/ingot_rtmr_d48.toml --only lock,design,bench,coverage,mutants`, the interleave
   unit tests on its RTL and their failing case, the two failing cases of its lead check, its flow through placement
   on its own outline, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF and its
@@ -265,8 +345,13 @@ with four threads and its own build folders, and ends with a line `N passed, N f
   runs and its failing case (a gate opened a cycle late), the failing case of the LEF pin comparison, its flow
   through placement on release 2.0's outline and pins, the equivalence proof of its placed netlist, `signoff run
   --early` on its placed DEF and its floorplan check.
+- Releases 1.3 and 2.2, each: `signoff run --only lock,design,bench,coverage,mutants` on its configuration, the
+  repair's runs on its RTL (`make repair-new`, `make d48-repair-new`) and on the released RTL, where each must fail
+  (`make repair-released`, `make d48-repair-released`), its flow through placement on the outline and pins of the
+  release it replaces, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF, its
+  floorplan check, and the ring node's bounds on the placed layout with their failing case under func.sdc alone.
 
-A trial on a clean clone of commit 538ed1f with an empty HOME passed all 33 steps in 843 s (825 s on the release commit f56fb0c).
+A trial on a clean clone of commit ae744df with an empty HOME passed all 50 steps in 1,765 s, on a machine that was running a sign-off and a layout's checks beside it; the front checks of the two repaired parts, whose mutants take longest, ran 1,229 s. Earlier trials with three groups took 825 to 843 s.
 
 Other make targets:
 
@@ -277,7 +362,7 @@ Other make targets:
 | `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, functional Liberty at SS, TT and FF, shift-mode Liberty at SS and FF, SPEF, SDC and netlist |
 | `make release-views`, `make views-readback` | copy the LEF and Liberty models into views/; read each back with its tool (`VIEW_SOURCE`, `VIEW_DIR` and `VIEW_RELEASE` name another release's layout, view folder and release folder) |
 | `make shift-model-check`, `make shift-model-check-bad` | every scan port and functional output timed in the flow and in the shift models at SS and FF (`SHIFT_CHECK_SOURCE`, `SHIFT_CHECK_SPEF` and `SHIFT_CHECK_MODELS` name the layout, SPEF folder and model folder); `make views VIEW_SHIFT_PORTS=flow` writes shift models no port of which reads better than the flow |
-| `make signoff` | every release to GDS in turn (1.0, the 1.1 ECO on it, the 1.2 ECO on 1.1, then 2.0 and 2.1 from their RTL), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `FUNC_ECO_SIGNOFF_FLAGS`, `TRUNK_ECO_SIGNOFF_FLAGS`, `D48_SIGNOFF_FLAGS` and `D48_POWER_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 1.1, 1.2, 2.0 and 2.1 |
+| `make signoff` | every release laid out from RTL to GDS in turn (1.0, 2.0, 2.1, 1.3 and 2.2), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `D48_SIGNOFF_FLAGS`, `D48_POWER_SIGNOFF_FLAGS`, `REPAIR_SIGNOFF_FLAGS` and `D48_REPAIR_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 2.0, 2.1, 1.3 and 2.2. The ECOs of 1.1 and 1.2 run only by their own targets below |
 | `make release-signoff`, `make release-checks` | release 1.0 alone: its sign-off and checks; its checks alone |
 | `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |
 | `make scan-sim`, `make xcheck` | shift through every chain; four-state check of the control outputs after reset |
@@ -300,6 +385,11 @@ Other make targets:
 | `make d48-power-release-views`, `make d48-power-signoff`, `make d48-power-checks` | its views into views/release_2.1; its layout, `signoff run signoff/ingot_rtmr_d48_power.toml` and release 2.0's checks on its layout, with the LEF pins against release 2.0's |
 | `make d48-power-trace`, `make d48-power-trace-bad`, `make d48-power-unit`, `make d48-power-pins-bad` | the port outputs of release 2.1's RTL against release 2.0's, cycle by cycle in the twelve bench runs, and the same with each corner turn gate opened a cycle late; the interleave unit tests on the gated corner turn; the pin comparison failing on a moved pin |
 | `make d48-power-ring-unit`, `make d48-power-ring-unit-bad` | the ring node unit testbench on release 2.1's RTL with d48_power/ring_unit.patch (release 2.x's ID, COUNT after a core reset in mid-traffic and after a clear between pairs); the same failing with the counter and snapshot gates opened on their loads alone |
+| `make repair-sources`, `make repair-place`, `make repair-layout`, `make repair-picture` | release 1.3's RTL and testbench (repair/ patches on release 1.1's copies, in build/repair); its flow through placement; to GDS and its six views; doc/layout_repair.png (a stage runs as `make repair-STAGE`) |
+| `make repair-release-views`, `make repair-signoff`, `make repair-checks` | its views into views/release_1.3; its layout, `signoff run signoff/ingot_rtmr_repair.toml` and its checks (equivalence, clock figures, scan shift and X check, read-back, Vt mix, outline, idle power, router log and trunk check, shift-model check, ring node bounds, LEF pins against release 1.2's) |
+| `make d48-repair-sources`, `make d48-repair-layout`, `make d48-repair-release-views`, `make d48-repair-signoff`, `make d48-repair-checks`, `make d48-repair-picture` | the same for release 2.2 (d48_repair/ patches on release 2.1's sources, in build/d48_repair; views/release_2.2; signoff/ingot_rtmr_d48_repair.toml; LEF pins against release 2.0's; doc/layout_d48_repair.png) |
+| `make repair-new`, `make repair-released`, `make d48-repair-new`, `make d48-repair-released` | the repair's testbench runs on the repaired RTL, where each must pass, and on the released RTL of 1.1 or 2.1, where each must fail |
+| `make ring-bound`, `make ring-bound-bad` | the ring node's request, settings and ring reset paths into core_clk against their bounds at SS (`RING_BOUND_STAGE=3_place` on the placed layout); the same failing under func.sdc alone (run as `make repair-ring-bound`, `make d48-repair-ring-bound-bad` and so on) |
 | `make d48-bank-loads`, `make power-breakdown` | the cycles in which each candidate bank of release 2.0 loads in the sustained window; sign-off's instance power summed by unit, cell class and threshold (`POWER_BREAKDOWN_RUN` names the sign-off folder) |
 | `make trunk-check`, `make trunk-check-bad` | the trunk's rule spacing on M6 and M7, and every clock net's wires against a reference layout, for a metal-only reroute of the trunk (`TRUNK_CHECK_DB` names the layout to check, `TRUNK_CHECK_REFERENCE` the reference, release 1.1's final layout by default); the failing cases are release 1.1's trunk and its clock wires against release 1.0 |
 
@@ -311,13 +401,14 @@ every generated file and is not part of the repository.
 | Folder | Contents |
 |---|---|
 | rtl/, models/ | the RTL of release 1.0, one module per file, and behavioural models of the two kit macros |
-| eco/ | release 1.1: the RTL and testbench patches, its design file and the ECO's layout scripts; release 1.2: the trunk rule ECO's scripts |
+| eco/ | release 1.1: the RTL and testbench patches, its design file and the ECO's layout scripts; release 1.2: the trunk rule ECO's scripts (neither ECO runs in `make signoff` or CI) |
 | d48/ | release 2.0: its RTL and testbench patches and its design file |
 | d48_power/ | release 2.1: its RTL patch, the interleave and ring node unit testbenches' patches and its design file |
+| repair/, d48_repair/ | releases 1.3 and 2.2: the repair's RTL and testbench patches and their design files |
 | tb/, tests/ | the top-level testbench and reference model; unit testbenches, cell models and test inputs |
-| constraints/ | func.sdc and shift.sdc |
-| flow/, scripts/ | the layout flow by stage (release 2.0's settings in flow/settings_d48.tcl, release 2.1's in flow/settings_d48_power.tcl), and the project's own checks |
-| views/ | the released abstract LEF and Liberty models of release 1.0, and of releases 1.1, 1.2 and 2.0 in views/release_1.1, views/release_1.2, views/release_2.0 and views/release_2.1 |
+| constraints/ | func.sdc and shift.sdc, and func_ring_node.sdc, which releases 1.3 and 2.2 read after func.sdc |
+| flow/, scripts/ | the layout flow by stage (release 2.0's settings in flow/settings_d48.tcl, 2.1's in flow/settings_d48_power.tcl, 1.3's in flow/settings_repair.tcl and 2.2's in flow/settings_d48_repair.tcl), and the project's own checks |
+| views/ | the released abstract LEF and Liberty models of release 1.0, and of the later releases in views/release_1.1, views/release_1.2, views/release_1.3, views/release_2.0, views/release_2.1 and views/release_2.2 |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configuration of each release, the specification's limits and the open items |
 | doc/, runs/ | documents; the table of runs and a record of each run that decided something |

@@ -93,7 +93,7 @@ flow-clean:
 -include flow/stages/*.mk
 
 # Rebuild every release that is laid out from RTL, from the checkout to GDS and the views, and sign each one off:
-# releases 1.0, 2.0 and 2.1, then the repaired parts, releases 1.3 and 2.2. Each release runs its sign-off
+# the repaired parts, releases 1.3 and 2.2, first, then releases 1.0, 2.0 and 2.1. Each release runs its sign-off
 # configuration and the project's checks on its own layout. Every step runs before the target fails, so one pass
 # shows every miss. SIGNOFF_FLAGS, D48_SIGNOFF_FLAGS, D48_POWER_SIGNOFF_FLAGS, REPAIR_SIGNOFF_FLAGS and
 # D48_REPAIR_SIGNOFF_FLAGS pass --record or --release to the sign-off of releases 1.0, 2.0, 2.1, 1.3 and 2.2.
@@ -105,12 +105,12 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
+	$(MAKE) repair-signoff || status=1; \
+	$(MAKE) d48-repair-signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
 	$(MAKE) d48-signoff || status=1; \
 	$(MAKE) d48-def-released || status=1; \
 	$(MAKE) d48-power-signoff || status=1; \
-	$(MAKE) repair-signoff || status=1; \
-	$(MAKE) d48-repair-signoff || status=1; \
 	exit $$status
 
 release-signoff: handoff

@@ -77,7 +77,11 @@ equiv-fold-bad:
 	@if python3 tools/equiv/fold_gates.py tests/cases/fold_gates_bad.v $(EQUIV_DIR)_bad/fold.v; then \
 	  echo "equiv-fold-bad: FAIL, a copy with another enable was folded"; exit 1; \
 	fi
-	@echo "equiv-fold-bad: PASS, the copy with another enable was refused"
+	@python3 tools/equiv/fold_gates.py tests/cases/fold_gates_bad.v $(EQUIV_DIR)_bad/fold.v $(EQUIV_DIR)_bad/pairs.txt
+	@if tools/equiv/prove_nets.sh tests/cases/fold_gates_bad.v fold_bad $(EQUIV_DIR)_bad/pairs.txt $(EQUIV_DIR)_bad/prove; then \
+	  echo "equiv-fold-bad: FAIL, the other enable was proven equal to the original's"; exit 1; \
+	fi
+	@echo "equiv-fold-bad: PASS, the copy with another enable was refused, and its enable was not proven equal"
 
 # Equivalence of the functional ECO's final netlist with the patched RTL
 FUNC_ECO_EQUIV_NETLIST ?= build/func_eco/flow/8_final.v

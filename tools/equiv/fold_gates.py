@@ -9,7 +9,7 @@ PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
 COPY = re.compile(r"^(.*)_band\d+$")
 
 
-def main(source, target):
+def main(source, target, pairs_out=None):
     text = open(source).read()
     instances = {}
     buffer_input = {}
@@ -30,10 +30,14 @@ def main(source, target):
             inverted ^= inverts
         return net + (" inverted" if inverted else "")
 
-    # Check each copy against its original: same cell, and the same clock, enable and test enable
+    # Check each copy against its original: same cell, and the same clock, enable and test enable. With a pairs file,
+    # an enable or test enable from another net (the layout's repair may rebuild the logic that drives some of a
+    # net's loads) is written to that file as a pair of nets to prove equal, and the copy is folded only if the
+    # caller proves every pair.
     faults = []
     merges = {}
     removed = []
+    pairs = []
     for name, (cell, pins, span) in instances.items():
         found = COPY.match(name)
         if not found or not cell.startswith("ICG"):
@@ -48,6 +52,9 @@ def main(source, target):
             faults.append(f"{name}: cell {cell}, original {original_cell}")
         for pin in ("CLK", "ENA", "SE"):
             if root(pins.get(pin, "")) != root(original_pins.get(pin, "")):
+                if pairs_out is not None and pin != "CLK" and pins.get(pin) and original_pins.get(pin):
+                    pairs.append(f"{name} {pin} {pins[pin]} {original_pins[pin]}")
+                    continue
                 faults.append(f"{name}: {pin} from {root(pins.get(pin, ''))}, "
                               f"original from {root(original_pins.get(pin, ''))}")
         merges[pins["GCLK"]] = original_pins["GCLK"]
@@ -57,6 +64,11 @@ def main(source, target):
         for fault in faults:
             print(f"fold_gates: FAIL {fault}")
         sys.exit(f"fold_gates: {len(faults)} clock gate copies differ from their originals")
+
+    if pairs_out is not None:
+        with open(pairs_out, "w") as out:
+            out.writelines(pair + "\n" for pair in pairs)
+        print(f"fold_gates: {len(pairs)} pins of copies driven from another net than their original's, to prove equal")
 
     # Drop the copies, and hang their loads on the original's output
     for start, end in sorted(removed, reverse=True):
@@ -76,6 +88,6 @@ def main(source, target):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: fold_gates.py NETLIST OUT")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: fold_gates.py NETLIST OUT [PAIRS_OUT]")
+    main(*sys.argv[1:])

@@ -78,9 +78,14 @@ fi
 
 # Fold the clock tree stage's copies of the TX FIFO entry gates back into their originals
 # The checker pairs clock gates with the reference one to one, so the copies would be left without a partner. The
-# script first checks that each copy has its original's cell, clock, enable and test enable.
-if ! python3 "$here/fold_gates.py" "$work/in/net.v" "$work/in/net_folded.v"; then
+# script first checks that each copy has its original's cell and clock, and its enable and test enable from the
+# same nets; where the layout's repair drives a copy's pin from another net, that pair of nets is proven equal first.
+rm -rf "$work/prove"
+if ! python3 "$here/fold_gates.py" "$work/in/net.v" "$work/in/net_folded.v" "$work/pairs.txt"; then
   verdict FAIL "the clock gate copies could not be folded" 3
+fi
+if [ -s "$work/pairs.txt" ] && ! "$here/prove_nets.sh" "$work/in/net.v" "$top" "$work/pairs.txt" "$work/prove"; then
+  verdict FAIL "the enables of the clock gate copies could not be proven equal to their originals'" 3
 fi
 mv "$work/in/net_folded.v" "$work/in/net.v"
 

@@ -218,7 +218,12 @@ exactly one bit. The TX FIFO's 64 entries take all 128 codes of 7 bits (16 to
 entries take 0 to 63. Each Gray pointer crosses through two flops on the always-on side. The head word is
 read through a register per group of eight entries and a group select, and an
 entry becomes readable only on an edge that also reloads its group register,
-so a stale word is never taken when a gate opens.
+so a stale word is never taken when a gate opens. Release 2.2's TX FIFO reads
+through one register instead (parameter WORD_REGISTER), which takes the word at
+the next read index on every pclk edge: its eight group registers, 1,032 flops
+clocked on every edge for one word, drew 2.0 mW, and the single register gives
+the same head word in every cycle. The same rule holds for it: an entry becomes
+readable only on an edge that also reloads the register.
 
 The RX start decision sees a word 3 to 4 core_clk edges after the pclk edge
 that wrote it. A writer sees a read 2 to 3 edges of its own clock after it,
@@ -1829,6 +1834,9 @@ the sections above, and the table lists what the repair changes.
      - Section
    * - TX FIFO of 64 entries, sized for the longest run of far data slots
      - TX FIFO size and thresholds, Rate budget
+   * - release 2.2 only: the TX FIFO's head word read through one register
+       instead of eight group registers
+     - Crossing FIFOs
    * - a data block start taken while the synchronized electrical idle is
        still high is word 0 of a flit
      - RX adapter

@@ -71,3 +71,40 @@ gates have. Insertion came to 346.1 ps, but the trunk's merge topology changed w
 the host gate stood alone as the far tap at 82.7 ps and the other three gates at 101.7 to 102.2 ps, 19.5 ps apart
 against the 15 ps limit. The power of that layout was not measured. Release 2.2 went back to layout d48_repair_04,
 rebuilt from the same sources, and the power goal stands open in signoff/pending.
+
+Release 2.2: one read register in the TX FIFO, run d48_repair_07
+----------------------------------------------------------------
+
+Run d48_repair_07 lays out release 2.2 from RTL at commit 9e03508, where the TX FIFO reads through one register
+that takes the word at the next read index on every pclk edge (``ingot_async_fifo`` parameter ``WORD_REGISTER``, set
+in ``ingot_tx_adapter`` only), in place of its eight group registers and the group select behind them. The head
+word is the same in every cycle, and the register is 129 flops where the groups were 1,032. The RX FIFO keeps its
+group registers, so the core_clk regions and their sinks are those of run d48_repair_04: the host region has 9,476
+flops in both, and the regional gates came to 88.5 to 99.3 ps at the tree stage on global routes. Settings are
+those of d48_repair_04.
+
+The pclk path into the new register, from the read pointer through the FIFO's valid compare, the read enable and
+the next read index to the 64-way select, is the worst of the layout, at +29.8 ps of setup at SS in the flow's final report
+(d48_repair_04: +33.5 ps, on a core_clk path). The timing repair rebuilt the logic that drives the enable of TX
+FIFO entry 23's gate for the original and two copies but not for the third, so the project's equivalence job
+first refused to fold that copy; the job now proves such a pair of nets equal before it folds (tools/README.rst),
+and the final netlist is EQUIVALENT.
+
+============================== ================== ==================
+Figure (final layout)           d48_repair_04      d48_repair_07
+============================== ================== ==================
+Setup at SS, func (flow)        +33.5 ps           +29.8 ps
+Regional gates at SS            83.0 to 89.9 ps    84.1 to 90.8 ps
+core_clk insertion, skew, SS    337.9 ps, 55.4 ps  337.5 ps, 63.5 ps
+pclk insertion, skew, SS        309.6 ps, 27.8 ps  272.0 ps, 21.3 ps
+Idle power over full load, TT   11.16%             8.36% (3.51 of 41.96 mW)
+Standard-cell power, TT         46.226 mW          42.588 mW
+SLVT share                      3.49% of 93,927    3.39% of 92,292
+Utilization                     52.19%             51.50%
+============================== ================== ==================
+
+The standard-cell power is from ``signoff run --only power,clocks,slack,electrical`` on the layout (all four
+passed), summed over the cells of the power report without the macros, which gives 46.226 mW for run signoff_21's
+report; run signoff_24 signed the layout off (runs/signoff_24.rst). The TX FIFO drew 3.33 mW where it drew 5.20 mW,
+and pclk's tree is smaller. The idle figure fell because the group registers were clocked in idle too. The layout
+was rebuilt byte for byte on a clean clone (final DEF SHA-256 b72fbbe7...).

@@ -83,3 +83,5 @@ d48_repair_05,6016fb1,final,+30.0,0,+7.5 (FF),0,0,n/a,n/a,release 2.2 with each 
 d48_repair_06,6016fb1 with fine gate trees,final,n/a,n/a,n/a,0,0,n/a,n/a,as d48_repair_05 with trees for the group gates: insertion 346.1 ps but the regional gates 19.5 ps apart (limit 15),runs/layout_repair.rst
 signoff_22,b0e98f6,sign-off,+109.7,0,+5.9 (FF),0,0,96726,16132,release 1.3 repair_02 with --record: SIGNOFF PASS 29 passed; idle 14.17%; IR 1.97%,runs/signoff_22.rst
 signoff_23,ae744df,sign-off,+33.5,0,+8.1 (FF),0,0,93927,16764,release 2.2 d48_repair_04 rebuilt byte for byte with --record: SIGNOFF OPEN 28 passed; goals open (standard-cell power 46.226 mW in signoff/pending),runs/signoff_21.rst
+d48_repair_07,9e03508,final,+29.8,0,+8.2 (FF),0,0,92292,16219,release 2.2 with one TX FIFO read register: standard-cell power 42.588 mW (goal 45.645); insertion 337.5 ps at SS,runs/layout_repair.rst
+signoff_24,d23ee70,sign-off,+31.7,0,+8.2 (FF),0,0,92292,16219,release 2.2 d48_repair_07 with --record: SIGNOFF PASS 29 passed; standard-cell power 42.588 mW,runs/signoff_24.rst

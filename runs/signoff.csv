@@ -82,20 +82,20 @@ ingot_rtmr_d48_repair,bench_slip_relock_cycles,139741
 ingot_rtmr_d48_repair,bench_sustained_end_ns,10832
 ingot_rtmr_d48_repair,bench_sustained_start_ns,2768
 ingot_rtmr_d48_repair,bench_tx_fifo_peak_level,45
-ingot_rtmr_d48_repair,cell_area_um2,16764.3
+ingot_rtmr_d48_repair,cell_area_um2,16219.2
 ingot_rtmr_d48_repair,core_area_um2,46727.8
 ingot_rtmr_d48_repair,die_area_um2,47205.6
-ingot_rtmr_d48_repair,excepted_endpoints,28668
+ingot_rtmr_d48_repair,excepted_endpoints,25959
 ingot_rtmr_d48_repair,exceptions,31
-ingot_rtmr_d48_repair,hold_slack_ns,0.008075
+ingot_rtmr_d48_repair,hold_slack_ns,0.0082
 ingot_rtmr_d48_repair,max_delays_ns,12.541
 ingot_rtmr_d48_repair,period_ns,0.941176
-ingot_rtmr_d48_repair,power_mw,117.368
-ingot_rtmr_d48_repair,setup_slack_ns,0.033462
-ingot_rtmr_d48_repair,standard_cell_power_mw,46.2262
-ingot_rtmr_d48_repair,synth_cells,69365
-ingot_rtmr_d48_repair,timed_endpoints,79467
-ingot_rtmr_d48_repair,wire_length_um,656295
+ingot_rtmr_d48_repair,power_mw,113.802
+ingot_rtmr_d48_repair,setup_slack_ns,0.03171
+ingot_rtmr_d48_repair,standard_cell_power_mw,42.5882
+ingot_rtmr_d48_repair,synth_cells,67954
+ingot_rtmr_d48_repair,timed_endpoints,76758
+ingot_rtmr_d48_repair,wire_length_um,639847
 ingot_rtmr_eco,bench_cycles_per_flit,17
 ingot_rtmr_eco,bench_decoder_latency_cycles,15
 ingot_rtmr_eco,bench_hunt_lock_cycles,74606

@@ -1065,6 +1065,12 @@ Weaknesses of releases 1.3 and 2.2 found by reasoning and left in the design:
   budget).
 - The TX FIFO sizing keeps 5 words to spare when every term is at its worst at once; the 72-slot run and the worst
   start case were derived and not forced in a run.
+- Release 2.2 only: the 64-word TX FIFO's eight read group registers drew 2.0 mW and took the part over release
+  2.1's standard-cell power goal. Its TX FIFO now reads through one register that takes the word at the next read
+  index, which gives the same head word in every cycle; that path, from the read pointer through the valid compare
+  and the read enable to the 64-way select, is the part's worst at +31.7 ps at SS (run signoff_24). The twelve bench
+  runs, the nine repair runs and sign-off's mutants ran on it; no run compares the two read structures cycle by
+  cycle, and release 1.3 keeps the group registers.
 
 Points found while writing the specification
 ============================================

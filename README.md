@@ -31,7 +31,7 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
 | 2.1 | f56fb0c | signoff_19 (runs/release_2.1.rst) | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
 | 1.3 | b0e98f6, signed off, no release run yet | signoff_22 (runs/signoff_22.rst) | the repair of release 1.1's function, a drop-in for 1.2, laid out from RTL |
-| 2.2 | not signed off: its standard-cell power misses release 2.1's goal | signoff_21, signoff_23 (runs/signoff_21.rst) | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
+| 2.2 | f0b3cf7, signed off, no release run yet | signoff_24 (runs/signoff_24.rst) | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -195,27 +195,29 @@ larger one, took out 411 buffers and put in 204, and cut the standard-cell power
 
 The table gives release 1.3 from run signoff_22, `signoff run signoff/ingot_rtmr_repair.toml --record` on the layout
 of `make repair-layout` at commit b0e98f6, with `make repair-checks` on the same layout (runs/signoff_22.rst), and
-release 2.2 from run signoff_21 on the layout of `make d48-repair-layout` at commit b0e98f6 (run d48_repair_04), with `make d48-repair-checks` on the same layout, and from run signoff_23 on the same layout rebuilt from the sources of commit ae744df (runs/signoff_21.rst). Figures that rest on the typical-only SRAM views are estimates.
+release 2.2 from run signoff_24, `signoff run signoff/ingot_rtmr_d48_repair.toml --record` on the layout of `make
+d48-repair-layout` at commit 9e03508 (run d48_repair_07), with `make d48-repair-checks` on the same layout
+(runs/signoff_24.rst). Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Release 1.3 | Release 2.2 | Source |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, func and shift | 0 ps or more | +109.7 ps, +4.13 ns | +33.5 ps, +4.04 ns | sign-off, slack |
-| Hold at SS, TT and FF, func and shift | 0 ps or more | +25.0 / +13.4 / +5.9 ps | +24.3 / +13.8 / +8.1 ps | sign-off, slack |
+| Setup at SS with 5% OCV, func and shift | 0 ps or more | +109.7 ps, +4.13 ns | +31.7 ps, +4.23 ns | sign-off, slack |
+| Hold at SS, TT and FF, func and shift | 0 ps or more | +25.0 / +13.4 / +5.9 ps | +26.5 / +15.1 / +8.2 ps | sign-off, slack |
 | Throughput, decoder latency | 17 cycles per flit, 17 cycles | 17, 15 | 17, 15 | sign-off, bench |
 | Repaired cases: each run fails on the released RTL and passes on the repaired one | pass | 7 of 7 fail, 8 of 8 pass | 8 of 8 fail, 9 of 9 pass | make repair-released, repair-new (and d48-) |
-| core_clk insertion and skew at SS / TT / FF | 350 ps, 80 ps | 339.9 / 271.7 / 238.1 ps; 56.0 / 46.8 / 43.4 ps | 337.9 / 269.5 / 235.6 ps; 55.4 / 46.5 / 45.1 ps | make repair-checks, d48-repair-checks (clock report) |
-| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.1 to 93.2 ps, 2.1 ps (SS) | 83.0 to 89.9 ps, 6.9 ps (SS) | clock report |
-| pclk insertion and skew | 350 ps, 80 ps | 272.6 ps, 21.9 ps (SS) | 309.6 ps, 27.8 ps (SS) | clock report |
+| core_clk insertion and skew at SS / TT / FF | 350 ps, 80 ps | 339.9 / 271.7 / 238.1 ps; 56.0 / 46.8 / 43.4 ps | 337.5 / 268.3 / 233.8 ps; 63.5 / 54.9 / 52.7 ps | make repair-checks, d48-repair-checks (clock report) |
+| Regional gates from the port, and their spread | 120 ps, 15 ps | 91.1 to 93.2 ps, 2.1 ps (SS) | 84.1 to 90.8 ps, 6.7 ps (SS) | clock report |
+| pclk insertion and skew | 350 ps, 80 ps | 272.6 ps, 21.9 ps (SS) | 272.0 ps, 21.3 ps (SS) | clock report |
 | core_clk flops behind the regional gates | 90% or more | 96.7% | 97.0% | clock report |
-| Idle standard-cell power over full load, TT | 15% or less | 14.17% (7.37 of 52.04 mW) | 11.16% (5.09 of 45.58 mW) | idle power (estimate) |
-| Standard-cell power, TT (release 2.1's goal) | 45.645 mW or less | | 46.226 mW, missed (signoff/pending); release 2.1: 44.284 mW | sign-off, power and goals (estimate) |
-| SLVT share of cells | 25% or less | 5.25% of 96,726 | 3.49% of 93,927 | vt-mix |
-| Outline | the part's die-area goal, pins of the release replaced | 260.064 x 173.340 um, 53.83%; 636 pins as release 1.2's | 266.112 x 177.390 um, 52.19%; 636 pins as release 2.0's | sign-off goals; outline; LEF pins |
-| Static IR drop, worst rail | 3% | 1.97% | 1.96% | sign-off, ir (estimate) |
-| Ring node bounds at SS: request, settings, ring reset in, ring reset to the core side | 600, 600, 941, 941 ps | 103.4, 269.2, 26.5, 203.5 ps | 104.7, 419.8, 34.3, 319.5 ps | make ring-bound |
+| Idle standard-cell power over full load, TT | 15% or less | 14.17% (7.37 of 52.04 mW) | 8.36% (3.51 of 41.96 mW) | idle power (estimate) |
+| Standard-cell power, TT (release 2.1's goal) | 45.645 mW or less | | 42.588 mW; release 2.1: 44.284 mW | sign-off, power and goals (estimate) |
+| SLVT share of cells | 25% or less | 5.25% of 96,726 | 3.39% of 92,292 | vt-mix |
+| Outline | the part's die-area goal, pins of the release replaced | 260.064 x 173.340 um, 53.83%; 636 pins as release 1.2's | 266.112 x 177.390 um, 51.50%; 636 pins as release 2.0's | sign-off goals; outline; LEF pins |
+| Static IR drop, worst rail | 3% | 1.97% | 1.94% | sign-off, ir (estimate) |
+| Ring node bounds at SS: request, settings, ring reset in, ring reset to the core side | 600, 600, 941, 941 ps | 103.4, 269.2, 26.5, 203.5 ps | 101.1, 346.2, 37.6, 175.4 ps | make ring-bound |
 | Trunk rule | no other net within 96 nm on M6 and M7 | 0 violations (the trunk uses M6 only) | 0 violations | trunk check |
-| Equivalence, scan shift, X check | full proof, pass | EQUIVALENT; 16 chains, 1,773 cycles; pass | EQUIVALENT; 16 chains, 1,960 cycles; pass | equiv, scan-sim, xcheck |
-| Cells | 100,000 | 96,726 placed | 93,927 placed | sign-off, size |
+| Equivalence, scan shift, X check | full proof, pass | EQUIVALENT; 16 chains, 1,773 cycles; pass | EQUIVALENT; 16 chains, 1,814 cycles; pass | equiv, scan-sim, xcheck |
+| Cells | 100,000 | 96,726 placed | 92,292 placed | sign-off, size |
 
 ## Status
 
@@ -232,12 +234,16 @@ b2bb11b, which the release run gave again.
 Release 1.3 is signed off: run signoff_22, `signoff run --record` on the layout of `make repair-layout` at commit
 b0e98f6, gave SIGNOFF PASS, and every project check passed on the same layout (`make repair-checks`). Run
 signoff_20, the first on that layout, failed its crossing check on the ring reset synchronizer's output, which the
-configuration now lists. Release 2.2 is not signed off: every check of run signoff_21 passed but its power goal,
-release 2.1's standard-cell power of 45.645 mW or less, which read 46.226 mW, because the TX FIFO grew from 48 to
-64 words. That goal stands in signoff/pending, so run signoff_23 on the same layout read SIGNOFF OPEN, and every
-project check passed on it (`make d48-repair-checks`). Gating the FIFOs' read group registers, which drew 2.0 mW
-of it, broke the clock tree's limits in two layouts and was taken back (runs/layout_repair.rst). No release run,
-`make signoff` on a clean clone, has been made for releases 1.3 and 2.2, so their commits are not release commits.
+configuration now lists. Release 2.2 is signed off: run signoff_24, `signoff run --record` on the layout of `make
+d48-repair-layout` at commit 9e03508 (run d48_repair_07), gave SIGNOFF PASS at commit d23ee70, and every project
+check passed on the same layout (`make d48-repair-checks`; the final netlist's equivalence after the job learnt to
+prove a gate copy's enable, commit 7f306b9). Its first layout, d48_repair_04 (runs signoff_21 and signoff_23),
+missed release 2.1's standard-cell power goal of 45.645 mW at 46.226 mW, because the TX FIFO grew from 48 to 64
+words and its eight read group registers, 1,032 flops clocked on every pclk edge, drew 2.0 mW. Gating them broke
+the clock tree's limits in two layouts (d48_repair_05 and 06); release 2.2's TX FIFO now reads through one
+register, which gives the same head word in every cycle, and the layout reads 42.588 mW (runs/layout_repair.rst).
+No release run, `make signoff` on a clean clone, has been made for releases 1.3 and 2.2 yet, so their commits are
+not release commits.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
 sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
@@ -247,13 +253,14 @@ failing). Its resets run aims resets at the TX FIFO writes of words 0, 7 and 15 
 
 What stays open or thin:
 
-- Release 2.2 misses release 2.1's power goal: 46.226 mW of standard-cell power against 45.645 mW (signoff/pending),
-  1.94 mW more than release 2.1, from the 16 TX FIFO words that the repair adds. The TX FIFO's read group registers
-  load on every pclk edge and drew 2.0 mW; a gate on each that kept the clock tree within its limits was not found
-  in this work.
-- Releases 1.3 and 2.2: no release run yet. Release 1.3's netlist fills 53.8% of release 1.x's core and release
-  2.2's 52.2% of release 2.0's, where the specification starts at 52%, because the outlines are kept for the
-  drop-in and the TX FIFO has 16 words more. Release 1.3's idle power is 14.17% of full load, against 15%.
+- Releases 1.3 and 2.2: no release run yet. Release 1.3's netlist fills 53.8% of release 1.x's core, where the
+  specification starts at 52%, because the outline is kept for the drop-in and the TX FIFO has 16 words more;
+  release 2.2's fills 51.5% of release 2.0's, below it, as release 2.1's does. Release 1.3's idle power is 14.17%
+  of full load, against 15%; its TX FIFO keeps the eight read group registers (release 2.2's single read register
+  was not carried into release 1.3, which is signed off as it is).
+- Release 2.2's equivalence proof of its final netlist rests on one extra step: the layout's timing repair drove
+  one TX FIFO gate copy's enable from another net than its original's, and Yosys's SAT proof of that pair of nets
+  (registers, latches, gates and macros cut) stands in for the fold's identity of nets (tools/README.rst).
 - The repair's runs (runs/repair_01.rst): loopback_full_rate, the far end as this block at full host rate, passes
   on the released RTL too, since its runs never passed 64 data slots. loopback_ppm shows the overflow with a model
   of the far end's start rule at a start delay found by a sweep on the released RTL. reset_power_on shows case 1 from
@@ -362,7 +369,7 @@ Other make targets:
 | `make cts`, `make route`, `make handoff` | clock tree; routing and ECO; GDS, LEF, functional Liberty at SS, TT and FF, shift-mode Liberty at SS and FF, SPEF, SDC and netlist |
 | `make release-views`, `make views-readback` | copy the LEF and Liberty models into views/; read each back with its tool (`VIEW_SOURCE`, `VIEW_DIR` and `VIEW_RELEASE` name another release's layout, view folder and release folder) |
 | `make shift-model-check`, `make shift-model-check-bad` | every scan port and functional output timed in the flow and in the shift models at SS and FF (`SHIFT_CHECK_SOURCE`, `SHIFT_CHECK_SPEF` and `SHIFT_CHECK_MODELS` name the layout, SPEF folder and model folder); `make views VIEW_SHIFT_PORTS=flow` writes shift models no port of which reads better than the flow |
-| `make signoff` | every release laid out from RTL to GDS in turn (1.0, 2.0, 2.1, 1.3 and 2.2), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `D48_SIGNOFF_FLAGS`, `D48_POWER_SIGNOFF_FLAGS`, `REPAIR_SIGNOFF_FLAGS` and `D48_REPAIR_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 2.0, 2.1, 1.3 and 2.2. The ECOs of 1.1 and 1.2 run only by their own targets below |
+| `make signoff` | every release laid out from RTL to GDS in turn (1.3 and 2.2, then 1.0, 2.0 and 2.1), each with its sign-off and the project's checks on its layout; `SIGNOFF_FLAGS`, `D48_SIGNOFF_FLAGS`, `D48_POWER_SIGNOFF_FLAGS`, `REPAIR_SIGNOFF_FLAGS` and `D48_REPAIR_SIGNOFF_FLAGS` pass `--record` or `--release` to the sign-off of 1.0, 2.0, 2.1, 1.3 and 2.2. The ECOs of 1.1 and 1.2 run only by their own targets below |
 | `make release-signoff`, `make release-checks` | release 1.0 alone: its sign-off and checks; its checks alone |
 | `make clock-report`, `make project-checks` | clock figures at SS, TT and FF; Vt mix, outline and idle power |
 | `make scan-sim`, `make xcheck` | shift through every chain; four-state check of the control outputs after reset |

@@ -71,3 +71,43 @@ repair-new: repair-sources
 
 d48-repair-new: d48-repair-sources
 	$(call run_on_repaired,d48-repair-new,$(D48_REPAIR_RTL_FILES),build/d48_repair/tb,$(D48_REPAIR_ALL_RUNS),$(D48_REPAIR_NEW_DIR))
+
+# Release 2.2's TX FIFO read register against the group registers: two FIFOs side by side on the same random writes
+# and reads must give the same head word, flags and levels on every edge (tests/unit/fifo_read_tb.sv)
+FIFO_READ_DIR ?= build/d48_repair/fifo_read
+FIFO_READ_SEEDS ?= 1 2 3
+FIFO_READ_RUN = $(SIM_RUN) --top fifo_read_tb --timescale 1ns/1ps --threads 1
+FIFO_READ_FILES = $(addprefix $(1)/,ingot_sync.sv ingot_reset_sync.sv ingot_clock_gate.sv) $(2) \
+  tests/unit/adapter_cells.sv tests/unit/fifo_read_tb.sv
+
+.PHONY: d48-fifo-read d48-fifo-read-bad
+
+d48-fifo-read: d48-repair-sources
+	@mkdir -p $(FIFO_READ_DIR)
+	@status=0; \
+	for seed in $(FIFO_READ_SEEDS); do \
+	  log=$(FIFO_READ_DIR)/seed_$$seed.log; \
+	  if $(FIFO_READ_RUN) --seed $$seed $(call FIFO_READ_FILES,build/d48_repair/rtl,build/d48_repair/rtl/ingot_async_fifo.sv) \
+	      +seed=$$seed > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "PASS fifo_read" ]; then \
+	    grep "read edges compared" $$log; echo "d48-fifo-read: seed $$seed PASS"; \
+	  else \
+	    tail -n 5 $$log; echo "d48-fifo-read: seed $$seed FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The same run on a copy whose read register takes the word at the current read index must fail
+d48-fifo-read-bad: d48-repair-sources
+	@mkdir -p $(FIFO_READ_DIR)/bad
+	@sed 's/read_word <= storage\[read_index_next\];/read_word <= storage[read_index];/' \
+	  build/d48_repair/rtl/ingot_async_fifo.sv > $(FIFO_READ_DIR)/bad/ingot_async_fifo.sv
+	@grep -q "read_word <= storage\[read_index\];" $(FIFO_READ_DIR)/bad/ingot_async_fifo.sv \
+	  || { echo "d48-fifo-read-bad: FAIL, the copy was not changed"; exit 1; }
+	@log=$(FIFO_READ_DIR)/bad/seed_1.log; \
+	$(FIFO_READ_RUN) --seed 1 $(call FIFO_READ_FILES,build/d48_repair/rtl,$(FIFO_READ_DIR)/bad/ingot_async_fifo.sv) \
+	  +seed=1 > $$log 2>&1; \
+	if [ "$$(tail -n 1 $$log)" = "PASS fifo_read" ] || ! grep -q "MISMATCH" $$log; then \
+	  tail -n 3 $$log; echo "d48-fifo-read-bad: FAIL, the changed read register passed"; exit 1; \
+	fi; \
+	grep "read edges compared" $$log; \
+	echo "d48-fifo-read-bad: the run failed on the changed read register, as it must"

@@ -1069,8 +1069,10 @@ Weaknesses of releases 1.3 and 2.2 found by reasoning and left in the design:
   2.1's standard-cell power goal. Its TX FIFO now reads through one register that takes the word at the next read
   index, which gives the same head word in every cycle; that path, from the read pointer through the valid compare
   and the read enable to the 64-way select, is the part's worst at +31.7 ps at SS (run signoff_24). The twelve bench
-  runs, the nine repair runs and sign-off's mutants ran on it; no run compares the two read structures cycle by
-  cycle, and release 1.3 keeps the group registers.
+  runs, the nine repair runs and sign-off's mutants ran on it, and a unit testbench runs both read structures side
+  by side on the same random writes and reads (``make d48-fifo-read``: three seeds, no mismatch in head word, flags
+  or levels on any edge; it fails on a read register moved to the current index). That is a simulation, not a
+  proof. Release 1.3 keeps the group registers.
 
 Points found while writing the specification
 ============================================

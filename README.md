@@ -335,8 +335,10 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It makes the patched sources of releases 1.1, 2.0, 2.1, 1.3 and 2.2 and then runs five groups of steps side by
-side, each with four threads and its own build folders, and ends with a line `N passed, N failed`:
+It makes the patched sources of releases 1.1, 2.0, 2.1, 1.3 and 2.2, runs release 2.2's crossing FIFO read
+register unit testbench and its failing case (`make d48-fifo-read d48-fifo-read-bad`), and then runs five groups
+of steps side by side, each with four threads and its own build folders, and ends with a line `N passed, N
+failed`:
 
 - Release 1.0: `signoff run signoff/ingot_rtmr.toml --only lock,design,bench,coverage,mutants`, the failing case of
   the equivalence job's clock gate fold, the resets run from a random start at two seeds and its failing case, the

@@ -85,3 +85,4 @@ signoff_22,b0e98f6,sign-off,+109.7,0,+5.9 (FF),0,0,96726,16132,release 1.3 repai
 signoff_23,ae744df,sign-off,+33.5,0,+8.1 (FF),0,0,93927,16764,release 2.2 d48_repair_04 rebuilt byte for byte with --record: SIGNOFF OPEN 28 passed; goals open (standard-cell power 46.226 mW in signoff/pending),runs/signoff_21.rst
 d48_repair_07,9e03508,final,+29.8,0,+8.2 (FF),0,0,92292,16219,release 2.2 with one TX FIFO read register: standard-cell power 42.588 mW (goal 45.645); insertion 337.5 ps at SS,runs/layout_repair.rst
 signoff_24,d23ee70,sign-off,+31.7,0,+8.2 (FF),0,0,92292,16219,release 2.2 d48_repair_07 with --record: SIGNOFF PASS 29 passed; standard-cell power 42.588 mW,runs/signoff_24.rst
+signoff_25,f0b3cf7,sign-off,+109.7 / +31.7,0,+5.9 / +8.2 (FF),0,0,96726 / 92292,n/a,release run of releases 1.3 and 2.2 (make signoff on a clean clone with --release for both): five SIGNOFF PASS and every project check passed in 11037 s,runs/release_1.3_2.2.rst

@@ -30,8 +30,8 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
 | 2.1 | f56fb0c | signoff_19 (runs/release_2.1.rst) | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
-| 1.3 | b0e98f6, signed off, no release run yet | signoff_22 (runs/signoff_22.rst) | the repair of release 1.1's function, a drop-in for 1.2, laid out from RTL |
-| 2.2 | f0b3cf7, signed off, no release run yet | signoff_24 (runs/signoff_24.rst) | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
+| 1.3 | the commit that adds runs/release_1.3_2.2.rst | signoff_25 (runs/release_1.3_2.2.rst), signoff_22 | the repair of release 1.1's function, a drop-in for 1.2, laid out from RTL |
+| 2.2 | the commit that adds runs/release_1.3_2.2.rst | signoff_25 (runs/release_1.3_2.2.rst), signoff_24 | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -197,7 +197,9 @@ The table gives release 1.3 from run signoff_22, `signoff run signoff/ingot_rtmr
 of `make repair-layout` at commit b0e98f6, with `make repair-checks` on the same layout (runs/signoff_22.rst), and
 release 2.2 from run signoff_24, `signoff run signoff/ingot_rtmr_d48_repair.toml --record` on the layout of `make
 d48-repair-layout` at commit 9e03508 (run d48_repair_07), with `make d48-repair-checks` on the same layout
-(runs/signoff_24.rst). Figures that rest on the typical-only SRAM views are estimates.
+(runs/signoff_24.rst). Release run signoff_25, `make signoff` on a clean clone of commit f0b3cf7, gave every
+figure of both again (its record checks compared them). Figures that rest on the typical-only SRAM views are
+estimates.
 
 | Target | Limit | Release 1.3 | Release 2.2 | Source |
 |---|---|---|---|---|
@@ -221,10 +223,10 @@ d48-repair-layout` at commit 9e03508 (run d48_repair_07), with `make d48-repair-
 
 ## Status
 
-Releases 1.0 to 2.1 are released and signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is
+Releases 1.0 to 2.2 are released and signed off. Release 1.0 is commit be4ea2b (run signoff_09), release 1.1 is
 commit 67da7ec (run signoff_10), release 1.2 is commit d5ee188 (run signoff_11), release 2.0 is commit 524d027 (run
 signoff_15, runs/release_2.0.rst) and release 2.1 is commit f56fb0c (run signoff_19, runs/release_2.1.rst). rtl/
-and tb/ are locked as released in 1.0, and releases 1.1 to 2.1 are patches, settings and scripts that make applies
+and tb/ are locked as released in 1.0, and releases 1.1 to 2.2 are patches, settings and scripts that make applies
 to copies. Run signoff_19, `make signoff` on a clean clone of f56fb0c, rebuilt and signed off all five releases in
 turn with every record compared and every project check passed; the final DEFs of releases 1.0, 1.1 and 1.2 that
 it built are byte for byte those of their releases, release 2.0's has the SHA-256 of the one built at its release
@@ -242,8 +244,11 @@ missed release 2.1's standard-cell power goal of 45.645 mW at 46.226 mW, because
 words and its eight read group registers, 1,032 flops clocked on every pclk edge, drew 2.0 mW. Gating them broke
 the clock tree's limits in two layouts (d48_repair_05 and 06); release 2.2's TX FIFO now reads through one
 register, which gives the same head word in every cycle, and the layout reads 42.588 mW (runs/layout_repair.rst).
-No release run, `make signoff` on a clean clone, has been made for releases 1.3 and 2.2 yet, so their commits are
-not release commits.
+Release run signoff_25, `make signoff THREADS=4 REPAIR_SIGNOFF_FLAGS=--release D48_REPAIR_SIGNOFF_FLAGS=--release`
+on a clean clone of commit f0b3cf7, signed off releases 1.3 and 2.2 under the release bars and rebuilt and signed
+off releases 1.0, 2.0 and 2.1 with their records compared, each with its project checks, in 11,037 s; every final
+DEF has the SHA-256 of its release's layout (runs/release_1.3_2.2.rst). Releases 1.3 and 2.2 are the commit that adds runs/release_1.3_2.2.rst, which
+adds to f0b3cf7 only records, documents, the FIFO read register's unit testbench and its CI step.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
 sign-off's gate-level runs. Only the idle-power check's workload run on the netlist passes `+wide_lead_window`,
@@ -253,7 +258,7 @@ failing). Its resets run aims resets at the TX FIFO writes of words 0, 7 and 15 
 
 What stays open or thin:
 
-- Releases 1.3 and 2.2: no release run yet. Release 1.3's netlist fills 53.8% of release 1.x's core, where the
+- Releases 1.3 and 2.2: release 1.3's netlist fills 53.8% of release 1.x's core, where the
   specification starts at 52%, because the outline is kept for the drop-in and the TX FIFO has 16 words more;
   release 2.2's fills 51.5% of release 2.0's, below it, as release 2.1's does. Release 1.3's idle power is 14.17%
   of full load, against 15%; its TX FIFO keeps the eight read group registers (release 2.2's single read register

@@ -1,7 +1,7 @@
 Releases 1.3 and 2.2
 ====================
 
-Releases 1.3 and 2.2 are the repaired parts: release 1.3 is ``ingot_rtmr`` with the repair of release 1.1's function,
+Releases 1.3 and 2.2 are commit 46e8560, the repaired parts: release 1.3 is ``ingot_rtmr`` with the repair of release 1.1's function,
 a drop-in for release 1.2, and release 2.2 is ``ingot_rtmr_d48`` with the same repair on release 2.1's sources, a
 drop-in for release 2.1. Both are laid out from RTL on the outline and abstract pins of the release they replace.
 They rest on run signoff_25, which rebuilt commit f0b3cf7 and releases 1.0, 2.0 and 2.1 from a clean clone beside the

@@ -30,8 +30,8 @@ chip team how to place and close the block, and doc/trunk.rst is the core_clk tr
 | 1.2 | d5ee188 | signoff_11 (runs/release_1.2.rst) | a metal-only ECO on release 1.1's routed database |
 | 2.0 | 524d027 | signoff_15 (runs/release_2.0.rst) | the derivative at interleave depth 48, laid out from RTL |
 | 2.1 | f56fb0c | signoff_19 (runs/release_2.1.rst) | release 2.0's power recovery, a drop-in for 2.0, laid out from RTL |
-| 1.3 | the commit that adds runs/release_1.3_2.2.rst | signoff_25 (runs/release_1.3_2.2.rst), signoff_22 | the repair of release 1.1's function, a drop-in for 1.2, laid out from RTL |
-| 2.2 | the commit that adds runs/release_1.3_2.2.rst | signoff_25 (runs/release_1.3_2.2.rst), signoff_24 | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
+| 1.3 | 46e8560 | signoff_25 (runs/release_1.3_2.2.rst), signoff_22 | the repair of release 1.1's function, a drop-in for 1.2, laid out from RTL |
+| 2.2 | 46e8560 | signoff_25 (runs/release_1.3_2.2.rst), signoff_24 | the repair of release 2.1, a drop-in for 2.1, laid out from RTL |
 
 Release 1.1 adds EVENTS bit 3, which is set when the host sends two or more ordered set blocks in a row inside a
 flit, and an event hold-off that keeps two events of one EVENTS bit within one ring_clk period from cancelling
@@ -247,7 +247,7 @@ register, which gives the same head word in every cycle, and the layout reads 42
 Release run signoff_25, `make signoff THREADS=4 REPAIR_SIGNOFF_FLAGS=--release D48_REPAIR_SIGNOFF_FLAGS=--release`
 on a clean clone of commit f0b3cf7, signed off releases 1.3 and 2.2 under the release bars and rebuilt and signed
 off releases 1.0, 2.0 and 2.1 with their records compared, each with its project checks, in 11,037 s; every final
-DEF has the SHA-256 of its release's layout (runs/release_1.3_2.2.rst). Releases 1.3 and 2.2 are the commit that adds runs/release_1.3_2.2.rst, which
+DEF has the SHA-256 of its release's layout (runs/release_1.3_2.2.rst). Releases 1.3 and 2.2 are commit 46e8560, which
 adds to f0b3cf7 only records, documents, the FIFO read register's unit testbench and its CI step.
 
 Release 2.0's testbench fails on a measured lead window wider than two cycles in every run on the RTL and in
@@ -334,7 +334,8 @@ doc/design_review.rst, and runs/ records every run that decided something (runs/
 
 You need the installed `signoff` command (the project's sign-off, a required tool; read `signoff help`), the
 team's synthesis, layout, simulation and equivalence tools (versions and the steps each runs are in
-tools/README.rst), OpenROAD, KLayout, Verilator and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
+tools/README.rst), OpenROAD, KLayout, Verilator, Yosys (for one step of the equivalence job) and the ASAP7 kit in
+`$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs on every landing, is:
 

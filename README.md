@@ -366,7 +366,7 @@ failed`:
   release it replaces, the equivalence proof of its placed netlist, `signoff run --early` on its placed DEF, its
   floorplan check, and the ring node's bounds on the placed layout with their failing case under func.sdc alone.
 
-A trial on a clean clone of commit a31f764 with an empty HOME passed all 50 steps in 1,061 s (1,765 s on ae744df with a sign-off running beside it); the front checks of the two repaired parts, whose mutants take longest, set the time. Trials with the earlier three groups took 825 to 843 s.
+A trial on a clean clone of commit 34da0c9 with an empty HOME passed all 51 steps in 1,278 s (50 steps in 1,061 s on a31f764, before the FIFO read register step); the front checks of the two repaired parts, whose mutants take longest, set the time. Trials with the earlier three groups took 825 to 843 s.
 
 Other make targets:
 

@@ -273,8 +273,10 @@ What stays open or thin:
   two-state random start, which sign-off's bench does not use. No reader without a part in the repair reviewed it
   (doc/design_review.rst, rows Q1 to Q9).
 - The TX FIFO of releases 1.3 and 2.2 keeps 5 words to spare with every term at its worst at once, and the 72-slot
-  run and the worst start case are derived, not forced in a run. The sizing assumes core_clk within ±300 ppm, which
-  the integration notes now state as a requirement.
+  run and the worst start case are derived, not forced in a run. Showing that worst case in a testbench run is
+  open: about 700 loopback starts never passed 64 data slots, and a run that drives the TX side with the derived
+  case directly would change the repaired parts' extra bench and so needs their sign-off again. The sizing assumes
+  core_clk within ±300 ppm, which the integration notes now state as a requirement.
 - After a fall of fiber_rx_valid, blocks still being read out are not checked by their pair-0 answer, so a block
   whose pair 0 is uncorrectable delivers the rest of its flits unless delivery was already held.
 - The ECOs of releases 1.1 and 1.2 last ran at commit 538ed1f (release run signoff_19); the flow files that they

@@ -194,10 +194,11 @@ electrical idle clears the framing at the end of every pclk cycle in which it
 is high. In releases 1.3 and 2.2 it stops doing so once a data word has been
 taken while it is high, and the first data block start taken then is word 0
 of a new flit, because your PHY may present one at the first pclk edge after
-pipe_rx_elec_idle falls. A host keeps its PIPE framing
-through a core reset, because it cannot see one, so the block keeps its
-framing too and writing resumes at the next word 0. A flit left incomplete when
-the host enters electrical idle is discarded once electrical idle has been seen
+pipe_rx_elec_idle falls. A host keeps its PIPE framing through a core reset,
+because it cannot see one, so the block keeps its framing too. Writing resumes
+with the first flit whose word 0 comes at the fifth pclk edge after the
+release or later (*Ingot-RTMR interface*, Receive). A flit left incomplete
+when the host enters electrical idle is discarded once electrical idle has been seen
 for 7 core_clk cycles with fewer than 12 of its words visible. A flit with 12
 or more words visible, or one whose electrical idle ends before those 7
 cycles, is started at a slot as usual and completed with zero words.
@@ -865,9 +866,9 @@ core_rst_n alone
    zero, fiber_rx words are ignored, and STATUS bits 0 to 3 read zero. Both
    crossing FIFOs are flushed on both sides, so PIPE RX words are dropped and
    the TX side finishes no flit from the FIFO. The host's PIPE framing runs on
-   through the reset, and the block keeps its RX flit framing too, so writing
-   resumes at the next word 0 after release. The ring keeps CONTROL
-   and PREAMBLE_LEN. The core copies of CONTROL bit 0 and PREAMBLE_LEN hold 0
+   through the reset, and the block keeps its RX flit framing too. Writing
+   resumes after release as *Ingot-RTMR interface*, Receive, gives. The ring
+   keeps CONTROL and PREAMBLE_LEN. The core copies of CONTROL bit 0 and PREAMBLE_LEN hold 0
    and 64 during the reset and then follow the ring registers again, once the
    ring reset has been released as well. A snapshot request made
    during the reset is acknowledged at once with zeroes. The reset sets no
